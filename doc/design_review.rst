@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked only from the requirements and the plan. Each finding below was
+shown with a concrete failing case. The plan and :doc:`interface` were changed
+as the fix column says, and each fix is held by the named testbench run or
+flow run. Runs are named by their ``+case`` plusarg in ``design.json``.
+
+Findings on the first plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The strobe was tied to a frame by time. A strobe at a fixed cycle lands
+       in frame 31 with no stalls and in frame 23 with ``out_ready`` low one
+       cycle in four.
+     - high
+     - The strobe only arms the switch. The marker word with the switch flag
+       applies it, so the switching instant rides with the data (see DR-11).
+     - ``stalls`` runs, seeds 1 to 3, with strobes placed by input-word
+       position up to two words before the flagged marker and on it
+   * - DR-2
+     - Start-up frames from unwritten frame-buffer slots entered the filter
+       history, giving X in four-state simulation and stale data after a
+       reset in traffic.
+     - high
+     - Each slot has a written flag cleared by reset. A frame from an
+       unwritten slot is empty and its delay-line slot reads as zero.
+     - ``reset_sample`` run against a model that starts empty; gate-level
+       runs from random and all-ones starts
+   * - DR-3
+     - After a reset of one domain alone, the crossing's toggles could replay a
+       held request and pair later requests with old responses.
+     - high
+     - Both halves are cleared on either reset, each reset reaches the other
+       domain through a synchronizer, and the side leaving reset takes the
+       other side's toggle before it acts (see DR-12).
+     - ``reset_sample`` and ``reset_ring`` runs, each with a ring access in
+       flight and one in the first cycle after the reset
+   * - DR-4
+     - A ring read of the plan table in a stall cycle overwrote a pipeline
+       read before its capture.
+     - medium
+     - A pipeline word that waits for its capture is kept in a holding
+       register, so ring reads and pipeline reads never share the read data
+       (see DR-13).
+     - ``stalls`` and ``ring_stall`` runs with plan reads during traffic
+   * - DR-5
+     - Framing followed markers in one place and the word count in another,
+       so a repeated word left every later frame one word off.
+     - medium
+     - One frame counter drives slots, switch and ramp. Two misplaced markers
+       at the same position in consecutive frames realign it, and the broken
+       frame is defined.
+     - ``framing`` run: lost marker with a strobe armed, misplaced marker,
+       repeated word, realignment
+   * - DR-6
+     - A switch during a dwell rewrite put a half-written plan on air.
+     - medium
+     - Each dwell has a ready bit set only by a commit. A switch into a dwell
+       that is not ready mutes it and is counted.
+     - ``ring`` run: switch into a dwell in mid-rewrite and into one never
+       committed
+   * - DR-7
+     - A strobe during a ramp restarted it from a gain never applied.
+     - medium
+     - A switch is not taken while a ramp is in progress and stays armed, so
+       a dwell lasts at least four frames.
+     - ``ramp`` run: a strobe armed in each of the four ramp frames
+   * - DR-8
+     - The north row of frame buffer and plan table did not fit the outline at
+       three taps and only just at four.
+     - medium
+     - The fit is computed for the chosen ``TAPS`` before the outline is
+       frozen. The plan table moves to the top of the delay-line column where
+       the core is narrower than about 1,510 um.
+     - floorplan stage and the floorplan checker (macro positions and pin
+       sides)
+   * - DR-9
+     - Uniform Metal5 stripes could miss the 18.9 um VDDARRAY! pins of the
+       64x64 macros.
+     - medium
+     - Each SRAM gets its own grid with Metal5 stripes inside its supply-pin
+       windows.
+     - grid stage, ``signoff`` grid and LVS checks, floorplan checker
+   * - DR-10
+     - Input pins level with the frame buffer could only leave over the macro
+       on Metal5.
+     - low
+     - The switch-stream pins sit on the west edge just below the frame
+       buffer's south edge.
+     - floorplan checker (pin sides and positions)
+
+Findings on the revised plan
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-11
+     - With a strobe tied to input-word acceptance, two slices whose streams
+       differ by a few cycles of jitter take the switch one frame apart, so
+       the beams switch 64 samples apart.
+     - high
+     - The switch is applied by the marker word whose switch flag (bit 30) is
+       set, which the switch network sends with the same frame to every
+       slice. The strobe must precede that word by at least one cycle.
+     - ``stalls`` runs (same switching sample under every stall pattern) and
+       ``framing`` (strobe armed across a lost marker)
+   * - DR-12
+     - An asynchronous clear from the other domain's reset could change the
+       plan table's write enable inside the macro's setup window and corrupt
+       the live plan.
+     - high
+     - The foreign reset is synchronized and used only as a synchronous clear
+       of the crossing, and the toggle path is delayed to match.
+     - ``reset_ring`` run in mid-traffic with a plan write in flight, bit-exact
+       output after it; crossing check of the sign-off command
+   * - DR-13
+     - A ring read of the plan table waited for a cycle with advance while a
+       pipeline read was pending, so it hung for as long as a stream stayed
+       stopped and blocked every later request.
+     - medium
+     - The pending pipeline word is copied into a holding register in the
+       first stalled cycle, and the ring read uses any later stalled cycle.
+     - ``ring_stall`` run: a plan read answered while the DAC stream is held
+       stopped
+   * - DR-14
+     - A commit after refused writes, or a commit to a dwell in progress, put
+       a plan of mixed old and new words on air.
+     - medium
+     - A commit is refused for a dwell in progress, and a commit needs all 16
+       words written since the last commit. A refused write clears the
+       dwell's written mask.
+     - ``ring`` run: refused commit in progress, refused commit with an
+       incomplete mask
+   * - DR-15
+     - The ramp out of a muted dwell started from gains that were never on
+       air, so a bin could step from silence to full gain in one frame.
+     - medium
+     - The dwell being left carries its muted flag. When it is set, or the
+       old word has an uncorrectable error, every bin ramps from zero.
+     - ``ramp`` and ``reset_sample`` runs
+
+Figures found within budget
+---------------------------
+
+The review recomputed these figures and found them within budget. They are
+watched in the run records. The read data of every SRAM leaves about 1.1 ns for
+wire and skew after the 5% derate. The advance enable's worst path, from
+``in_valid`` to the farthest replica, is about 2.0 to 2.4 ns against about
+3.0 ns. The clock trunk from the south-west corner is estimated at 2.0 to 2.5 ns
+against the 2.7 ns insertion limit. The latency sums to 216 cycles against
+220.

@@ -1,0 +1,257 @@
+Gannet-SFB specification
+========================
+
+Gannet-SFB is the beam-hopping synthesis and switching slice of a
+regenerative payload processor. The payload processor carries eight slices,
+one per beam port. Each slice is hardened as one flat block, ``gannet_sfb``,
+in IHP SG13G2 at 137.5 MHz (7.2727 ns). The ports, registers and protocols
+are in :doc:`interface`. This page gives the arithmetic, the pipeline, the
+sizes, the floorplan and the clocking.
+
+Arithmetic
+----------
+
+Every rounding in the block is to nearest with ties away from zero. Where a
+value *p* is divided by 2\ :sup:`k`, the result is
+sign(*p*) x floor((\|\ *p*\ \| + 2\ :sup:`k-1`) / 2\ :sup:`k`). Saturation
+clips to the range of the stated two's-complement width.
+
+Gain stage
+~~~~~~~~~~
+
+For bin *b* of frame *f* the stage reads the source sample *x* (12-bit I and
+Q) from the frame buffer and forms the weight *W* = *old* x (4 - *s*) +
+*new* x *s* during ramp step *s*, or 4 x *new* outside a ramp, as
+:doc:`interface` defines *old* and *new*. *W* is 0 for a muted bin and at most
+1020. Each of I and Q becomes sat12(round(*x* x *W* / 2\ :sup:`9`)). An empty
+frame gives zero.
+
+Inverse FFT
+~~~~~~~~~~~
+
+The inverse FFT is a 64-point radix-2\ :sup:`2` decimation-in-frequency
+transform with single-path delay feedback. It takes the 64 gain-stage outputs
+of a frame in bin order and delivers them in bit-reversed order: output
+position *p* holds time index bitrev6(*p*). Three stages of length *L* = 64,
+16 and 4 are applied in turn, each to consecutive blocks of *L* positions.
+Within a block, with *m* running from 0 to *L*/4 - 1:
+
+1. First butterfly: *y*\ [*n*] = *x*\ [*n*] + *x*\ [*n* + *L*/2] and
+   *y*\ [*n* + *L*/2] = *x*\ [*n*] - *x*\ [*n* + *L*/2], for *n* < *L*/2.
+2. Trivial rotation: *y*\ [3\ *L*/4 + *m*] is multiplied by +j, so that
+   (*a* + j\ *b*) becomes (-*b* + j\ *a*).
+3. Second butterfly, in each half *h* (offset *h* x *L*/2):
+   *z*\ [*h* *L*/2 + *m*] = *y*\ [*h* *L*/2 + *m*] + *y*\ [*h* *L*/2 + *L*/4 + *m*]
+   and *z*\ [*h* *L*/2 + *L*/4 + *m*] = *y*\ [*h* *L*/2 + *m*] - *y*\ [*h* *L*/2 + *L*/4 + *m*].
+4. Twiddle, for *L* = 64 and 16 only: position *q* *L*/4 + *m* (quarter *q*)
+   is multiplied by *W* = exp(+j 2 pi *m* *e* / *L*) with *e* = 0, 2, 1, 3
+   for *q* = 0, 1, 2, 3.
+
+The butterflies are exact. Each twiddle is stored as *c* = round(cos x 16384)
+and *s* = round(sin x 16384), 16-bit signed, and the product
+(*a* + j\ *b*)(*c* + j\ *s*) gives round((*ac* - *bs*) / 2\ :sup:`15`) and
+round((*as* + *bc*) / 2\ :sup:`15`), including where *W* = 1. The widths are:
+
+===================  ======
+Point                Bits
+===================  ======
+gain-stage output    12
+after stage 64       14
+after twiddle 64     15
+after stage 16       17
+after twiddle 16     18
+after stage 4        20
+inverse FFT output   16
+===================  ======
+
+The output is sat16(round(*y* / 4)). The transform is therefore the inverse
+DFT scaled by 1/16.
+
+Polyphase filter
+~~~~~~~~~~~~~~~~
+
+The prototype has ``TAPS`` x 64 coefficients *h*, 14-bit signed, written by
+the generator beside the model. Sample *n* of output frame *f* is
+
+   *S* = sum over *t* = 0 to ``TAPS`` - 1 of *h*\ [64 *t* + *n*] x *v*\ :sub:`f-t`\ [*n*]
+
+for I and Q alike, where *v*\ :sub:`g` is inverse-FFT frame *g* in time order
+and a frame that is empty, not yet written since reset, or whose word fails
+parity, gives zero. The output is sat16(round(*S* / 2\ :sup:`13`)).
+
+Pipeline
+--------
+
+The sample path is one lock-step pipeline, so latency is a fixed number of
+advance cycles.
+
+====  ==========================================================  ======
+Step  Work                                                        Cycles
+====  ==========================================================  ======
+1     input skid, frame-buffer write register, write of word 0   3
+2     words 1 to 63 written                                       63
+3     frame-buffer read by source subchannel, capture at pins     2
+4     gain stage: weight, multiply, round, saturate               3
+5     inverse FFT fill (32 + 16 + 8 + 4 + 2 + 1)                  63
+6     inverse FFT pipeline registers                              9
+7     FFT frame fills its delay-line slot                         64
+8     delay-line write register, read, capture at pins            3
+9     tap multiply                                                2
+10    sum across the taps, in two levels                          2
+11    round, saturate, output register                            1
+12    output skid                                                 1
+\     marker accepted to sample 0 delivered                       216
+====  ==========================================================  ======
+
+The front end (steps 1 to 4) presents bin 0 of a frame at the gain-stage
+output 71 advance cycles after its marker is accepted. The back end (steps 5
+to 11) presents sample 0 of the output frame at the output register 144
+advance cycles later.
+
+A frame is read from the frame buffer only after all 64 of its words are in,
+because any bin can take any subchannel. The delay-line slot is read only
+after the whole FFT frame is written, because the FFT delivers its outputs in
+bit-reversed order and the slot is the reorder buffer.
+
+Units
+-----
+
+=========================  ==================================================
+Unit                       Contents
+=========================  ==================================================
+Stream ports and advance   two-entry skid buffers at each stream edge, the
+                           frame counter and the advance enable with its
+                           replicas (``sfb_stream_in``, ``sfb_advance``,
+                           ``sfb_stream_out``)
+Frame buffer               ``RM_IHPSG13_2P_256x32_c2_bm_bist``, port A write,
+                           port B read, four slots with written flags
+                           (``sfb_frame_buffer``)
+Dwell sequencer            armed flag, switch on the flagged marker, ramp step
+                           (``sfb_dwell_sequencer``)
+Plan table                 ``RM_IHPSG13_1P_256x64_c2_bm_bist``, SEC-DED
+                           decode, ready bits, written masks, holding
+                           register for ring reads (``sfb_plan_table``)
+Gain stage                 weight and 12 x 10 multiply (``sfb_gain``)
+Inverse FFT                radix-2\ :sup:`2` single-path delay feedback with
+                           two twiddle multipliers (``sfb_ifft``)
+Polyphase filter           ``TAPS`` + 1 ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+                           delay lines, one tap slice at each, rotation index
+                           broadcast, two-level sum (``sfb_filter_control``,
+                           ``sfb_delay_line``, ``sfb_tap``, ``sfb_sum``)
+Control ring               nibble receiver on ``ring_clk``, crossing, register
+                           file and counters (``sfb_ring``,
+                           ``sfb_ring_crossing``, ``sfb_registers``)
+=========================  ==================================================
+
+The advance enable is one register, replicated by region. Every replica takes
+the same next-state logic, and none is pipelined. Each region clocks its
+pipeline registers through its own ``sg13g2_slgcp_1`` clock gate, enabled by
+its replica, with ``scan_en`` as the test enable. The strobe capture, the
+armed flag, the counters and the ring access to the plan table run on the free
+clock, so they keep working while a stream is stopped.
+
+Sizes
+-----
+
+``TAPS`` is the number of taps per polyphase branch. The architecture accepts
+3 to 5, with ``TAPS`` + 1 delay lines. It is set to the value whose
+synthesized cell count comes nearest 33,000, and the count at each value tried
+is kept in the run records.
+
+===============================  ================  ==============
+Macro                            Size (um)         Area (um2)
+===============================  ================  ==============
+Frame buffer (256 x 32, 2P)      702.83 x 136.97   96,267
+Plan table (256 x 64, 1P)        784.48 x 118.78   93,180
+Delay line (64 x 64, 1P), each   784.48 x 64.36    50,489
+===============================  ================  ==============
+
+At four taps the seven macros take 441,900 um2. Starting utilization is the
+synthesized netlist's cell area plus the macro area over the core area, before
+scan flip-flops are swapped in. At 54% and an aspect ratio of 1.3:1 the core
+side follows from that area, and the floorplan stage computes and prints it.
+The frame buffer and the plan table side by side need 1,487 um plus a pin
+channel, so the plan table sits in the north row only when the core is at
+least 1,510 um wide. Otherwise it sits at the top of the delay-line column.
+
+Timing budgets
+--------------
+
+The SRAMs deliver read data 5.15 to 5.40 ns after the clock at the slow corner.
+With the 5% late derate that is up to 5.67 ns, which leaves about 1.1 ns of the
+7.27 ns period for the capture register's setup, the 0.22 ns uncertainty and
+the wire. Every SRAM read-data bit is therefore captured by a register placed at
+its pin, with no logic in front.
+
+The advance enable starts from ``in_valid`` (3.3 ns input delay) and
+``out_ready`` (2.9 ns) at the two stream edges and must reach every replica
+register in the same cycle. Its next-state logic is two or three gates deep,
+and each replica sits with its loads, so the net never crosses the die after
+its register.
+
+The sample clock enters at the south-west corner. The path to the far corner
+is 2.7 to 2.8 mm, so the clock is carried by a designed trunk of strong
+buffers to the middle of the core before the tree builder takes over. The
+insertion delay must stay within 2.7 ns and the skew within 0.6 ns.
+
+Floorplan
+---------
+
+The data flow runs west to east. The SRAMs block Metal1 to Metal4 and Metal5
+runs east and west, so no signal crosses a macro from north to south. Traffic
+between macro rows goes through corridors at the ends of the macros, and each
+macro's pins face the logic that uses them.
+
+=================  ======================  ===================================
+Region             Place                   Contents
+=================  ======================  ===================================
+Input row          north edge, west        frame buffer, pins facing south,
+                                           with input skid, write register,
+                                           read capture and gain stage below
+Plan row           north edge, east of     plan table, pins facing south,
+                   the frame buffer        capture and SEC-DED decode below
+Inverse FFT        west half, middle       inverse FFT
+Delay-line stack   east half, from the     pairs of delay lines facing a
+                   south edge              shared band of tap slices (R0
+                                           above MX), back to back between
+                                           pairs
+Output             east edge, above the    rounding, output skid, DAC pins
+                   stack
+Control            south-west corner       clock entry, ring, dwell
+                                           sequencer, reset synchronizers
+=================  ======================  ===================================
+
+The switch-stream pins sit on the west edge just below the frame buffer's
+south edge. The DAC pins sit on the east edge level with the output region.
+``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``dwell_strobe``, ``ring_in``
+and ``ring_out`` sit at the south-west corner, and the scan ports on the west
+part of the south edge. Signals route on Metal1 to Metal5.
+
+Power grid
+----------
+
+The standard cells take Metal1 followpins. TopMetal1 stripes run north and
+south and are the block's supply pins. Each SRAM has its own grid, set by its
+orientation, with Metal5 stripes placed inside the windows of its ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins and joined to TopMetal1, because a uniform
+pitch would miss the 18.9 um ``VDDARRAY!`` pins of the delay lines. TopMetal2
+belongs to the chip. The static drop must stay within 3% on each rail.
+
+Clocks and modes
+----------------
+
+=========  ===========  =====================  ================================
+Mode       ``clk``      ``ring_clk``           Case analysis
+=========  ===========  =====================  ================================
+func       7.2727 ns    50 ns, asynchronous    ``scan_en`` 0, ``test_mode`` 0
+shift      40 ns        40 ns                  ``scan_en`` 1, ``test_mode`` 1
+=========  ===========  =====================  ================================
+
+The uncertainty is 0.22 ns for setup and 0.05 ns for hold. Setup is checked at
+the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5%
+OCV. Port delays count from the mean clock arrival at the registers: 3.3 ns for
+the switch stream, 2.9 ns for the DAC stream, 3.6 ns for the strobe, 20 ns for
+the ring and, in shift mode, 10 ns for the scan ports. Every port is driven by
+``sg13g2_buf_2`` (clocks by ``sg13g2_buf_8``) and every output carries 20 fF.
+The only paths between ``clk`` and ``ring_clk`` are the crossing's held bundles
+and synchronizers, which are bounded by a maximum delay.
