@@ -1,0 +1,78 @@
+# Flow checks that stop a stage
+
+# Read an SDC and stop on a name or an exception that matches nothing
+proc read_constraints {sdc} {
+    sta::with_output_to_variable text { read_sdc $sdc }
+    puts -nonewline $text
+    set misses [regexp -all -line -inline {^.*(STA-036[0-9]|STA-0471|not found|does nothing).*$} $text]
+    if {[llength $misses]} {
+        error "constraints: [llength $misses] lines of $sdc match nothing"
+    }
+}
+
+# Stop on an endpoint that no constraint times
+proc check_constrained {report} {
+    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
+    set text [read [set channel [open $report]]]
+    close $channel
+    if {[regexp {There (are|is) (\d+)} $text -> verb count] && $count > 0} {
+        puts $text
+        error "constraints: $count unconstrained or unclocked items, see $report"
+    }
+    puts "constraints: every endpoint is timed"
+}
+
+# Stop on a macro off the grids, outside the core or overlapping another
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { error "macro $name is not fixed" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} { error "macro $name is off the manufacturing grid" }
+        if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+            error "macro $name is off the placement grid"
+        }
+        foreach {other x0 y0 x1 y1} $boxes {
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                error "macro $name overlaps $other"
+            }
+        }
+        lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    puts "macros: [expr {[llength $boxes] / 5}] legal"
+}
+
+# Stop on a supply pin that no supply net reaches
+proc check_supplies {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$net isSpecial]} {
+                incr open
+                if {$open <= 10} { puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is open" }
+            }
+        }
+    }
+    if {$open} { error "supply: $open supply pins are open" }
+    puts "supply: every supply pin is connected"
+}
+
+# Save a stage as a database and a DEF
+proc save_stage {name} {
+    set build $::build
+    write_db $build/$name.odb
+    write_def $build/$name.def
+    puts "stage $name saved"
+}

@@ -1,0 +1,52 @@
+# Floorplan
+source [file join [file dirname [info script]] open.tcl]
+
+# Measure the synthesized netlist
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+
+# Size the core for the starting utilization, on whole sites and rows
+set site [[[ord::get_db] findMaster sg13g2_inv_1] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin_um}]
+set die_height [expr {$core_height + 2 * $core_margin_um}]
+
+# Build rows and tracks
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_um $core_margin_um [expr {$core_margin_um + $core_width}] [expr {$core_margin_um + $core_height}]]
+source $platform/make_tracks.tcl
+
+# Report the figures
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set figures [open $build/floorplan.txt w]
+foreach {label value} [list \
+    cells $cells \
+    cell_area_um2 [format %.0f $cell_area] \
+    macro_area_um2 [format %.0f $macro_area] \
+    core_width_um [format %.2f $core_width] \
+    core_height_um [format %.2f $core_height] \
+    die_width_um [format %.2f $die_width] \
+    die_height_um [format %.2f $die_height] \
+    utilization_pct [format %.2f [expr {100 * $utilization}]] \
+    aspect_ratio [format %.3f [expr {$core_width / $core_height}]]] {
+    puts $figures "$label $value"
+    puts "floorplan: $label $value"
+}
+close $figures
+
+save_stage 1_floorplan

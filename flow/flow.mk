@@ -1,0 +1,119 @@
+# Synthesis and layout stages
+#
+# Each stage reads the previous stage's database and writes its own .odb and .def in $(FLOW_BUILD). A stage runs
+# again only when the content of its inputs changes: its .hash file holds a digest of them and is rewritten only
+# when that digest differs, so dates alone never start a stage.
+
+DESIGN ?= gannet_sfb
+TAPS ?= 4
+FLOW_BUILD ?= build/$(DESIGN)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+# Kit views: the flow platform's where it has them, as sign-off reads them, else the kit's own
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+platform_or_kit = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)) $(KIT_SRAM)/$(1))
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LEFS = $(foreach m,$(SRAM_MASTERS),$(call platform_or_kit,lef/$(m).lef))
+MACRO_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(call platform_or_kit,lib/$(m)_slow_1p08V_125C.lib))
+
+# Constraints
+SDC_FUNC = constraints/gannet_sfb_func.sdc
+SDC_FILES = $(SDC_FUNC) constraints/gannet_sfb_shift.sdc constraints/gannet_sfb_interface.sdc
+FLOW_COMMON = flow/settings.tcl flow/open.tcl flow/checks.tcl $(SDC_FILES)
+
+# Environment of every step
+FLOW_ENV = DESIGN=$(DESIGN) TAPS=$(TAPS) THREADS=$(THREADS) FLOW_BUILD=$(FLOW_BUILD) SDC_FUNC=$(SDC_FUNC) \
+           SLOW_LIB=$(SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+           MACRO_LEFS="$(MACRO_LEFS)" RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(FLOW_BUILD)/synth \
+           SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SIGNOFF_SDC_DIR=/opt/signoff
+
+# Rewrite a stage's digest only when the content of its inputs or settings changed
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(DESIGN) $(TAPS) $(SYNTH_EFFORT) $(RTL_FILES) $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(MACRO_LEFS) $(MACRO_SLOW_LIBS)"; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Run one layout stage: script, stage name, database to start from
+define stage
+	@echo "stage $(2) from $(3)"
+	@$(FLOW_ENV) FLOW_FROM=$(3) $(RUN_LAYOUT) flow/$(1).tcl > $(FLOW_BUILD)/$(2).log 2>&1; status=$$?; \
+	grep -E '^(floorplan|macros|pins|scan|grid|place|timing|constraints|supply|stage)[: ]' $(FLOW_BUILD)/$(2).log | tail -n 40; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(FLOW_BUILD)/$(2).log; echo "stage $(2) failed"; fi; exit $$status
+endef
+
+.PHONY: FORCE synth floorplan macros pins scan_swap pdn global_place scan_stitch detail_place flow-gpl flow-place
+FORCE:
+
+# Synthesis
+SYNTH_NETLIST = $(FLOW_BUILD)/synth/$(DESIGN).v
+$(FLOW_BUILD)/synth.hash: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) FORCE ; $(stamp)
+$(SYNTH_NETLIST): $(FLOW_BUILD)/synth.hash
+	@echo "synthesis of $(DESIGN) at TAPS=$(TAPS)"
+	@$(FLOW_ENV) $(RUN_SYNTH) > $(FLOW_BUILD)/synth.log 2>&1; status=$$?; \
+	grep -E 'FLOW-04[0-6]|ERROR' $(FLOW_BUILD)/synth.log; exit $$status
+synth: $(SYNTH_NETLIST)
+
+# Layout
+$(FLOW_BUILD)/1_floorplan.hash: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.hash
+	$(call stage,floorplan,1_floorplan,$(SYNTH_NETLIST))
+
+$(FLOW_BUILD)/2_macros.hash: $(FLOW_BUILD)/1_floorplan.odb flow/macros.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+$(FLOW_BUILD)/2_macros.odb: $(FLOW_BUILD)/2_macros.hash
+	$(call stage,macros,2_macros,$(FLOW_BUILD)/1_floorplan.odb)
+
+$(FLOW_BUILD)/3_pins.hash: $(FLOW_BUILD)/2_macros.odb flow/pins.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+$(FLOW_BUILD)/3_pins.odb: $(FLOW_BUILD)/3_pins.hash
+	$(call stage,pins,3_pins,$(FLOW_BUILD)/2_macros.odb)
+
+$(FLOW_BUILD)/4_scan_swap.hash: $(FLOW_BUILD)/3_pins.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+$(FLOW_BUILD)/4_scan_swap.odb: $(FLOW_BUILD)/4_scan_swap.hash
+	$(call stage,scan_swap,4_scan_swap,$(FLOW_BUILD)/3_pins.odb)
+
+$(FLOW_BUILD)/5_pdn.hash: $(FLOW_BUILD)/4_scan_swap.odb flow/pdn.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+$(FLOW_BUILD)/5_pdn.odb: $(FLOW_BUILD)/5_pdn.hash
+	$(call stage,pdn,5_pdn,$(FLOW_BUILD)/4_scan_swap.odb)
+
+$(FLOW_BUILD)/6_global_place.hash: $(FLOW_BUILD)/5_pdn.odb flow/global_place.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+$(FLOW_BUILD)/6_global_place.odb: $(FLOW_BUILD)/6_global_place.hash
+	$(call stage,global_place,6_global_place,$(FLOW_BUILD)/5_pdn.odb)
+
+$(FLOW_BUILD)/7_scan_stitch.hash: $(FLOW_BUILD)/6_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+$(FLOW_BUILD)/7_scan_stitch.odb: $(FLOW_BUILD)/7_scan_stitch.hash
+	$(call stage,scan_stitch,7_scan_stitch,$(FLOW_BUILD)/6_global_place.odb)
+
+$(FLOW_BUILD)/8_detail_place.hash: $(FLOW_BUILD)/7_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+$(FLOW_BUILD)/8_detail_place.odb: $(FLOW_BUILD)/8_detail_place.hash
+	$(call stage,detail_place,8_detail_place,$(FLOW_BUILD)/7_scan_stitch.odb)
+
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+macros: $(FLOW_BUILD)/2_macros.odb
+pins: $(FLOW_BUILD)/3_pins.odb
+scan_swap: $(FLOW_BUILD)/4_scan_swap.odb
+pdn: $(FLOW_BUILD)/5_pdn.odb
+global_place: $(FLOW_BUILD)/6_global_place.odb
+scan_stitch: $(FLOW_BUILD)/7_scan_stitch.odb
+detail_place: $(FLOW_BUILD)/8_detail_place.odb
+
+# The flow that CI runs, and the placed trial
+flow-gpl: global_place
+flow-place: detail_place
+
+# Equivalence of the synthesized netlist and of the last netlist of the flow against the RTL
+.PHONY: equivalence-synth equivalence-flow
+equivalence-synth: $(SYNTH_NETLIST)
+	@$(FLOW_ENV) $(RUN_EQCHECK) $(SYNTH_NETLIST) $(FLOW_BUILD)/equivalence_synth
+equivalence-flow: $(FLOW_BUILD)/8_detail_place.odb
+	@$(FLOW_ENV) $(RUN_EQCHECK) $(FLOW_BUILD)/8_detail_place.v $(FLOW_BUILD)/equivalence_flow scan
+
+# Picture of the placed design
+.PHONY: picture
+picture: $(FLOW_BUILD)/8_detail_place.odb
+	@$(FLOW_ENV) PICTURE_DEF=$(FLOW_BUILD)/8_detail_place.def PICTURE_PNG=$(FLOW_BUILD)/$(DESIGN)_placed.png \
+	$(RUN_PICTURE) scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/picture.log; exit 1; }
+	@grep '^picture:' $(FLOW_BUILD)/picture.log

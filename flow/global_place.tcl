@@ -1,0 +1,129 @@
+# Capture registers at the SRAM pins, then global placement
+source [file join [file dirname [info script]] open.tcl]
+
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Row orientation by height, and the keep-outs to stay clear of
+set row_orient {}
+foreach row [$block getRows] { dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient] }
+set keep_outs [lmap blockage [$block getBlockages] { set box [$blockage getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+
+# The flip-flop that a read-data pin drives alone, straight or through a few gates of its own
+proc flop_loads {net} {
+    set flops {}
+    set gates {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+            lappend flops $inst
+        } else {
+            lappend gates $inst
+        }
+    }
+    list $flops $gates
+}
+proc capture_flop {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        lassign [flop_loads $net] flops gates
+        if {[llength $flops] == 1 && [llength $gates] == 0} { return [lindex $flops 0] }
+        if {[llength $flops] || [llength $gates] != 1} { return "" }
+        set net NULL
+        foreach output [[lindex $gates 0] getITerms] {
+            if {[$output isOutputSignal]} { set net [$output getNet] }
+        }
+    }
+    return ""
+}
+
+# Is a span of a row free of keep-outs and of flops put there already
+proc span_free {y x0 x1 taken} {
+    global core row_height keep_outs
+    if {$x0 < [$core xMin] || $x1 > [$core xMax]} { return 0 }
+    foreach box $keep_outs {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y < $by1 && $y + $row_height > $by0} { return 0 }
+    }
+    foreach span $taken {
+        lassign $span tx0 tx1
+        if {$x0 < $tx1 && $x1 > $tx0} { return 0 }
+    }
+    return 1
+}
+
+# Tile each SRAM's capture registers in rows against its pins: each flop in the row nearest the macro that has
+# room within a few sites of its pin, so that the read data travels straight across the keep-out
+set tiled 0
+set moved_um 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set pins_down [expr {[$inst getOrient] eq "R0"}]
+    if {$pins_down} {
+        set first [expr {[$core yMin] + int(floor(double([$box yMin] - round($pin_halo_um * $dbu) - [$core yMin]) / $row_height) - 1) * $row_height}]
+        set step [expr {-$row_height}]
+    } else {
+        set first [expr {[$core yMin] + int(ceil(double([$box yMax] + round($pin_halo_um * $dbu) - [$core yMin]) / $row_height)) * $row_height}]
+        set step $row_height
+    }
+    set taken {}
+
+    # Read-data pins from west to east
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set flop [capture_flop $iterm]
+        if {$flop eq ""} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend pins [list $x $flop]
+    }
+    foreach pin [lsort -integer -index 0 $pins] {
+        lassign $pin x flop
+        set width [[$flop getMaster] getWidth]
+        set want [expr {[$core xMin] + round(double($x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
+
+        # Nearest free place: rows outward from the macro, then sites outward from the pin
+        set placed 0
+        for {set reach 0} {$reach <= 64 && !$placed} {incr reach 4} {
+            for {set index 0} {$index < $capture_rows && !$placed} {incr index} {
+                set y [expr {$first + $index * $step}]
+                set row_spans [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+                foreach offset [list $reach -$reach [expr {$reach + 1}] [expr {-$reach - 1}] [expr {$reach + 2}] [expr {-$reach - 2}] [expr {$reach + 3}] [expr {-$reach - 3}]] {
+                    set x0 [expr {$want + $offset * $site_width}]
+                    if {[span_free $y $x0 [expr {$x0 + $width}] $row_spans]} {
+                        $flop setOrient [dict get $row_orient $y]
+                        $flop setLocation $x0 $y
+                        $flop setPlacementStatus FIRM
+                        dict lappend taken $y [list $x0 [expr {$x0 + $width}]]
+                        set moved_um [expr {$moved_um + abs($x0 + $width / 2 - $x) / double($dbu)}]
+                        incr tiled
+                        set placed 1
+                        break
+                    }
+                }
+            }
+        }
+        if {!$placed} { puts "place: no room for [$flop getName] at its pin" }
+    }
+}
+puts [format "place: %d capture registers tiled at the SRAM pins, %.1f um from their pins on average" $tiled [expr {$tiled ? $moved_um / $tiled : 0}]]
+
+# Global placement around them
+global_placement -density $place_density -timing_driven
+
+# Free the capture registers for repair and legalization
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+}
+
+# Stop here on a gap in the constraints, a macro off its grid or an open supply pin
+check_constrained $build/6_global_place.check_setup.txt
+check_macros
+check_supplies
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+save_stage 6_global_place

@@ -1,0 +1,32 @@
+# Open a stage
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+set_thread_count $threads
+
+# Libraries
+read_liberty $slow_lib
+foreach lib $macro_slow_libs {
+    read_liberty $lib
+}
+
+# Design, from the netlist or from the previous stage
+set start $::env(FLOW_FROM)
+if {[file extension $start] eq ".v"} {
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs {
+        read_lef $lef
+    }
+    read_verilog $start
+    link_design $design
+} else {
+    read_db $start
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# Constraints, wires and cells
+read_constraints $func_sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use

@@ -1,0 +1,57 @@
+# Pin placement
+source [file join [file dirname [info script]] open.tcl]
+
+# Find the macros that the pins line up with
+proc macro_box {master} {
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { return [$inst getBBox] }
+    }
+    error "pins: no $master placed"
+}
+proc um {value} { expr {double($value) / $::dbu} }
+set core [$block getCoreArea]
+set frame_buffer [macro_box RM_IHPSG13_2P_256x32_c2_bm_bist]
+set plan_table [macro_box RM_IHPSG13_1P_256x64_c2_bm_bist]
+
+# Group the ports by interface
+proc ports {patterns} {
+    set names {}
+    foreach bterm [$::block getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
+        }
+    }
+    return $names
+}
+set switch_stream [ports {in_valid in_ready in_data*}]
+set dac_stream [ports {out_valid out_ready out_data*}]
+set corner_group [ports {clk rst_n ring_clk ring_rst_n dwell_strobe ring_in* ring_out*}]
+set scan_group [ports {scan_en test_mode scan_in* scan_out*}]
+
+# Switch stream on the west edge, just below the frame buffer
+set west_top [expr {[um [$frame_buffer yMin]] - $pin_west_gap_um}]
+set west_bottom [expr {$west_top - 3.0 * [llength $switch_stream]}]
+set_io_pin_constraint -pin_names $switch_stream -region [format "left:%.2f-%.2f" $west_bottom $west_top]
+
+# DAC stream on the east edge, level with the output region under the plan table
+set east_top [expr {[um [$plan_table yMin]] - $halo_um}]
+set east_bottom [expr {$east_top - $output_region_um}]
+set_io_pin_constraint -pin_names $dac_stream -region [format "right:%.2f-%.2f" $east_bottom $east_top]
+
+# Clocks, resets, strobe and ring at the south-west corner
+set corner_left [um [$core xMin]]
+set corner_right [expr {$corner_left + $pin_corner_span_um / 2}]
+set_io_pin_constraint -pin_names $corner_group -region [format "bottom:%.2f-%.2f" $corner_left $corner_right]
+
+# Scan ports on the south edge, west part
+set scan_left [expr {$corner_right + $pin_west_gap_um}]
+set scan_right [expr {$scan_left + $pin_corner_span_um}]
+set_io_pin_constraint -pin_names $scan_group -region [format "bottom:%.2f-%.2f" $scan_left $scan_right]
+
+# Place on Metal2 and Metal3 only
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2
+
+foreach {label names} [list switch_stream $switch_stream dac_stream $dac_stream corner $corner_group scan $scan_group] {
+    puts [format "pins: %-14s %3d pins" $label [llength $names]]
+}
+save_stage 3_pins
