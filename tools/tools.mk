@@ -1,0 +1,25 @@
+# Tool commands and settings
+
+# Programs
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+EQCHECK ?= eqcheck
+
+# Threads: the machine's cores, at most eight
+THREADS ?= $(shell n=$$(nproc); if [ $$n -gt 8 ]; then n=8; fi; echo $$n)
+
+# Synthesis
+SYNTH_EFFORT ?= high
+SYNTH_DONT_USE ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate* sg13g2_dl?r* sg13g2_dlhq* \
+                  sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+RUN_SYNTH = $(GATESYN) tools/synth.tcl
+
+# Layout steps, a Tcl script each
+RUN_LAYOUT = $(LAYPNR) -exit
+
+# Pictures
+RUN_PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
+
+# Equivalence
+RUN_EQCHECK = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/eqcheck.sh
