@@ -121,7 +121,10 @@ waits, and the frame cut short is a normal frame whose unwritten subchannels
 keep their previous content. The realigning frame's latency is 216 plus the
 64 - *p* advance cycles of the hold, and every later frame's is 216. A
 misplaced marker only arms realignment for the next frame, and the most
-recent misplaced marker of a frame is the one that counts.
+recent misplaced marker of a frame is the one that counts. The marker that
+completes a realignment is counted in ``REALIGN`` only. Bit 30 has no effect
+on a word without bit 31, and the marker taken after a realignment hold may
+take a switch.
 
 The frame buffer holds four frame slots. Frame *f* is written to slot
 *f* mod 4 and read one frame later. Each slot has a written flag, cleared by
@@ -135,7 +138,8 @@ Dwell switching
 
 A dwell is one of 16 plan-table pages (0 to 15). The current dwell after reset
 is 0. The dwells in use are 0 to ``CONTROL.last_dwell``, and a switch goes
-from the current dwell *d* to *d* + 1, or to 0 after ``last_dwell``.
+from the current dwell *d* to *d* + 1, or to 0 when *d* is ``last_dwell`` or
+higher.
 
 A switch is armed by the strobe and applied by the stream. ``dwell_strobe`` is
 sampled on every rising edge of ``clk``. A rising edge of the strobe (a high
@@ -151,8 +155,10 @@ marker word is accepted in every slice. Because the switch rides on a flagged
 frame that the switch network sends to all slices, every slice switches on
 the same output sample whatever its stalls or jitter.
 
-The frame that takes the switch is the first frame of the new dwell, and it
-starts a ramp of four frames (ramp steps 1 to 4). A switch cannot be taken in
+The first marker after a reset starts dwell 0 without a ramp. Its bins are
+muted unless dwell 0 is ready when that marker is accepted, and this is not
+counted in ``UNREADY_SWITCH``. The frame that takes the switch is the first
+frame of the new dwell, and it starts a ramp of four frames (ramp steps 1 to 4). A switch cannot be taken in
 the three frames after it, so a dwell lasts at least four frames.
 
 Each bin takes its gain from its plan entry as follows. The new dwell's entry
@@ -191,7 +197,10 @@ parity is clean. Odd parity is a single error, corrected when the syndrome
 names a position from 1 to 62 (a zero syndrome names bit 62 itself) and
 counted in ``CORRECTED``. Even parity with a non-zero syndrome, or odd
 parity with syndrome 63, is uncorrectable and counted in ``UNCORRECTABLE``.
-Every pipeline read is counted.
+Every pipeline read is counted. Each frame reads the 16 words of its dwell,
+muted or not, and during ramp steps 1 to 3 also the 16 words of the dwell
+being left (step 4 gives that dwell no weight, so it is not read). An empty
+frame reads none.
 
 Each dwell has a ready bit and a 16-bit written mask, both cleared by reset.
 An accepted plan write sets its word's mask bit and clears the dwell's ready
@@ -242,8 +251,11 @@ Bits       Field
 15:0       Q
 =========  =================================================================
 
-A read whose parity fails gives zero for that tap in that sample and is
-counted in ``PARITY``. Bit *i* of ``PARITY_INJECT`` inverts the parity bit of
+The empty frame read while frame 0 is written fills delay line 0, and every
+later frame fills the next line, so inverse-FFT frame *g* fills line
+(*g* + 1) mod (``TAPS`` + 1). A read whose parity fails gives zero for that
+tap in that sample and is counted in ``PARITY``. A slot filled by an empty
+frame reads as zero and is not checked for parity. Bit *i* of ``PARITY_INJECT`` inverts the parity bit of
 every word written into delay line *i* while it is set.
 
 Control ring
@@ -296,8 +308,9 @@ Command    Name                   Action
 others     refused
 =========  =====================  ============================================
 
-A register or command that does not exist is refused. A write's response data
-is 0.
+A register or command that does not exist is refused, and so is a write to
+``IDENT``, ``STATUS`` or ``READY``. The response data of a write or of a
+refused request is 0. A commit ignores address bits 7:4.
 
 Registers
 ---------
@@ -324,7 +337,7 @@ Address    Name                 Type  Fields
 0x18       ``REALIGN``          RC    15:0 frame realignments
 =========  ===================  ====  ====================================================
 
-RC counters saturate at 0xFFFF, and any write clears them. Unused bits read as
+RC counters saturate at 0xFFFF. Any write clears them, and a read does not. Unused bits read as
 0. Every register except ``INJECT_LOW`` and ``INJECT_HIGH`` is in the sample
 domain and is reset by ``rst_n``.
 
@@ -347,7 +360,8 @@ bit clear, and refuses every request. A request that was outstanding is
 answered as refused, and whether it took effect is undefined.
 
 ``ring_rst_n`` alone resets the ring side: ``ring_out`` is 0, the packet in
-progress is dropped, and the response and the injection mask are cleared. The
+progress is dropped, and the response and the injection mask are cleared, so
+the next packet carries the refused bit clear and response data 0. The
 sample path runs on unchanged. A plan write in progress in the sample domain is
 either done whole or not at all. A request is never executed twice, and every
 request is answered or refused.
