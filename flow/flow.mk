@@ -117,3 +117,13 @@ picture: $(FLOW_BUILD)/8_detail_place.odb
 	@$(FLOW_ENV) PICTURE_DEF=$(FLOW_BUILD)/8_detail_place.def PICTURE_PNG=$(FLOW_BUILD)/$(DESIGN)_placed.png \
 	$(RUN_PICTURE) scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/picture.log; exit 1; }
 	@grep '^picture:' $(FLOW_BUILD)/picture.log
+
+# Floorplan and scan check of a placed stage, and the part of the flow that CI runs
+CHECK_STAGE ?= 8_detail_place
+.PHONY: check-floorplan flow-ci
+check-floorplan: $(FLOW_BUILD)/$(CHECK_STAGE).odb
+	@$(FLOW_ENV) CHECK_DEF=$(FLOW_BUILD)/$(CHECK_STAGE).def CHECK_FIGURES=$(FLOW_BUILD)/floorplan.txt \
+	$(RUN_CHECK) scripts/check_floorplan.tcl > $(FLOW_BUILD)/check_floorplan.log 2>&1; status=$$?; \
+	grep '^check:' $(FLOW_BUILD)/check_floorplan.log || tail -n 20 $(FLOW_BUILD)/check_floorplan.log; exit $$status
+flow-ci: scan_stitch
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-floorplan CHECK_STAGE=7_scan_stitch

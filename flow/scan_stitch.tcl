@@ -262,4 +262,10 @@ while {[llength $sinks] > $scan_enable_fanout} {
 puts "scan: scan_en drives $buffers buffers in $level levels"
 global_connect
 
+# Legalize the new buffers
+detailed_placement
+
+# Stop on a gap in the constraints or an open supply pin
+check_constrained $build/7_scan_stitch.check_setup.txt
+check_supplies
 save_stage 7_scan_stitch
