@@ -23,3 +23,6 @@ RUN_PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
 
 # Equivalence
 RUN_EQCHECK = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/eqcheck.sh
+
+# Checks on a placed design
+RUN_CHECK = $(LAYPNR) -exit
