@@ -360,14 +360,17 @@ bit clear, and refuses every request. A request that was outstanding is
 answered as refused, and whether it took effect is undefined.
 
 ``ring_rst_n`` alone resets the ring side: ``ring_out`` is 0, the packet in
-progress is dropped, and the response and the injection mask are cleared, so
-the next packet carries the refused bit clear and response data 0. The
+progress is dropped, the injection mask is cleared, and the response reads as
+refused with data 0, so that a request lost in the reset is never taken for a
+success. The same holds after power-up. The
 sample path runs on unchanged. A plan write in progress in the sample domain is
 either done whole or not at all. A request is never executed twice, and every
 request is answered or refused.
 
-The first packet that starts at the first ``ring_clk`` edge after
-``ring_rst_n`` rises is received. The first word offered after ``rst_n`` rises
+The ring logic leaves reset when the release has passed its synchronizer. A
+packet is received when its first nibble is sampled at the third ``ring_clk``
+edge after ``ring_rst_n`` rises, or later, provided the rise is at least a
+setup time before the first of those edges. The first word offered after ``rst_n`` rises
 is accepted as soon as ``in_ready`` is high.
 
 Scan

@@ -88,7 +88,7 @@ advance cycles.
 ====  ==========================================================  ======
 Step  Work                                                        Cycles
 ====  ==========================================================  ======
-1     input skid, frame-buffer write register, write of word 0   3
+1     input skid, frame-buffer write register, write of word 0   2
 2     words 1 to 63 written                                       63
 3     frame-buffer read by source subchannel, capture at pins     2
 4     gain stage: weight, multiply, round, saturate               3
@@ -99,14 +99,18 @@ Step  Work                                                        Cycles
 9     tap multiply                                                2
 10    sum across the taps, in two levels                          2
 11    round, saturate, output register                            1
-12    output skid                                                 1
+12    output skid, delivery                                       2
 \     marker accepted to sample 0 delivered                       216
 ====  ==========================================================  ======
 
 The front end (steps 1 to 4) presents bin 0 of a frame at the gain-stage
-output 71 advance cycles after its marker is accepted. The back end (steps 5
+output 70 advance cycles after its marker is accepted. The back end (steps 5
 to 11) presents sample 0 of the output frame at the output register 144
 advance cycles later.
+
+When the input stops, the pipeline stops with it, because advance needs a
+word in the input skid. Samples already built stay in the pipeline until the
+input resumes.
 
 A frame is read from the frame buffer only after all 64 of its words are in,
 because any bin can take any subchannel. The delay-line slot is read only

@@ -301,7 +301,7 @@ def last_completed(case, number, time):
     for earlier in range(number - 1, -1, -1):
         trigger, kind, payload = case.events[earlier]
         if kind == "reset_ring":
-            values.add((False, 0))
+            values.add((True, 0))
             return values, busy
         if kind != "packet" or payload.hops != 0:
             continue
@@ -310,7 +310,7 @@ def last_completed(case, number, time):
         if info["n20"] + SURE_GAP <= time:
             return values, busy
         busy = True
-    values.add((False, 0))
+    values.add((True, 0))
     return values, busy
 
 
