@@ -47,15 +47,18 @@ set_output_delay {*}$ring_side -min 0.0 [get_ports {ring_out[*]}]
 
 # Resets
 # Both resets assert asynchronously and are released through a two-flop synchronizer in each domain that they
-# reach. The bound keeps every reset pin within one sample clock of the port, and removal is the synchronizer's job.
+# reach. The bound keeps every reset pin within one sample clock of the port.
 set_max_delay 7.2727 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Removal at the synchronizers is their own job, so the ports carry no hold check.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings between the sample clock and the ring clock
-# Ring requests and responses cross as a held bundle qualified by a two-flop synchronized toggle. The bundle must
-# settle within one sample clock of its toggle, so both directions are bounded by the sample period.
-set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Ring requests cross to the sample clock as a held bundle qualified by a two-flop synchronized toggle. The bundle
+# must settle within one sample clock of its toggle.
 set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# The two clocks have no phase relation, so a hold check between them means nothing; the bounds above stay.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Responses cross back to the ring clock the same way, under the same bound.
+set_max_delay 7.2727 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The two clocks have no phase relation, so a hold check on a request means nothing; the bound above stays.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Nor on a response.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -23,15 +23,18 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin_um}]
-set die_height [expr {$core_height + 2 * $core_margin_um}]
+set die_width [expr {$core_width + 2 * $core_margin_x_um}]
+set die_height [expr {$core_height + 2 * $core_margin_y_um}]
 
 # Build rows and tracks
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin_um $core_margin_um [expr {$core_margin_um + $core_width}] [expr {$core_margin_um + $core_height}]]
+    -core_area [list $core_margin_x_um $core_margin_y_um [expr {$core_margin_x_um + $core_width}] [expr {$core_margin_y_um + $core_height}]]
 source $platform/make_tracks.tcl
 
-# Report the figures
+# Report the figures of the core as built
+set core [$block getCoreArea]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set figures [open $build/floorplan.txt w]
 foreach {label value} [list \

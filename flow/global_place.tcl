@@ -10,7 +10,8 @@ set row_orient {}
 foreach row [$block getRows] { dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient] }
 set keep_outs [lmap blockage [$block getBlockages] { set box [$blockage getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
 
-# The flip-flop that a read-data pin drives alone, straight or through a few gates of its own
+# The flip-flops that a read-data pin drives alone, straight (a pipeline and a ring capture at most) or through a
+# few gates of their own
 proc flop_loads {net} {
     set flops {}
     set gates {}
@@ -25,18 +26,18 @@ proc flop_loads {net} {
     }
     list $flops $gates
 }
-proc capture_flop {iterm} {
+proc capture_flops {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
         lassign [flop_loads $net] flops gates
-        if {[llength $flops] == 1 && [llength $gates] == 0} { return [lindex $flops 0] }
-        if {[llength $flops] || [llength $gates] != 1} { return "" }
+        if {[llength $flops] && [llength $flops] <= 2 && [llength $gates] == 0} { return $flops }
+        if {[llength $flops] || [llength $gates] != 1} { return {} }
         set net NULL
         foreach output [[lindex $gates 0] getITerms] {
             if {[$output isOutputSignal]} { set net [$output getNet] }
         }
     }
-    return ""
+    return {}
 }
 
 # Is a span of a row free of keep-outs and of flops put there already
@@ -75,10 +76,8 @@ foreach inst [$block getInsts] {
     set pins {}
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
-        set flop [capture_flop $iterm]
-        if {$flop eq ""} continue
         lassign [$iterm getAvgXY] found x y
-        lappend pins [list $x $flop]
+        foreach flop [capture_flops $iterm] { lappend pins [list $x $flop] }
     }
     foreach pin [lsort -integer -index 0 $pins] {
         lassign $pin x flop

@@ -19,7 +19,8 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # Floorplan
 set target_utilization 0.54
 set aspect_ratio 1.3
-set core_margin_um 10.08
+set core_margin_x_um 10.08
+set core_margin_y_um 11.34
 
 # Macros
 set halo_um 10.0
@@ -53,5 +54,5 @@ set scan_enable_fanout 8
 
 # Placement
 set place_density 0.62
-set capture_rows 4
+set capture_rows 5
 set routing_layers Metal2-Metal5
