@@ -105,11 +105,12 @@ flow-gpl: global_place
 flow-place: detail_place
 
 # Equivalence of the synthesized netlist and of the last netlist of the flow against the RTL
+EQUIVALENCE_STAGE ?= 8_detail_place
 .PHONY: equivalence-synth equivalence-flow
 equivalence-synth: $(SYNTH_NETLIST)
 	@$(FLOW_ENV) $(RUN_EQCHECK) $(SYNTH_NETLIST) $(FLOW_BUILD)/equivalence_synth
-equivalence-flow: $(FLOW_BUILD)/8_detail_place.odb
-	@$(FLOW_ENV) $(RUN_EQCHECK) $(FLOW_BUILD)/8_detail_place.v $(FLOW_BUILD)/equivalence_flow scan
+equivalence-flow: $(FLOW_BUILD)/$(EQUIVALENCE_STAGE).odb
+	@$(FLOW_ENV) $(RUN_EQCHECK) $(FLOW_BUILD)/$(EQUIVALENCE_STAGE).v $(FLOW_BUILD)/equivalence_flow scan
 
 # Picture of the placed design
 .PHONY: picture
@@ -127,3 +128,4 @@ check-floorplan: $(FLOW_BUILD)/$(CHECK_STAGE).odb
 	grep '^check:' $(FLOW_BUILD)/check_floorplan.log || tail -n 20 $(FLOW_BUILD)/check_floorplan.log; exit $$status
 flow-ci: scan_stitch
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-floorplan CHECK_STAGE=7_scan_stitch
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equivalence-flow EQUIVALENCE_STAGE=7_scan_stitch

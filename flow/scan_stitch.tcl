@@ -39,7 +39,8 @@ foreach inst [$block getInsts] {
     dict lappend domains $port $inst
 }
 
-# A synchronizer's first stage: its data comes from a port, a constant or another domain, and it drives one flop
+# A synchronizer's first stage: named meta, or its data comes from a port, a constant or another domain, and it
+# drives one flop
 set domain_of {}
 dict for {port flops} $domains { foreach flop $flops { dict set domain_of $flop $port } }
 proc first_stage_follower {flop} {
@@ -54,6 +55,7 @@ proc first_stage_follower {flop} {
         if {[[$iterm getMTerm] getName] eq "D" && [dict exists $domain_of $inst]} { set next $inst }
     }
     if {$next eq ""} { return "" }
+    if {[regexp {(^|\.)meta(\$|\\?\[|$)} [$flop getName]]} { return $next }
     lassign [driver_of [[$flop findITerm D] getNet]] kind driver
     while {$kind eq "pin" && [regexp {^sg13g2_(buf|inv)_\d+$} [[[$driver getInst] getMaster] getName]]} {
         lassign [driver_of [[[$driver getInst] findITerm A] getNet]] kind driver
@@ -73,6 +75,7 @@ proc units_of {flops} {
         set next [first_stage_follower $flop]
         if {$next ne ""} { dict set follows $flop $next }
     }
+    incr ::first_stages [dict size $follows]
     set inner [dict values $follows]
     set units {}
     foreach flop $flops {
@@ -142,6 +145,8 @@ proc stitch {index units} {
             incr length
         }
     }
+    set last [lindex $units end 2 end]
+    if {[regexp {(^|\.)meta(\$|\\?\[|$)} [$last getName]]} { error "scan: chain $index would end on the first stage [$last getName]" }
     set out [[$block findBTerm "scan_out\[$index\]"] getNet]
     foreach iterm [$out getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -163,6 +168,7 @@ proc stitch {index units} {
 }
 
 # Chains 0 to 7 on the sample clock, chain 8 on the ring clock
+set first_stages 0
 set lengths {}
 set index 0
 foreach chain [chains_of [units_of [dict get $domains clk]] $sample_chains] {
@@ -177,6 +183,7 @@ for {set index 0} {$index < [llength $lengths]} {incr index} {
     puts $report $line
 }
 close $report
+puts "scan: $first_stages synchronizer first stages chained just ahead of their second stage"
 set sample_lengths [lrange $lengths 0 end-1]
 puts [format "scan: sample chains from %d to %d flops" [tcl::mathfunc::min {*}$sample_lengths] [tcl::mathfunc::max {*}$sample_lengths]]
 
@@ -269,3 +276,4 @@ detailed_placement
 check_constrained $build/7_scan_stitch.check_setup.txt
 check_supplies
 save_stage 7_scan_stitch
+write_verilog $build/7_scan_stitch.v
