@@ -23,6 +23,8 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+set core_margin_x_um 10.08
+set core_margin_y_um 11.34
 set die_width [expr {$core_width + 2 * $core_margin_x_um}]
 set die_height [expr {$core_height + 2 * $core_margin_y_um}]
 

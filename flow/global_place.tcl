@@ -57,6 +57,7 @@ proc span_free {y x0 x1 taken} {
 
 # Tile each SRAM's capture registers in rows against its pins: each flop in the row nearest the macro that has
 # room within a few sites of its pin, so that the read data travels straight across the keep-out
+set capture_rows 5
 set tiled 0
 set moved_um 0.0
 foreach inst [$block getInsts] {
@@ -111,7 +112,7 @@ foreach inst [$block getInsts] {
 puts [format "place: %d capture registers tiled at the SRAM pins, %.1f um from their pins on average" $tiled [expr {$tiled ? $moved_um / $tiled : 0}]]
 
 # Global placement around them
-global_placement -density $place_density -timing_driven
+global_placement -density 0.62 -timing_driven
 
 # Free the capture registers for repair and legalization
 foreach inst [$block getInsts] {

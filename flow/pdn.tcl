@@ -12,9 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: Metal1 rails and TopMetal1 straps running north and south, which are the block's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer
-add_pdn_stripe -grid core -layer Metal1 -width $rail_width_um -followpins
-add_pdn_stripe -grid core -layer $strap_layer -width $strap_width_um -pitch $strap_pitch_um -offset $strap_offset_um \
-    -extend_to_boundary
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer $strap_layer -width 5.0 -pitch 75.6 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
 
 # Supply windows of an SRAM pin on Metal4, as a list of y ranges in the master's own frame
@@ -47,8 +46,8 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set height [expr {double([$master getHeight]) / $dbu}]
     set mirrored [expr {[$inst getOrient] in {MX R180}}]
-    set width $macro_strap_width_um
-    set pitch $macro_strap_pitch_um
+    set width 3.0
+    set pitch 18.0
 
     # Power straps where VDD! and VDDARRAY! both reach, in the window of each
     set power {}

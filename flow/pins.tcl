@@ -29,6 +29,7 @@ set corner_group [ports {clk rst_n ring_clk ring_rst_n dwell_strobe ring_in* rin
 set scan_group [ports {scan_en test_mode scan_in* scan_out*}]
 
 # Switch stream on the west edge, just below the frame buffer
+set pin_west_gap_um 8.0
 set west_top [expr {[um [$frame_buffer yMin]] - $pin_west_gap_um}]
 set west_bottom [expr {$west_top - 3.0 * [llength $switch_stream]}]
 set_io_pin_constraint -pin_names $switch_stream -region [format "left:%.2f-%.2f" $west_bottom $west_top]
@@ -49,7 +50,7 @@ set scan_right [expr {$scan_left + $pin_corner_span_um}]
 set_io_pin_constraint -pin_names $scan_group -region [format "bottom:%.2f-%.2f" $scan_left $scan_right]
 
 # Place on Metal2 and Metal3 only
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
 
 foreach {label names} [list switch_stream $switch_stream dac_stream $dac_stream corner $corner_group scan $scan_group] {
     puts [format "pins: %-14s %3d pins" $label [llength $names]]

@@ -230,7 +230,9 @@ if {[info exists doomed]} {
 foreach iterm $leaves { move_pin $iterm $enable }
 puts "scan: scan_en has [llength $leaves] loads, $removed placement buffers taken off"
 
-# Buffer tree on the scan enable, level by level from the leaves
+# Buffer tree on the scan enable, level by level from the leaves, within the fan-out limit of the kit's Liberty
+set scan_enable_buffer sg13g2_buf_4
+set scan_enable_fanout 8
 set sinks {}
 foreach iterm [$enable getITerms] {
     lassign [$iterm getAvgXY] found x y

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] open.tcl]
 # Every flip-flop becomes its scan twin, with the scan enable on SCE
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
-array set twin $scan_flop_map
+array set twin {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1}
 set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

@@ -1,4 +1,4 @@
-# Gannet-SFB layout settings
+# Gannet-SFB layout settings shared by the stages and the checks
 
 # Design and kit
 set design gannet_sfb
@@ -19,8 +19,6 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # Floorplan
 set target_utilization 0.54
 set aspect_ratio 1.3
-set core_margin_x_um 10.08
-set core_margin_y_um 11.34
 
 # Macros
 set halo_um 10.0
@@ -32,27 +30,13 @@ set plan_row_min_core_um 1510.0
 set plan_row_channel_um 20.0
 
 # Pins
-set pin_hor_layer Metal3
-set pin_ver_layer Metal2
 set pin_corner_span_um 300.0
-set pin_west_gap_um 8.0
 
 # Power grid
-set rail_width_um 0.44
 set strap_layer TopMetal1
-set strap_width_um 5.0
-set strap_pitch_um 75.6
-set strap_offset_um 20.0
-set macro_strap_width_um 3.0
-set macro_strap_pitch_um 18.0
 
 # Scan
 set sample_chains 8
-set scan_flop_map {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1}
-set scan_enable_buffer sg13g2_buf_4
-set scan_enable_fanout 8
 
-# Placement
-set place_density 0.62
-set capture_rows 5
+# Routing
 set routing_layers Metal2-Metal5
