@@ -92,7 +92,7 @@ proc units_of {flops} {
 proc strip_order {units} {
     set units [lsort -integer -index 0 $units]
     set half [expr {[llength $units] / 2}]
-    set band [expr {8 * 3780}]
+    set band [expr {8 * [[[lindex [$::block getRows] 0] getSite] getHeight]}]
     set order {}
     foreach part [list [lrange $units 0 [expr {$half - 1}]] [lrange $units $half end]] direction {1 -1} {
         set rows {}
