@@ -34,9 +34,13 @@ set west_top [expr {[um [$frame_buffer yMin]] - $pin_west_gap_um}]
 set west_bottom [expr {$west_top - 3.0 * [llength $switch_stream]}]
 set_io_pin_constraint -pin_names $switch_stream -region [format "left:%.2f-%.2f" $west_bottom $west_top]
 
-# DAC stream on the east edge, level with the output region under the plan table
+# DAC stream on the east edge, level with the output region between the delay-line stack and the plan table
+set stack_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} { set stack_top [expr {max($stack_top, [[$inst getBBox] yMax])}] }
+}
 set east_top [expr {[um [$plan_table yMin]] - $halo_um}]
-set east_bottom [expr {$east_top - $output_region_um}]
+set east_bottom [expr {max($east_top - $output_region_um, [um $stack_top] + $halo_um)}]
 set_io_pin_constraint -pin_names $dac_stream -region [format "right:%.2f-%.2f" $east_bottom $east_top]
 
 # Clocks, resets, strobe and ring at the south-west corner
