@@ -31,6 +31,9 @@ set_design_rules -same_polarity
 # Timing for the functional clock
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) -read_dir [file dirname $::env(SDC_FUNC)] $::env(SDC_FUNC)
 
+# Keep every clock gate that the RTL places, also one whose enable is constant
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+
 # Build, with the stages for the equivalence check
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
