@@ -1,8 +1,4 @@
 # Synthesis and layout stages
-#
-# Each stage reads the previous stage's database and writes its own .odb and .def in $(FLOW_BUILD). A stage runs
-# again only when the content of its inputs changes: its .hash file holds a digest of them and is rewritten only
-# when that digest differs, so dates alone never start a stage.
 
 DESIGN ?= gannet_sfb
 TAPS ?= 4
@@ -31,7 +27,8 @@ FLOW_ENV = DESIGN=$(DESIGN) TAPS=$(TAPS) THREADS=$(THREADS) FLOW_BUILD=$(FLOW_BU
            MACRO_LEFS="$(MACRO_LEFS)" RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(FLOW_BUILD)/synth \
            SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SIGNOFF_SDC_DIR=/opt/signoff
 
-# Rewrite a stage's digest only when the content of its inputs or settings changed
+# Rewrite a stage's digest only when the content of its inputs or settings changed. The stage's database depends
+# on the digest alone, so a file that is touched without a change starts nothing.
 define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo "$(DESIGN) $(TAPS) $(SYNTH_EFFORT) $(RTL_FILES) $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(MACRO_LEFS) $(MACRO_SLOW_LIBS)"; } | sha256sum | cut -d' ' -f1 > $@.new

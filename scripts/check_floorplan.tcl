@@ -1,8 +1,4 @@
 # Floorplan and scan check
-#
-# Holds a placed DEF and the flow's settings to the floorplan plan: starting utilization and outline, macro
-# places and orientations, keep-outs, pin sides, routing layers, the SRAM supply straps and the scan chains.
-# Exits with 1 on any failure.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set def $::env(CHECK_DEF)
 set figures_file $::env(CHECK_FIGURES)
@@ -255,6 +251,7 @@ verdict scan_chains [expr {$ok && $in_chains == $scan_flops && [llength $chain_l
 verdict scan_balance [expr {[tcl::mathfunc::min {*}$sample] > 0 && $spread <= max(2, [tcl::mathfunc::max {*}$sample] / 100)}] \
     "sample chains of [tcl::mathfunc::min {*}$sample] to [tcl::mathfunc::max {*}$sample] flops, ring chain [lindex $chain_lengths end]"
 
+# Fail the run on any miss
 if {$failures} {
     puts "check: $failures checks failed on $def"
     exit 1
