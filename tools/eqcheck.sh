@@ -1,12 +1,10 @@
 #!/bin/bash
 # Equivalence of a netlist against the RTL
-#
-# Usage: tools/eqcheck.sh NETLIST WORK [scan]
-# The RTL's reference is written afresh into WORK, with the synthesis stages as hints. With "scan", the scan
-# enable and test mode are held low and the scan outputs are taken off both designs. eqcheck refuses paths
-# through symbolic links and inputs in its own folder, so it runs in WORK's real folder on copies one level down.
 set -euo pipefail
 netlist=$1
+
+# The checker refuses paths through symbolic links and inputs in its own folder: work in the real folder, on
+# copies one level down
 work=$(realpath -m "$2")
 scan=${3:-}
 root=$(pwd)
@@ -21,7 +19,7 @@ $GATESYN ref --top "$DESIGN" -G "TAPS=$TAPS" --ignore-assertions "${remove[@]}" 
     --lib "$SLOW_LIB" $(for lib in $MACRO_SLOW_LIBS; do echo --lib "$lib"; done) \
     --findings "$work/in/reference.findings" -o "$work/in/reference.v" $RTL_FILES 2> "$work/reference.log"
 
-# The netlist, without the scan outputs where the reference lacks them
+# The netlist, without the scan outputs where the reference lacks them; the scan enable and test mode are held low
 if [ "$scan" = scan ]; then
     python3 - "$netlist" "$work/in/netlist.v" <<'PY'
 import re, sys
