@@ -1,7 +1,7 @@
 # Synthesis and layout stages
 
 DESIGN ?= gannet_sfb
-TAPS ?= 4
+TAPS ?= 3
 FLOW_BUILD ?= build/$(DESIGN)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 

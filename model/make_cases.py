@@ -44,6 +44,7 @@ class Case:
         self.events = []
         self.required = []
         self.frames = []
+        self.stall_free = False
 
     # Stream
 
@@ -203,6 +204,8 @@ def analyse(case):
             continue
         low = advance[trigger] - MARGIN
         high = advance[trigger] + (n20_clock + COMPLETION - clock[trigger]) + MARGIN
+        if case.stall_free:
+            low = advance[trigger] + (n20_clock - clock[trigger]) - MARGIN
         first, last = 0, len(case.words) - 1
         for reset in sample_resets:
             if number < reset["number"]:
@@ -498,6 +501,10 @@ def case_ring():
 
 def case_errors():
     case = Case("errors", 404, "Injected plan-word and delay-line errors and their counters")
+
+    # Run without stalls, because at three taps a line is idle for only three frames
+    # between fills, less than a ring write's spread under stalls
+    case.stall_free = True
     base = plan_identity(140)
     dwell_one = plan_mixed(case.random, base, 0.6)
     case.packet(None, model.REGISTER_WRITE, 0x01, 1)
@@ -525,7 +532,7 @@ def case_errors():
     # Parity inversion on delay line 2 while frame 21 fills it
     trigger = case.frames[21] - 87
     case.packet(trigger, model.REGISTER_WRITE, 0x06, 1 << 2)
-    trigger = case.frames[21] + 233
+    trigger = case.frames[21] + 90
     case.packet(trigger, model.REGISTER_WRITE, 0x06, 0)
 
     # Counters once every affected read is done

@@ -11,10 +11,10 @@ import numpy as np
 TWIDDLE_ONE = 16384
 COEFFICIENT_BITS = 14
 BRANCHES = 64
-TAPS = 4
+TAPS = 3
 
-# Kaiser window, beta 5: the branch sums stay within 0.5% of unity at four taps
-WINDOW_BETA = 5.0
+# Kaiser window, beta 4.5: the branch sums stay within 0.6% of unity at three taps
+WINDOW_BETA = 4.5
 
 EXPONENTS = (0, 2, 1, 3)
 
