@@ -62,7 +62,7 @@
   "model": "model/gannet_sfb_model.py",
   "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/gannet_sfb_func.sdc", "constraints/gannet_sfb_shift.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/gannet_sfb_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
