@@ -26,3 +26,11 @@ RUN_EQCHECK = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/eqcheck.sh
 
 # Checks on a placed design
 RUN_CHECK = $(LAYPNR) -exit
+
+# Installed commands that the build needs; a missing one stops it
+TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(OPENROAD) $(EQCHECK) poppy signoff verilator klayout
+.PHONY: check-tools
+check-tools:
+	@for command in $(TOOL_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "tools: $$command is not installed"; exit 1; }; \
+	done; echo "tools: all present"
