@@ -5,34 +5,34 @@ module sfb_secded_encode (
   output logic [63:0] word
 );
 
-  // Map data bits to code positions
-  function automatic logic [5:0] data_position(input int index);
+  // Select the data bits of each check bit by code position
+  function automatic logic [5:0][55:0] check_masks();
+    logic [5:0][55:0] masks;
     int position;
-    int count;
+    int index;
+    masks = '0;
     position = 0;
-    count = -1;
-    while (count < index) begin
+    index = 0;
+    while (index < 56) begin
       position = position + 1;
       if ((position & (position - 1)) != 0) begin
-        count = count + 1;
+        for (int bit_index = 0; bit_index < 6; bit_index++) begin
+          masks[bit_index][index] = position[bit_index];
+        end
+        index = index + 1;
       end
     end
-    return position[5:0];
+    return masks;
   endfunction
+
+  localparam logic [5:0][55:0] MASKS = check_masks();
 
   logic [5:0] check;
   logic       parity;
 
   // Hamming check bits
-  always_comb begin
-    check = '0;
-    for (int index = 0; index < 56; index++) begin
-      for (int bit_index = 0; bit_index < 6; bit_index++) begin
-        if (data_position(index)[bit_index]) begin
-          check[bit_index] = check[bit_index] ^ data[index];
-        end
-      end
-    end
+  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_check
+    assign check[bit_index] = ^(data & MASKS[bit_index]);
   end
 
   // Overall parity
