@@ -34,3 +34,6 @@ check-tools:
 	@for command in $(TOOL_COMMANDS); do \
 	  command -v $$command > /dev/null || { echo "tools: $$command is not installed"; exit 1; }; \
 	done; echo "tools: all present"
+
+# Four-state run of the testbench's workload
+RUN_FOUR_STATE = tools/four_state.sh
