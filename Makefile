@@ -40,3 +40,8 @@ early: $(FLOW_BUILD)/7_scan_stitch.odb
 
 # What CI runs on every landing
 ci: check-tools check-model function flow-ci early
+
+# Four-state run: no control output unknown after reset
+.PHONY: four-state
+four-state:
+	$(RUN_FOUR_STATE) build/four_state
