@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. Each finding below was
-shown with a concrete failing case. The plan and :doc:`interface` were changed
+shown with a concrete failing case. The plan and *Gannet-SFB interface* were changed
 as the fix column says, and each fix is held by the named testbench run or
 flow run. Runs are named by their ``+case`` plusarg in ``design.json``.
 

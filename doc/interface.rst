@@ -8,32 +8,32 @@ the hop plan, and turns the bins into one beam's wideband signal with a
 64-point inverse FFT and a polyphase synthesis filter. This page specifies
 what you see at the ports and in the registers, fully enough to verify the
 block from it. Arithmetic that must be bit-exact is given in
-:doc:`specification`, section "Arithmetic".
+*Gannet-SFB specification*, section "Arithmetic".
 
 Ports
 -----
 
-=================  =====  =====  ===========  ======================================
-Port               Dir    Width  Clock        Function
-=================  =====  =====  ===========  ======================================
-``clk``            in     1                   sample clock, 137.5 MHz
-``rst_n``          in     1      async        sample-domain reset, active low
-``ring_clk``       in     1                   control ring clock, 20 MHz
-``ring_rst_n``     in     1      async        ring-domain reset, active low
-``in_valid``       in     1      ``clk``      switch stream valid
-``in_ready``       out    1      ``clk``      switch stream ready
-``in_data``        in     32     ``clk``      switch stream word
-``out_valid``      out    1      ``clk``      DAC stream valid
-``out_ready``      in     1      ``clk``      DAC stream ready
-``out_data``       out    32     ``clk``      DAC stream sample
-``dwell_strobe``   in     1      ``clk``      dwell strobe from the payload timing unit
-``ring_in``        in     4      ``ring_clk`` control ring nibble in
-``ring_out``       out    4      ``ring_clk`` control ring nibble out
-``scan_en``        in     1                   scan shift enable
-``test_mode``      in     1                   test mode
-``scan_in``        in     9                   scan chain inputs
-``scan_out``       out    9                   scan chain outputs
-=================  =====  =====  ===========  ======================================
+=================  =====  =====  ============  ======================================
+Port               Dir    Width  Clock         Function
+=================  =====  =====  ============  ======================================
+``clk``            in     1                    sample clock, 137.5 MHz
+``rst_n``          in     1      async         sample-domain reset, active low
+``ring_clk``       in     1                    control ring clock, 20 MHz
+``ring_rst_n``     in     1      async         ring-domain reset, active low
+``in_valid``       in     1      ``clk``       switch stream valid
+``in_ready``       out    1      ``clk``       switch stream ready
+``in_data``        in     32     ``clk``       switch stream word
+``out_valid``      out    1      ``clk``       DAC stream valid
+``out_ready``      in     1      ``clk``       DAC stream ready
+``out_data``       out    32     ``clk``       DAC stream sample
+``dwell_strobe``   in     1      ``clk``       dwell strobe from the payload timing unit
+``ring_in``        in     4      ``ring_clk``  control ring nibble in
+``ring_out``       out    4      ``ring_clk``  control ring nibble out
+``scan_en``        in     1                    scan shift enable
+``test_mode``      in     1                    test mode
+``scan_in``        in     9                    scan chain inputs
+``scan_out``       out    9                    scan chain outputs
+=================  =====  =====  ============  ======================================
 
 Every input is sampled on the rising edge of its clock. Every output is
 driven from a register or from a register through a few gates (``in_ready``
@@ -209,8 +209,11 @@ dwell must therefore be written in full and committed again.
 
 A dwell is in progress while it is the dwell of the frame being written to
 the frame buffer or of the frame being read from it, and, during a ramp, while
-it is the dwell being left. The check is made in the sample domain in the
-cycle of the write. Before the first marker after a reset no frame is in
+it is the dwell being left, up to the end of ramp step 4. The dwell of a
+switch that has been accepted but whose marker has not yet reached the frame
+buffer is in progress too. The check is made in the sample domain in the
+cycle of the write, and a plan request in the same cycle as a switch acts
+first. Before the first marker after a reset no frame is in
 progress, so every dwell, dwell 0 included, can be written and committed
 before traffic starts.
 
@@ -315,29 +318,31 @@ refused request is 0. A commit ignores address bits 7:4.
 Registers
 ---------
 
-=========  ===================  ====  ====================================================
-Address    Name                 Type  Fields
-=========  ===================  ====  ====================================================
-0x00       ``IDENT``            RO    31:16 0x5FB1, 7:0 ``TAPS``
-0x01       ``CONTROL``          RW    3:0 ``last_dwell`` (reset 15)
-0x02       ``STATUS``           RO    3:0 dwell of the frame being written, 6:4 ramp step
-                                      (0 outside a ramp), 7 armed, 8 frame counter in sync
-0x03       ``READY``            RO    15:0 ready bit of each dwell
-0x04       ``INJECT_LOW``       RW    injection mask bits 31:0 (ring domain, reset 0)
-0x05       ``INJECT_HIGH``      RW    injection mask bits 63:32 (ring domain, reset 0)
-0x06       ``PARITY_INJECT``    RW    ``TAPS``:0, one bit a delay line (reset 0)
-0x10       ``CORRECTED``        RC    15:0 single errors corrected
-0x11       ``UNCORRECTABLE``    RC    15:0 uncorrectable plan words read
-0x12       ``PARITY``           RC    15:0 delay-line parity errors
-0x13       ``MISPLACED_MARKER`` RC    15:0 markers off position 0
-0x14       ``MISSING_MARKER``   RC    15:0 position-0 words without a marker
-0x15       ``STROBE_MERGED``    RC    15:0 strobe edges merged into an armed switch
-0x16       ``REFUSED_WRITE``    RC    15:0 plan writes refused
-0x17       ``UNREADY_SWITCH``   RC    15:0 switches into a dwell that was not ready
-0x18       ``REALIGN``          RC    15:0 frame realignments
-=========  ===================  ====  ====================================================
+=========  ====================  ====  ====================================================
+Address    Name                  Type  Fields
+=========  ====================  ====  ====================================================
+0x00       ``IDENT``             RO    31:16 0x5FB1, 7:0 ``TAPS``
+0x01       ``CONTROL``           RW    3:0 ``last_dwell`` (reset 15)
+0x02       ``STATUS``            RO    3:0 dwell of the frame being written, 6:4 ramp step
+                                       (0 outside a ramp), 7 armed, 8 frame counter in sync
+0x03       ``READY``             RO    15:0 ready bit of each dwell
+0x04       ``INJECT_LOW``        RW    injection mask bits 31:0 (ring domain, reset 0)
+0x05       ``INJECT_HIGH``       RW    injection mask bits 63:32 (ring domain, reset 0)
+0x06       ``PARITY_INJECT``     RW    ``TAPS``:0, one bit a delay line (reset 0)
+0x10       ``CORRECTED``         RC    15:0 single errors corrected
+0x11       ``UNCORRECTABLE``     RC    15:0 uncorrectable plan words read
+0x12       ``PARITY``            RC    15:0 delay-line parity errors
+0x13       ``MISPLACED_MARKER``  RC    15:0 markers off position 0
+0x14       ``MISSING_MARKER``    RC    15:0 position-0 words without a marker
+0x15       ``STROBE_MERGED``     RC    15:0 strobe edges merged into an armed switch
+0x16       ``REFUSED_WRITE``     RC    15:0 plan writes refused
+0x17       ``UNREADY_SWITCH``    RC    15:0 switches into a dwell that was not ready
+0x18       ``REALIGN``           RC    15:0 frame realignments
+=========  ====================  ====  ====================================================
 
-RC counters saturate at 0xFFFF. Any write clears them, and a read does not. Unused bits read as
+RC counters saturate at 0xFFFF. Any write clears them, and a read does not.
+An event in the cycle of the clearing write still counts. A register read
+returns its value in data 31:0 with bits 63:32 zero, and unused bits read as
 0. Every register except ``INJECT_LOW`` and ``INJECT_HIGH`` is in the sample
 domain and is reset by ``rst_n``.
 

@@ -5,7 +5,7 @@ Gannet-SFB is the beam-hopping synthesis and switching slice of a
 regenerative payload processor. The payload processor carries eight slices,
 one per beam port. Each slice is hardened as one flat block, ``gannet_sfb``,
 in IHP SG13G2 at 137.5 MHz (7.2727 ns). The ports, registers and protocols
-are in :doc:`interface`. This page gives the arithmetic, the pipeline, the
+are in *Gannet-SFB interface*. This page gives the arithmetic, the pipeline, the
 sizes, the floorplan and the clocking.
 
 Arithmetic
@@ -22,7 +22,7 @@ Gain stage
 For bin *b* of frame *f* the stage reads the source sample *x* (12-bit I and
 Q) from the frame buffer and forms the weight *W* = *old* x (4 - *s*) +
 *new* x *s* during ramp step *s*, or 4 x *new* outside a ramp, as
-:doc:`interface` defines *old* and *new*. *W* is 0 for a muted bin and at most
+*Gannet-SFB interface* defines *old* and *new*. *W* is 0 for a muted bin and at most
 1020. Each of I and Q becomes sat12(round(*x* x *W* / 2\ :sup:`9`)). An empty
 frame gives zero.
 
@@ -88,7 +88,7 @@ advance cycles.
 ====  ==========================================================  ======
 Step  Work                                                        Cycles
 ====  ==========================================================  ======
-1     input skid, frame-buffer write register, write of word 0   2
+1     input skid, frame-buffer write register, write of word 0    2
 2     words 1 to 63 written                                       63
 3     frame-buffer read by source subchannel, capture at pins     2
 4     gain stage: weight, multiply, round, saturate               3
@@ -159,8 +159,9 @@ Sizes
 
 ``TAPS`` is the number of taps per polyphase branch. The architecture accepts
 3 to 5, with ``TAPS`` + 1 delay lines. It is set to the value whose
-synthesized cell count comes nearest 33,000, and the count at each value tried
-is kept in the run records.
+synthesized cell count comes nearest 33,000. The first synthesis gave 32,113
+cells at three taps, 34,541 at four and 37,350 at five, so ``TAPS`` is 3, with
+four delay lines and a prototype of 192 coefficients.
 
 ===============================  ================  ==============
 Macro                            Size (um)         Area (um2)
@@ -170,13 +171,16 @@ Plan table (256 x 64, 1P)        784.48 x 118.78   93,180
 Delay line (64 x 64, 1P), each   784.48 x 64.36    50,489
 ===============================  ================  ==============
 
-At four taps the seven macros take 441,900 um2. Starting utilization is the
-synthesized netlist's cell area plus the macro area over the core area, before
-scan flip-flops are swapped in. At 54% and an aspect ratio of 1.3:1 the core
-side follows from that area, and the floorplan stage computes and prints it.
-The frame buffer and the plan table side by side need 1,487 um plus a pin
-channel, so the plan table sits in the north row only when the core is at
-least 1,510 um wide. Otherwise it sits at the top of the delay-line column.
+At three taps the six macros take 391,400 um2 and the standard cells about
+506,000 um2, 897,700 um2 together. Starting utilization is the synthesized
+netlist's cell area plus the macro area over the core area, before scan
+flip-flops are swapped in. At 54% the core takes 1,662,000 um2, which at an
+aspect ratio of 1.3:1 is about 1,470 um by 1,131 um. The floorplan stage
+computes these figures from the netlist and prints them. The frame buffer and
+the plan table side by side need 1,487 um plus a pin channel, so the plan table
+could sit in the north row only in a core at least 1,510 um wide. At three taps
+it therefore sits at the top of the delay-line column, with its pins facing
+the output region.
 
 Timing budgets
 --------------
@@ -212,8 +216,8 @@ Region             Place                   Contents
 Input row          north edge, west        frame buffer, pins facing south,
                                            with input skid, write register,
                                            read capture and gain stage below
-Plan row           north edge, east of     plan table, pins facing south,
-                   the frame buffer        capture and SEC-DED decode below
+Plan table         top of the delay-line   plan table, pins facing south,
+                   column, east half       capture and SEC-DED decode below
 Inverse FFT        west half, middle       inverse FFT
 Delay-line stack   east half, from the     pairs of delay lines facing a
                    south edge              shared band of tap slices (R0
@@ -221,12 +225,18 @@ Delay-line stack   east half, from the     pairs of delay lines facing a
                                            pairs
 Output             east edge, above the    rounding, output skid, DAC pins
                    stack
-Control            south-west corner       clock entry, ring, dwell
-                                           sequencer, reset synchronizers
+Control            placed by the placer    ring, register file and crossing
+                                           beside the plan table, dwell
+                                           sequencer by the input stream
 =================  ======================  ===================================
 
-The switch-stream pins sit on the west edge just below the frame buffer's
-south edge. The DAC pins sit on the east edge level with the output region.
+The control ring and register file are left to the placer. Pinned to the
+south-west corner, they raised the wire length by 8.5% and the global-route
+overflow from 359 to 2,012 tracks in a trial at four taps, because the register
+file's busiest nets run to the plan table and the counters' event sources. The
+ring's own nibble path to the corner pins is timed at 50 ns and has slack to
+spare. The switch-stream pins sit on the west edge just below the frame
+buffer's south edge. The DAC pins sit on the east edge level with the output region.
 ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``dwell_strobe``, ``ring_in``
 and ``ring_out`` sit at the south-west corner, and the scan ports on the west
 part of the south edge. Signals route on Metal1 to Metal5.

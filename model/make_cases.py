@@ -710,7 +710,7 @@ def readme(rows):
         "``python3 model/make_cases.py --check`` to confirm that the committed files match.",
         "",
         "================  ======  =======  ======  ============  ==========================================================",
-        "Case              Words  Samples  Events  Cycles        Contents",
+        "Case               Words  Samples  Events        Cycles  Contents",
         "================  ======  =======  ======  ============  ==========================================================",
     ]
     for name, counts, cycles, summary in rows:
