@@ -37,3 +37,6 @@ check-tools:
 
 # Four-state run of the testbench's workload
 RUN_FOUR_STATE = tools/four_state.sh
+
+# Scan shift through every chain of a stitched netlist
+RUN_SCAN_SHIFT = tools/scan_shift.sh
