@@ -45,3 +45,9 @@ ci: check-tools check-model function flow-ci early
 .PHONY: four-state
 four-state:
 	$(RUN_FOUR_STATE) build/four_state
+
+# Scan shift through every chain of the placed netlist
+SCAN_STAGE ?= 8_detail_place
+.PHONY: scan-shift
+scan-shift: $(FLOW_BUILD)/$(SCAN_STAGE).odb
+	$(RUN_SCAN_SHIFT) $(FLOW_BUILD)/$(SCAN_STAGE).v $(FLOW_BUILD)/scan_chains.txt build/scan_shift
