@@ -45,6 +45,7 @@ class Case:
         self.required = []
         self.frames = []
         self.stall_free = False
+        self.inject_mask = 0
 
     # Stream
 
@@ -96,6 +97,14 @@ class Case:
 
     def reset_ring(self, trigger, duration):
         return self.event(trigger, "reset_ring", duration)
+
+    def inject(self, trigger, mask):
+        # Write only the halves of the injection mask that change
+        for address, shift in ((0x04, 0), (0x05, 32)):
+            value = mask >> shift & 0xFFFFFFFF
+            if value != self.inject_mask >> shift & 0xFFFFFFFF:
+                self.packet(trigger, model.REGISTER_WRITE, address, value)
+        self.inject_mask = mask
 
     def write_dwell(self, trigger, dwell, entries, commit=True, words=range(16)):
         for word in words:
@@ -195,6 +204,11 @@ def analyse(case):
         for reset in sample_resets:
             if number < reset["number"] and n20_clock + COMPLETION >= reset["assert"]:
                 info["state"] = "undetermined"
+
+            # A request whose last nibble arrives while rst_n is low is refused
+            if packet.hops == 0 and number > reset["number"] and n20_clock < reset["release"] + SYNC_GAP * RING:
+                inside = reset["assert"] + SYNC_GAP * RING <= n20_clock <= reset["release"] - SYNC_GAP * RING
+                info["state"] = "refused" if inside else "undetermined"
         for reset in ring_resets:
             if number < reset["number"] and info["n20"] + SURE_GAP > reset["begin"]:
                 info["state"] = "undetermined"
@@ -235,6 +249,8 @@ def variant_schedules(case):
                 continue
             if info["state"] == "undetermined":
                 executed[number] = variant % 2 == 0 if variant < 2 else generator.random() < 0.5
+            elif info["state"] == "refused":
+                executed[number] = False
             if info["window"] is None:
                 effects[number] = None
                 continue
@@ -431,7 +447,7 @@ def case_workload():
 
 
 def case_stalls():
-    case = Case("stalls", 202, "Random data and strobes placed around flagged markers")
+    case = Case("stalls", 202, "Random data, strobes near flagged markers, realigned switches")
     base = plan_mixed(case.random, plan_identity(0), 0.0)
     case.packet(None, model.REGISTER_WRITE, 0x01, 2)
     case.write_dwell(None, 0, base)
@@ -446,6 +462,17 @@ def case_stalls():
         case.frame(flag=index % 6 == 0 and index > 0, shuffle=True, amplitude=2047)
     for marker_frame, offset in offsets.items():
         case.strobe(case.frames[marker_frame] + offset)
+
+    # Realign on flagged markers at position 1, each taking a switch. The boundary word before such a
+    # marker starts a frame of its own, and an output stall can leave both words in the input skid.
+    for _ in range(4):
+        start = case.frame(shuffle=True, amplitude=2047)
+        case.words.insert(start + 30, case.words[start + 29])
+        case.frame(shuffle=True, amplitude=2047)
+        marker = case.frame(flag=True, shuffle=True, amplitude=2047)
+        case.strobe(marker - 20)
+        for _ in range(3):
+            case.frame(shuffle=True, amplitude=2047)
     case.frame(amplitude=2047)
     return case
 
@@ -505,41 +532,52 @@ def case_errors():
     # Run without stalls, because at three taps a line is idle for only three frames
     # between fills, less than a ring write's spread under stalls
     case.stall_free = True
-    base = plan_identity(140)
-    dwell_one = plan_mixed(case.random, base, 0.6)
-    case.packet(None, model.REGISTER_WRITE, 0x01, 1)
-    case.write_dwell(None, 0, base)
-    case.write_dwell(None, 1, dwell_one, commit=False, words=[word for word in range(16) if word not in (3, 9)])
-    case.packet(None, model.REGISTER_WRITE, 0x04, 1 << 17)
-    case.write_dwell(None, 1, dwell_one, commit=False, words=[3])
-    case.packet(None, model.REGISTER_WRITE, 0x04, 1 << 5)
-    case.packet(None, model.REGISTER_WRITE, 0x05, 1 << 8)
-    case.write_dwell(None, 1, dwell_one, commit=False, words=[9])
-    case.packet(None, model.REGISTER_WRITE, 0x04, 0)
-    case.packet(None, model.REGISTER_WRITE, 0x05, 0)
-    case.packet(None, model.COMMIT, 1)
+    plans = [plan_identity(140)]
+    for dwell in range(1, 5):
+        plans.append(plan_mixed(case.random, plans[-1], 0.6))
+    case.packet(None, model.REGISTER_WRITE, 0x01, 4)
+
+    # Give every word of dwells 0 to 3 one single error, from code bit 0 up to the
+    # parity bit, except word 9 of dwell 1, which gets a double error
+    targets = [(dwell, word) for dwell in range(4) for word in range(16) if (dwell, word) != (1, 9)]
+    for position, (dwell, word) in enumerate(targets):
+        case.inject(None, 1 << position)
+        case.write_dwell(None, dwell, plans[dwell], commit=False, words=[word])
+    case.inject(None, 1 << 5 | 1 << 40)
+    case.write_dwell(None, 1, plans[1], commit=False, words=[9])
+    case.inject(None, 0)
+    for dwell in range(4):
+        case.packet(None, model.COMMIT, dwell)
+
+    # Keep dwell 4 clean for the end of the stream. The counters are read once the stream has stopped,
+    # and the last frame has by then read word 0 of its dwell, a read that the model counts only later.
+    case.write_dwell(None, 4, plans[4])
     case.packet(None, model.PLAN_READ, 0x13)
     case.spacer(None)
     case.packet(None, model.NOOP, require=True)
+
+    # Invert the parity of line 0 while the empty frame before frame 0 fills it
+    case.packet(None, model.REGISTER_WRITE, 0x06, 1 << 0)
     case.filler(24)
 
     for frame in range(48):
-        case.frame(flag=frame in (6, 14), shuffle=True)
+        case.frame(flag=frame in (6, 14, 22, 30), shuffle=True)
     case.frame()
-    case.strobe(case.frames[6] - 50)
-    case.strobe(case.frames[14] - 50)
+    for flagged in (6, 14, 22, 30):
+        case.strobe(case.frames[flagged] - 50)
+    case.packet(case.frames[0] + 26, model.REGISTER_WRITE, 0x06, 0)
 
-    # Parity inversion on delay line 2 while frame 21 fills it
-    trigger = case.frames[21] - 87
-    case.packet(trigger, model.REGISTER_WRITE, 0x06, 1 << 2)
-    trigger = case.frames[21] + 90
-    case.packet(trigger, model.REGISTER_WRITE, 0x06, 0)
+    # Parity inversion on each delay line in turn, frame g filling line (g + 1) mod 4
+    for frame in (21, 28, 35, 42):
+        line = (frame + 1) % 4
+        case.packet(case.frames[frame] - 87, model.REGISTER_WRITE, 0x06, 1 << line)
+        case.packet(case.frames[frame] + 90, model.REGISTER_WRITE, 0x06, 0)
 
-    # Counters once every affected read is done
-    for address in (0x12, 0x10, 0x11):
-        trigger += SPACING
+    # Counters and status once the stream has stopped after the last word
+    trigger = len(case.words) - 1
+    for address in (0x12, 0x10, 0x11, 0x02):
         case.packet(trigger, model.REGISTER_READ, address, require=True)
-    trigger += SPACING
+        case.spacer(trigger)
     case.packet(trigger, model.NOOP, require=True)
     return case
 
@@ -599,7 +637,10 @@ def case_ramp():
     case.write_dwell(None, 1, dwell_one)
     case.write_dwell(None, 2, plan_mixed(case.random, dwell_one, 0.5), commit=False)
     case.write_dwell(None, 3, plan_mixed(case.random, dwell_one, 0.5))
-    case.filler(12)
+
+    # Drop 127 words before the first marker, so that the write position passes 63 in the dropped
+    # words and stands at 63 again when the marker arrives. Neither may start a gain-stage frame.
+    case.filler(127)
 
     # Every marker is flagged
     for frame in range(36):
@@ -629,7 +670,14 @@ def case_reset_sample():
     # Reset in mid-frame with a plan read in flight
     reset_word = case.frames[9] + 30
     case.packet(reset_word - 12, model.PLAN_READ, 0x04)
-    case.reset_sample(reset_word, 40)
+    case.reset_sample(reset_word, 70)
+
+    # Injection mask write refused in the reset, read back after it
+    case.packet(reset_word, model.REGISTER_WRITE, 0x04, 0x00100400)
+    case.spacer(reset_word)
+    case.packet(reset_word, model.REGISTER_READ, 0x04)
+    case.spacer(reset_word)
+    case.packet(reset_word, model.NOOP, require=True)
     case.packet(reset_word + 1, model.PLAN_READ, 0x15)
     case.spacer(reset_word + 1)
     case.packet(reset_word + 1, model.REGISTER_READ, 0x03, require=True)
