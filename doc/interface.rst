@@ -200,9 +200,10 @@ parity with syndrome 63, is uncorrectable and counted in ``UNCORRECTABLE``.
 Every pipeline read is counted. Each frame reads the 16 words of its dwell,
 muted or not, and during ramp steps 1 to 3 also the 16 words of the dwell
 being left (step 4 gives that dwell no weight, so it is not read). An empty
-frame reads none. The words of a frame's dwell are read from write position 60
-of the frame before it, word 0 first, one word every four advance cycles, and a
-counter read while the stream is stopped includes every read already made.
+frame reads none. The words for frame *f* are read from write position 60 of
+frame *f* itself, four advance cycles before the reader starts on that frame,
+word 0 first and one word every four advance cycles. A counter read while the
+stream is stopped includes every read already made.
 
 Each dwell has a ready bit and a 16-bit written mask, both cleared by reset.
 An accepted plan write sets its word's mask bit and clears the dwell's ready
