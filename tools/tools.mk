@@ -15,6 +15,9 @@ SYNTH_DONT_USE ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2
                   sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
 RUN_SYNTH = $(GATESYN) tools/synth.tcl
 
+# Lines of the synthesis log that summarize the result
+SYNTH_SUMMARY = FLOW-04[0-6]|ERROR
+
 # Layout steps, a Tcl script each
 RUN_LAYOUT = $(LAYPNR) -exit
 
