@@ -76,3 +76,53 @@ proc save_stage {name} {
     write_def $build/$name.def
     puts "stage $name saved"
 }
+
+# Print and keep a stage's timing and size figures, by corner
+proc report_timing_figures {stage} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match sg13g2_fill* [$master getName]]} continue
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}]; incr cells }
+    }
+    set figures {}
+    foreach corner {slow fast} {
+        lappend figures setup_wns_${corner}_ns [format %.3f [worst_slack -max -corner $corner]] \
+            setup_tns_${corner}_ns [format %.3f [total_negative_slack -max -corner $corner]] \
+            hold_wns_${corner}_ns [format %.3f [worst_slack -min -corner $corner]] \
+            hold_tns_${corner}_ns [format %.3f [total_negative_slack -min -corner $corner]]
+    }
+    lappend figures cells $cells cell_area_um2 [format %.0f $cell_area] \
+        utilization_pct [format %.2f [expr {100 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]]
+    set channel [open $::build/reports/${stage}_figures.txt w]
+    foreach {label value} $figures {
+        puts $channel "$label $value"
+        puts "timing: $label $value"
+    }
+    close $channel
+}
+
+# Sum the overflow in a congestion report of the global router, which it writes only where there is some
+proc report_overflow {report} {
+    if {![file exists $report]} { return 0 }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set overflow 0
+    foreach {match count} [regexp -all -inline {congestion:(\d+)} $text] { incr overflow $count }
+    return $overflow
+}
+
+# Routing layers and the global router's capacity on each
+proc set_routing_capacity {} {
+    set_routing_layers -signal $::routing_layers -clock $::routing_layers
+    foreach {layer adjustment} $::layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}

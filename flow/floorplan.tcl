@@ -31,7 +31,13 @@ set die_height [expr {$core_height + 2 * $core_margin_y_um}]
 # Build rows and tracks
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x_um $core_margin_y_um [expr {$core_margin_x_um + $core_width}] [expr {$core_margin_y_um + $core_height}]]
-source $platform/make_tracks.tcl
+
+# Tracks on the cells' own grid of 0.48 um sites and 0.42 um pin rows, which the platform's tracks miss
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x_um -y_offset 0 -y_pitch $track_pitch_y_um
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Report the figures of the core as built
 set core [$block getCoreArea]

@@ -13,8 +13,10 @@ platform_or_kit = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)) $(KIT_SRAM)/$(1))
 TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 MACRO_LEFS = $(foreach m,$(SRAM_MASTERS),$(call platform_or_kit,lef/$(m).lef))
 MACRO_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(call platform_or_kit,lib/$(m)_slow_1p08V_125C.lib))
+MACRO_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(call platform_or_kit,lib/$(m)_fast_1p32V_m55C.lib))
 
 # Constraints
 SDC_FUNC = constraints/gannet_sfb_func.sdc
@@ -23,7 +25,7 @@ FLOW_COMMON = flow/settings.tcl flow/open.tcl flow/checks.tcl $(SDC_FILES)
 
 # Environment of every step
 FLOW_ENV = DESIGN=$(DESIGN) TAPS=$(TAPS) THREADS=$(THREADS) FLOW_BUILD=$(FLOW_BUILD) SDC_FUNC=$(SDC_FUNC) \
-           SLOW_LIB=$(SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+           SLOW_LIB=$(SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" FAST_LIB=$(FAST_LIB) MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
            MACRO_LEFS="$(MACRO_LEFS)" RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(FLOW_BUILD)/synth \
            SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SIGNOFF_SDC_DIR=/opt/signoff
 
@@ -39,11 +41,12 @@ endef
 define stage
 	@echo "stage $(2) from $(3)"
 	@$(FLOW_ENV) FLOW_FROM=$(3) $(RUN_LAYOUT) flow/$(1).tcl > $(FLOW_BUILD)/$(2).log 2>&1; status=$$?; \
-	grep -E '^(floorplan|macros|pins|scan|grid|place|timing|constraints|supply|stage)[: ]' $(FLOW_BUILD)/$(2).log | tail -n 40; \
+	grep -E '^(floorplan|macros|pins|scan|grid|place|clock|timing|constraints|supply|route|antenna|eco|final|stage)[: ]' $(FLOW_BUILD)/$(2).log | tail -n 40; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(FLOW_BUILD)/$(2).log; echo "stage $(2) failed"; fi; exit $$status
 endef
 
-.PHONY: FORCE synth floorplan macros pins scan_swap pdn global_place scan_stitch detail_place flow-gpl flow-place
+.PHONY: FORCE synth floorplan macros pins scan_swap pdn global_place scan_stitch detail_place clock_tree global_route \
+        detail_route eco final gds flow-gpl flow-place flow-final
 FORCE:
 
 # Synthesis
@@ -52,7 +55,7 @@ $(FLOW_BUILD)/synth.hash: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILE
 $(SYNTH_NETLIST): $(FLOW_BUILD)/synth.hash
 	@echo "synthesis of $(DESIGN) at TAPS=$(TAPS)"
 	@$(FLOW_ENV) $(RUN_SYNTH) > $(FLOW_BUILD)/synth.log 2>&1; status=$$?; \
-	grep -E 'FLOW-04[0-6]|ERROR' $(FLOW_BUILD)/synth.log; exit $$status
+	grep -E '$(SYNTH_SUMMARY)' $(FLOW_BUILD)/synth.log; exit $$status
 synth: $(SYNTH_NETLIST)
 
 # Layout
@@ -88,6 +91,39 @@ $(FLOW_BUILD)/8_detail_place.hash: $(FLOW_BUILD)/7_scan_stitch.odb flow/detail_p
 $(FLOW_BUILD)/8_detail_place.odb: $(FLOW_BUILD)/8_detail_place.hash
 	$(call stage,detail_place,8_detail_place,$(FLOW_BUILD)/7_scan_stitch.odb)
 
+$(FLOW_BUILD)/9_clock_tree.hash: $(FLOW_BUILD)/8_detail_place.odb flow/clock_tree.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+$(FLOW_BUILD)/9_clock_tree.odb: $(FLOW_BUILD)/9_clock_tree.hash
+	$(call stage,clock_tree,9_clock_tree,$(FLOW_BUILD)/8_detail_place.odb)
+
+$(FLOW_BUILD)/10_global_route.hash: $(FLOW_BUILD)/9_clock_tree.odb flow/global_route.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+$(FLOW_BUILD)/10_global_route.odb: $(FLOW_BUILD)/10_global_route.hash
+	$(call stage,global_route,10_global_route,$(FLOW_BUILD)/9_clock_tree.odb)
+
+$(FLOW_BUILD)/11_detail_route.hash: $(FLOW_BUILD)/10_global_route.odb flow/detail_route.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+$(FLOW_BUILD)/11_detail_route.odb: $(FLOW_BUILD)/11_detail_route.hash
+	$(call stage,detail_route,11_detail_route,$(FLOW_BUILD)/10_global_route.odb)
+
+$(FLOW_BUILD)/12_eco.hash: $(FLOW_BUILD)/11_detail_route.odb flow/eco.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+$(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/12_eco.hash
+	$(call stage,eco,12_eco,$(FLOW_BUILD)/11_detail_route.odb)
+
+$(FLOW_BUILD)/13_final.hash: $(FLOW_BUILD)/12_eco.odb flow/final.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+$(FLOW_BUILD)/13_final.odb: $(FLOW_BUILD)/13_final.hash
+	$(call stage,final,13_final,$(FLOW_BUILD)/12_eco.odb)
+
+# Layout of the cells and SRAMs merged under the final DEF
+RUN_GDS ?= klayout -zz
+FINAL_DIR = $(FLOW_BUILD)/final
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN).gds
+CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS = $(foreach m,$(SRAM_MASTERS),$(call platform_or_kit,gds/$(m).gds))
+$(FINAL_GDS): $(FLOW_BUILD)/13_final.odb flow/gds.py
+	@echo "stream $(FINAL_GDS)"
+	@$(RUN_GDS) -rd def_file=$(FINAL_DIR)/$(DESIGN).def -rd out=$@ -rd tech_lef=$(TECH_LEF) -rd cell_lef=$(CELL_LEF) \
+	    -rd macro_lefs="$(MACRO_LEFS)" -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -r flow/gds.py > $(FLOW_BUILD)/gds.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/gds.log; exit 1; }
+	@grep '^gds:' $(FLOW_BUILD)/gds.log
+
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 macros: $(FLOW_BUILD)/2_macros.odb
 pins: $(FLOW_BUILD)/3_pins.odb
@@ -96,10 +132,17 @@ pdn: $(FLOW_BUILD)/5_pdn.odb
 global_place: $(FLOW_BUILD)/6_global_place.odb
 scan_stitch: $(FLOW_BUILD)/7_scan_stitch.odb
 detail_place: $(FLOW_BUILD)/8_detail_place.odb
+clock_tree: $(FLOW_BUILD)/9_clock_tree.odb
+global_route: $(FLOW_BUILD)/10_global_route.odb
+detail_route: $(FLOW_BUILD)/11_detail_route.odb
+eco: $(FLOW_BUILD)/12_eco.odb
+final: $(FLOW_BUILD)/13_final.odb
+gds: $(FINAL_GDS)
 
 # The flow that CI runs, and the placed trial
 flow-gpl: global_place
 flow-place: detail_place
+flow-final: gds
 
 # Equivalence of the synthesized netlist and of the last netlist of the flow against the RTL
 EQUIVALENCE_STAGE ?= 8_detail_place
@@ -126,3 +169,28 @@ check-floorplan: $(FLOW_BUILD)/$(CHECK_STAGE).odb
 flow-ci: scan_stitch
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-floorplan CHECK_STAGE=7_scan_stitch
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equivalence-flow EQUIVALENCE_STAGE=7_scan_stitch
+
+# Insertion delay and skew of the sample clock at both corners, on placement wires or on the SPEF of each corner
+# (CORNER in CLOCK_SPEF stands for the corner's name)
+CLOCK_STAGE ?= 9_clock_tree
+CLOCK_SPEF ?=
+CLOCK_INSERTION_NS ?= 2.7
+CLOCK_SKEW_NS ?= 0.6
+.PHONY: check-clock
+check-clock: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
+	@status=0; for corner in slow fast; do \
+	    $(FLOW_ENV) CHECK_DEF=$(FLOW_BUILD)/$(CLOCK_STAGE).def CHECK_CORNER=$$corner CHECK_SPEF=$(CLOCK_SPEF) \
+	    CHECK_INSERTION_NS=$(CLOCK_INSERTION_NS) CHECK_SKEW_NS=$(CLOCK_SKEW_NS) \
+	    $(RUN_CHECK) scripts/check_clock.tcl > $(FLOW_BUILD)/check_clock_$$corner.log 2>&1 || status=1; \
+	    grep '^clock:' $(FLOW_BUILD)/check_clock_$$corner.log || tail -n 20 $(FLOW_BUILD)/check_clock_$$corner.log; \
+	done; exit $$status
+
+# Feed points of the drop analysis where the chip's TopMetal2 straps would cross the block's TopMetal1 stripes
+STRAP_PITCH_UM ?= 100
+STRAP_WIDTH_UM ?= 10
+.PHONY: power-sources
+power-sources: $(FLOW_BUILD)/13_final.odb
+	@$(FLOW_ENV) SOURCES_DEF=$(FINAL_DIR)/$(DESIGN).def SOURCES_OUT=$(FINAL_DIR)/power_sources.toml \
+	STRAP_PITCH_UM=$(STRAP_PITCH_UM) STRAP_WIDTH_UM=$(STRAP_WIDTH_UM) \
+	$(RUN_CHECK) scripts/power_sources.tcl > $(FLOW_BUILD)/power_sources.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/power_sources.log; exit 1; }
+	@grep '^power:' $(FLOW_BUILD)/power_sources.log

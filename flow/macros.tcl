@@ -81,20 +81,45 @@ set line_height [height_of [lindex $lines 0]]
 set stack_top [expr {$plan_y - [um $halo_um] - [um $output_region_um]}]
 set band [expr {($stack_top - $core_y0 - $count * $line_height - $backs * [um $back_to_back_um]) / $bands}]
 if {$band < 10 * $row_height} { error "macros: the tap bands are only [expr {double($band) / $dbu}] um high" }
+
+# Move a macro by whole rows until its pin edge lies just inside a gcell of the global router that the macro
+# barely enters: a bottom pin edge less than a micron below a line of the router's grid, a top pin edge less than a
+# micron above one. With the pin edge across the middle of a gcell the router saw too few Metal2 tracks into the
+# SRAM's pins. Steps are tried nearest first, among those that the caller allows.
+proc gcell_aligned {y pin_offset pins_on_top steps} {
+    set gcell [um $::gcell_um]
+    set near [um 1.0]
+    foreach rows $steps {
+        set offset [expr {($y + $rows * $::row_height + $pin_offset) % $gcell}]
+        set inside [expr {$pins_on_top ? $offset : $gcell - $offset}]
+        if {$inside > 0 && $inside <= $near} { return [expr {$y + $rows * $::row_height}] }
+    }
+    puts "macros: no row within reach puts the pin edge at [expr {double($y + $pin_offset) / $::dbu}] near a gcell line"
+    return $y
+}
+set upward {0 1}
+set either {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6}
+
 set y $core_y0
 for {set index 0} {$index < $count} {incr index} {
     set inst [lindex $lines $index]
     if {$index % 2 == 0} {
         set y [snap_y $y]
+        if {$index > 0} { set y [gcell_aligned $y $line_height 1 $upward] }
         put $inst $stack_x $y MX
         set y [expr {$y + $line_height + $band}]
     } else {
-        set y [snap_y $y 1]
+        set y [gcell_aligned [snap_y $y 1] 0 0 $either]
         put $inst $stack_x $y R0
         set y [expr {$y + $line_height + [um $back_to_back_um]}]
     }
 }
+set output_region [expr {double($plan_y - [um $halo_um] - [[[lindex $lines end] getBBox] yMax]) / $dbu}]
+puts [format "macros: output region %.2f um high" $output_region]
 puts [format "macros: tap bands %.2f um high" [expr {double($band) / $dbu}]]
+
+# Cut the rows under the macros and the row that touches each edge, or their Metal1 rails short to the macros
+cut_rows -halo_width_x $halo_um -halo_width_y 1.0
 
 # Keep-outs: a narrow one on the pin side for pin access and the capture rows, the halo elsewhere
 foreach inst [concat $frame_buffer $plan_table $lines] {
@@ -108,6 +133,26 @@ foreach inst [concat $frame_buffer $plan_table $lines] {
     set y1 [expr {min($core_y1, [$box yMax] + $above)}]
     odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
+
+# Keep cells out of the pocket beside the frame buffer and above a plan table in the column. It opens only on the
+# east corridor and the channel under the frame buffer, so logic placed there overflowed both at global routing.
+if {$plan_place eq "column"} {
+    set pocket_x0 [expr {[[$frame_buffer getBBox] xMax] + [um $halo_um]}]
+    set pocket_y0 [expr {[[$plan_table getBBox] yMax] + [um $halo_um]}]
+    odb::dbBlockage_create $block $pocket_x0 $pocket_y0 $core_x1 $core_y1
+    puts [format "macros: pocket %.2f x %.2f um kept free of cells" \
+        [expr {double($core_x1 - $pocket_x0) / $dbu}] [expr {double($core_y1 - $pocket_y0) / $dbu}]]
+}
+
+# Leave the corridor along the west ends of the delay lines and the plan table to the FFT write bus, the broadcast
+# controls and the register file's nets, which all pass there. A soft blockage keeps the placer out and lets repair
+# buffers in; filled with logic, the corridor overflowed at global routing.
+set corridor_x1 [expr {$stack_x - [um $halo_um]}]
+set corridor_x0 [expr {$corridor_x1 - [um $west_corridor_um]}]
+set corridor_y1 [expr {min($core_y1, [[$plan_table getBBox] yMax] + [um $halo_um])}]
+set corridor [odb::dbBlockage_create $block $corridor_x0 $core_y0 $corridor_x1 $corridor_y1]
+$corridor setSoft
+puts [format "macros: corridor %.2f um wide west of the delay lines" [expr {double($corridor_x1 - $corridor_x0) / $dbu}]]
 
 check_macros
 save_stage 2_macros

@@ -3,10 +3,15 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 set_thread_count $threads
 
-# Libraries
-read_liberty $slow_lib
+# Libraries at the slow and the fast corner
+define_corners slow fast
+read_liberty -corner slow $slow_lib
 foreach lib $macro_slow_libs {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+}
+read_liberty -corner fast $fast_lib
+foreach lib $macro_fast_libs {
+    read_liberty -corner fast $lib
 }
 
 # Design, from the netlist or from the previous stage

@@ -14,7 +14,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width 5.0 -pitch 75.6 -offset 20.0 -extend_to_boundary
-add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
+# Join the rails to the stripes with stacks two cuts wide. Full-width stacks under each stripe took about ten
+# Metal2 and Metal4 tracks at every rail, and the global router overflowed under the stripes.
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer] -max_columns 2
 
 # Supply windows of an SRAM pin on Metal4, as a list of y ranges in the master's own frame
 proc windows {master pin} {

@@ -9,6 +9,8 @@ set cell_lef $::env(CELL_LEF)
 set macro_lefs $::env(MACRO_LEFS)
 set slow_lib $::env(SLOW_LIB)
 set macro_slow_libs $::env(MACRO_SLOW_LIBS)
+set fast_lib $::env(FAST_LIB)
+set macro_fast_libs $::env(MACRO_FAST_LIBS)
 set func_sdc $::env(SDC_FUNC)
 set threads $::env(THREADS)
 
@@ -19,15 +21,19 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # Floorplan
 set target_utilization 0.54
 set aspect_ratio 1.3
+set track_pitch_x_um 0.48
+set track_pitch_y_um 0.42
 
 # Macros
 set halo_um 10.0
-set pin_halo_um 3.78
-set stack_end_corridor_um 40.0
+set pin_halo_um 7.56
+set stack_end_corridor_um 70.0
+set west_corridor_um 20.0
 set back_to_back_um 7.56
 set output_region_um 110.0
 set plan_row_min_core_um 1510.0
-set plan_row_channel_um 20.0
+set plan_row_channel_um 40.0
+set gcell_um 7.2
 
 # Pins
 set pin_corner_span_um 300.0
@@ -38,5 +44,17 @@ set strap_layer TopMetal1
 # Scan
 set sample_chains 8
 
+# Clock tree
+set clock_trunk_buffer sg13g2_buf_16
+set clock_trunk_step_um 240.0
+set clock_cluster_size 8
+set clock_max_skew_ns 0.25
+
+# Timing repair
+set hold_margin_ns 0.1
+
 # Routing
 set routing_layers Metal2-Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

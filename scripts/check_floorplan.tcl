@@ -100,6 +100,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     set box [$inst getBBox]
     foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
         set keep [$blockage getBBox]
         if {[$box xMin] < [$keep xMax] && [$box xMax] > [$keep xMin] && [$box yMin] < [$keep yMax] && [$box yMax] > [$keep yMin]} {
             incr intruders
@@ -203,7 +204,7 @@ proc next_flop {net} {
             foreach iterm [$wire getITerms] {
                 set inst [$iterm getInst]
                 if {[[$iterm getMTerm] getName] eq "SCD"} { return $inst }
-                if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} continue
+                if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$} [[$inst getMaster] getName]]} continue
                 foreach output [$inst getITerms] { if {[$output isOutputSignal]} { lappend ahead [$output getNet] } }
             }
         }
@@ -224,13 +225,13 @@ for {set index 0} {$index <= $sample_chains} {incr index} {
     }
     set reaches 0
     set front [list $net]
-    for {set depth 0} {$depth < 4 && !$reaches} {incr depth} {
+    for {set depth 0} {$depth < 8 && !$reaches} {incr depth} {
         set ahead {}
         foreach wire $front {
             foreach bterm [$wire getBTerms] { if {[$bterm getName] eq "scan_out\[$index\]"} { set reaches 1 } }
             foreach iterm [$wire getITerms] {
                 set inst [$iterm getInst]
-                if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} continue
+                if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf_\d+|inv_\d+|dlygate4sd\d_1)$} [[$inst getMaster] getName]]} continue
                 foreach output [$inst getITerms] { if {[$output isOutputSignal]} { lappend ahead [$output getNet] } }
             }
         }

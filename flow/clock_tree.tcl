@@ -1,0 +1,110 @@
+# Clock tree
+source [file join [file dirname [info script]] open.tcl]
+set db [ord::get_db]
+set core [$block getCoreArea]
+proc um {value} { expr {double($value) / $::dbu} }
+
+# Sinks of a net, without its driver
+proc loads_of {net} {
+    lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }
+}
+
+# Clock port and its pin on the south edge
+set clock_port [$block findBTerm clk]
+set root_net [$clock_port getNet]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [$core yMin]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+
+# Trunk buffers along the way from the pin to the middle of the core, an even step apart
+set length [expr {abs($middle_x - $pin_x) + abs($middle_y - $pin_y)}]
+set stages [expr {max(2, int(ceil([um $length] / $clock_trunk_step_um)))}]
+set sinks [loads_of $root_net]
+set net $root_net
+for {set index 1} {$index <= $stages} {incr index} {
+    set share [expr {double($index) / $stages}]
+    set x [expr {round($pin_x + $share * ($middle_x - $pin_x))}]
+    set y [expr {round($pin_y + $share * ($middle_y - $pin_y))}]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_trunk_buffer] clock_trunk_buffer_$index]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clock_trunk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: trunk buffer %d at %.1f %.1f" $index [um $x] [um $y]]
+}
+set tap_net $net
+
+# Hang every sink of the port on the tap, the SRAM clock pins among the registers
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $tap_net
+}
+puts "clock: [llength $sinks] sinks moved to the tap [$tap_net getName] in the middle of the core"
+global_connect
+detailed_placement
+
+# Keep the trunk as placed through the tree and the repairs
+set trunk_cells {}
+for {set index 1} {$index <= $stages} {incr index} {
+    set buffer [$block findInst clock_trunk_buffer_$index]
+    $buffer setPlacementStatus FIRM
+    lappend trunk_cells $buffer
+}
+set_dont_touch [get_cells clock_trunk_buffer_*]
+for {set index 1} {$index < $stages} {incr index} {
+    set_dont_touch [get_nets clock_trunk_$index]
+}
+
+# Trees below each clock gate first, so that the tree below the tap sees their insertion delay and balances the
+# gated registers against the free ones and the SRAMs
+set gated_nets {}
+foreach iterm [loads_of $tap_net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} { lappend gated_nets [$gated getName] }
+}
+puts "clock: trees below [llength $gated_nets] clock gates"
+clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew_ns
+
+# Then the tree below the tap and the ring clock's tree; the kit's fanout limit of 8 binds the leaves as well
+clock_tree_synthesis -clk_nets [list [$tap_net getName] [[[$block findBTerm ring_clk] getNet] getName]] \
+    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew_ns
+
+detailed_placement
+
+# Time with the built tree, then repair setup and hold
+set ::clock_tree_built 1
+read_constraints $func_sdc
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# Hold into the SRAMs needs margin that placement estimates do not show.
+repair_timing -hold -hold_margin $hold_margin_ns
+detailed_placement
+check_placement -verbose
+foreach buffer $trunk_cells { $buffer setPlacementStatus PLACED }
+
+# Stop on a gap in the constraints, a macro off its grid or an open supply pin
+global_connect
+check_constrained $build/9_clock_tree.check_setup.txt
+check_macros
+check_supplies
+
+# Figures
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+report_clock_latency > $reports/9_clock_latency.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} > $reports/9_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/9_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_electrical.txt
+report_timing_figures 9_clock_tree
+
+save_stage 9_clock_tree
+write_verilog $build/9_clock_tree.v

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Setup and hold
+are at the slow corner unless a second hold figure (fast corner) is given.
+Figures before the clock tree use ideal clocks and placement wires, those of
+the final stage the flow's own extraction, and those of a sign-off run its own
+extraction at its worst mode and corner. Area is the standard cells' area with
+the utilization of the core, macros included.
+
+=====================================  ===============  =========  =======  ===============  ========  =======  ======================
+Run                                    Stage reached    WNS (ns)   TNS      Hold (ns)        Overflow  DRC      Area (um2)
+=====================================  ===============  =========  =======  ===============  ========  =======  ======================
+``001_tap_count``, TAPS 3 to 5         synthesis        n/a        n/a      n/a              n/a       n/a      897,742 at TAPS=3
+``002_first_placement``, TAPS=4        8_detail_place   +0.825     0        -0.705           359       n/a      658,879 (60.17%)
+``003_control_placement``, pinned      global route     +0.13      n/a      n/a              2,012     n/a      n/a
+``004_three_tap_congestion``, first    8_detail_place   +1.121     0        -0.710           2,555     n/a      614,445 (60.33%)
+``004_three_tap_congestion``, fixed    8_detail_place   +0.853     0        -0.709           0         n/a      619,480 (60.63%)
+``005_clock_tree``                     9_clock_tree     +0.742     0        +0.185, +0.100   n/a       n/a      651,221 (62.49%)
+``006_first_route``                    12_final, GDS    +0.566     0        +0.098, +0.088   0         0        658,166 (62.91%)
+``008_first_signoff``, of 006          sign-off         -0.725     -7.93    +0.167, +0.082   0         0        658,166 (62.91%)
+``007_reset_eco``                      13_final, GDS    +0.564     0        +0.098, +0.088   0         0        658,678 (62.94%)
+``009_signoff_after_eco``, of 007      sign-off         +0.331     0        +0.167, +0.084   0         0        658,678 (62.94%)
+=====================================  ===============  =========  =======  ===============  ========  =======  ======================
