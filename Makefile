@@ -32,7 +32,7 @@ bench:
 # Sign-off groups that need only the sources
 function:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps of the placed design
 early: $(FLOW_BUILD)/7_scan_stitch.odb
@@ -51,3 +51,36 @@ SCAN_STAGE ?= 8_detail_place
 .PHONY: scan-shift
 scan-shift: $(FLOW_BUILD)/$(SCAN_STAGE).odb
 	$(RUN_SCAN_SHIFT) $(FLOW_BUILD)/$(SCAN_STAGE).v $(FLOW_BUILD)/scan_chains.txt build/scan_shift
+
+# Hand-off views from the routed database, one session for each corner
+HANDOFF_DIR = $(FLOW_BUILD)/handoff
+.PHONY: handoff
+handoff: $(FINAL_GDS) flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@for corner in slow fast; do \
+	  $(FLOW_ENV) FLOW_FROM=$(FLOW_BUILD)/13_final.odb HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(RUN_LAYOUT) flow/handoff.tcl > $(FLOW_BUILD)/handoff_$$corner.log 2>&1 \
+	    || { tail -n 20 $(FLOW_BUILD)/handoff_$$corner.log; exit 1; }; \
+	  grep '^handoff:' $(FLOW_BUILD)/handoff_$$corner.log; \
+	done
+	@cp $(FINAL_GDS) constraints/gannet_sfb_func.sdc constraints/gannet_sfb_shift.sdc \
+	    constraints/gannet_sfb_interface.sdc $(HANDOFF_DIR)/
+	@echo "handoff: GDS and constraints copied to $(HANDOFF_DIR)"
+
+# Own checks on the routed block
+.PHONY: own-checks
+own-checks: $(FLOW_BUILD)/13_final.odb
+	@status=0; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=13_final || status=1; \
+	$(MAKE) --no-print-directory check-clock CLOCK_STAGE=13_final || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=13_final || status=1; \
+	exit $$status
+
+# The whole flow from a clean checkout, the hand-off views, the full sign-off run and the own checks
+.PHONY: signoff
+signoff: handoff power-sources
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -63,8 +63,13 @@ Power
 The block's supply pins are the TopMetal1 stripes ``VDD`` and ``VSS``, which
 run north and south over the whole core. TopMetal2 belongs to the chip, and
 its straps must cross the TopMetal1 stripes and connect to them by vias. The
-specification allows a static drop of 3% on each rail, which covers the block
-and its feed together.
+block's drop was analysed with TopMetal2 straps 10 um wide running east and
+west, 100 um apart for each net, with the ``VSS`` straps halfway between the
+``VDD`` straps, fed where they cross the stripes. At that pitch the static
+drop inside the block is 1.5 mV (0.13%) at 26 mW, in the sign-off run of the
+routed block. The specification allows 3% on each rail for the block and its
+feed together, so the chip's grid may take the rest. A coarser strap pitch
+raises the block's share, and must be analysed again.
 
 Scan
 ----
