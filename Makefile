@@ -48,9 +48,10 @@ four-state:
 
 # Scan shift through every chain of the placed netlist
 SCAN_STAGE ?= 8_detail_place
+SCAN_NETLIST ?= $(FLOW_BUILD)/$(SCAN_STAGE).v
 .PHONY: scan-shift
 scan-shift: $(FLOW_BUILD)/$(SCAN_STAGE).odb
-	$(RUN_SCAN_SHIFT) $(FLOW_BUILD)/$(SCAN_STAGE).v $(FLOW_BUILD)/scan_chains.txt build/scan_shift
+	$(RUN_SCAN_SHIFT) $(SCAN_NETLIST) $(FLOW_BUILD)/scan_chains.txt build/scan_shift
 
 # Hand-off views from the routed database, one session for each corner
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
@@ -72,8 +73,8 @@ handoff: $(FINAL_GDS) flow/handoff.tcl
 own-checks: $(FLOW_BUILD)/13_final.odb
 	@status=0; \
 	$(MAKE) --no-print-directory four-state || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=13_final || status=1; \
-	$(MAKE) --no-print-directory check-clock CLOCK_STAGE=13_final || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=13_final SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
+	$(MAKE) --no-print-directory check-clock CLOCK_STAGE=13_final CLOCK_SPEF=$(FINAL_DIR)/$(DESIGN).spef || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=13_final || status=1; \
 	exit $$status
 
