@@ -26,7 +26,7 @@ Findings on the first plan
      - high
      - The strobe only arms the switch. The marker word with the switch flag
        applies it, so the switching instant rides with the data (see DR-11).
-     - ``stalls`` runs, seeds 1 to 3, with strobes placed by input-word
+     - ``stalls`` runs, seeds 1 to 4, with strobes placed by input-word
        position up to two words before the flagged marker and on it
    * - DR-2
      - Start-up frames from unwritten frame-buffer slots entered the filter
