@@ -21,4 +21,5 @@ Run                                    Stage reached    WNS (ns)   TNS      Hold
 ``008_first_signoff``, of 006          sign-off         -0.725     -7.93    +0.167, +0.082   0         0        658,166 (62.91%)
 ``007_reset_eco``                      13_final, GDS    +0.564     0        +0.098, +0.088   0         0        658,678 (62.94%)
 ``009_signoff_after_eco``, of 007      sign-off         +0.331     0        +0.167, +0.084   0         0        658,678 (62.94%)
+``010_clean_signoff``, clean clone     sign-off         +0.331     0        +0.167, +0.084   0         0        658,678 (62.94%)
 =====================================  ===============  =========  =======  ===============  ========  =======  ======================
