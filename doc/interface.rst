@@ -126,6 +126,12 @@ completes a realignment is counted in ``REALIGN`` only. Bit 30 has no effect
 on a word without bit 31, and the marker taken after a realignment hold may
 take a switch.
 
+A framing error can meet a switching instant. A flagged marker that is lost
+(its word arrives at position 0 without bit 31) takes no switch, and an armed
+switch waits for the next flagged marker. A flagged marker off position 0 is
+a normal word, unless it completes a realignment, in which case it opens the
+next frame and takes the switch as any flagged marker would.
+
 The frame buffer holds four frame slots. Frame *f* is written to slot
 *f* mod 4 and read one frame later. Each slot has a written flag, cleared by
 reset and set when position 0 of a frame is written into it. A frame read

@@ -58,6 +58,9 @@ recorded ones (`runs/010_clean_signoff.rst`). Its own checks passed once the
 Makefile of commit 039b583 pointed the scan shift at the final netlist. The
 figures in the table come from these two runs, which produced the same layout.
 
+The block is one flat level, so flat timing across a hierarchy does not
+apply: the sign-off run times the whole layout at once.
+
 The RTL is frozen at the tag `rtl-freeze` (commit b0ed7cc), and no RTL file
 has changed since the layout of run 007 was built. The frozen outline is a die of
 1491.36 x 1156.68 um (1,725,026 um2) and a core of 1471.20 x 1134.00 um
