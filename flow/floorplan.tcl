@@ -16,21 +16,24 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for the starting utilization, on whole sites and rows
+# Frozen outline, on whole sites and rows
 set site [[[ord::get_db] findMaster sg13g2_inv_1] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
-set core_margin_x_um 10.08
-set core_margin_y_um 11.34
-set die_width [expr {$core_width + 2 * $core_margin_x_um}]
-set die_height [expr {$core_height + 2 * $core_margin_y_um}]
+foreach {label value step} [list core_width_um $core_width_um $site_width core_height_um $core_height_um $row_height] {
+    set steps [expr {$value / $step}]
+    if {abs($steps - round($steps)) > 1e-6} { error "floorplan: $label $value is not a whole number of $step um" }
+}
+if {abs($core_width_um + 2 * $core_margin_x_um - $die_width_um) > 1e-6 ||
+    abs($core_height_um + 2 * $core_margin_y_um - $die_height_um) > 1e-6} {
+    error "floorplan: core and margins do not fill the die"
+}
+set die_width $die_width_um
+set die_height $die_height_um
 
 # Build rows and tracks
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin_x_um $core_margin_y_um [expr {$core_margin_x_um + $core_width}] [expr {$core_margin_y_um + $core_height}]]
+    -core_area [list $core_margin_x_um $core_margin_y_um [expr {$core_margin_x_um + $core_width_um}] [expr {$core_margin_y_um + $core_height_um}]]
 
 # Tracks on the cells' own grid of 0.48 um sites and 0.42 um pin rows, which the platform's tracks miss
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

@@ -19,8 +19,16 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
               sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
 
 # Floorplan
+# The outline is frozen. The figures come from 54% starting utilization at 1.3:1, as the specification derives
+# them, and stay fixed however the netlist moves.
 set target_utilization 0.54
 set aspect_ratio 1.3
+set die_width_um 1491.36
+set die_height_um 1156.68
+set core_margin_x_um 10.08
+set core_margin_y_um 11.34
+set core_width_um 1471.20
+set core_height_um 1134.00
 set track_pitch_x_um 0.48
 set track_pitch_y_um 0.42
 

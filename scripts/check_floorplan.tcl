@@ -37,6 +37,17 @@ verdict utilization [near $start $target_utilization 0.01] \
 set ratio [expr {double([$core dx]) / [$core dy]}]
 verdict outline [near $ratio $aspect_ratio 0.01] [format "core %s x %s um, %.3f:1 wide" [um [$core dx]] [um [$core dy]] $ratio]
 
+# Frozen die and core, to the database unit
+set want_die [lmap value [list 0 0 $die_width_um $die_height_um] { expr {round($value * $dbu)} }]
+set want_core [lmap value [list $core_margin_x_um $core_margin_y_um [expr {$core_margin_x_um + $core_width_um}] \
+    [expr {$core_margin_y_um + $core_height_um}]] { expr {round($value * $dbu)} }]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+verdict frozen_die [expr {$die_box eq $want_die}] \
+    "die [join [lmap value $die_box { um $value }]] um, frozen [join [lmap value $want_die { um $value }]] um"
+verdict frozen_core [expr {$core_box eq $want_core}] \
+    "core [join [lmap value $core_box { um $value }]] um, frozen [join [lmap value $want_core { um $value }]] um"
+
 # Macros by the plan
 set lines {}
 foreach inst [$block getInsts] {

@@ -94,3 +94,9 @@ min = 1.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 220
+
+# Frozen outline: 1491.36 x 1156.68 um die (core 1471.20 x 1134.00 um, 1.3:1 at 54% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 1724900
+max = 1725150
