@@ -21,6 +21,10 @@ SYNTH_SUMMARY = FLOW-04[0-6]|ERROR
 # Layout steps, a Tcl script each
 RUN_LAYOUT = $(LAYPNR) -exit
 
+# Extraction of a routed layout. The router's own extractor gives about 4% more wire capacitance than the one
+# that sign-off runs, so the flow's routed slack would miss sign-off's by about 40 ps.
+RUN_EXTRACT = $(OPENROAD) -no_init -exit
+
 # Pictures
 RUN_PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
 
