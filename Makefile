@@ -74,7 +74,7 @@ own-checks: $(FLOW_BUILD)/13_final.odb
 	@status=0; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=13_final SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
-	$(MAKE) --no-print-directory check-clock CLOCK_STAGE=13_final CLOCK_SPEF=$(FINAL_DIR)/$(DESIGN).spef || status=1; \
+	$(MAKE) --no-print-directory check-clock CLOCK_STAGE=13_final CLOCK_SPEF=$(FINAL_DIR)/$(DESIGN)_CORNER.spef || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=13_final || status=1; \
 	exit $$status
 

@@ -1,14 +1,33 @@
 # Flow checks that stop a stage
+set flow_dir [file dirname [file normalize [info script]]]
 
-# Read an SDC and stop on a name or an exception that matches nothing
-proc read_constraints {sdc} {
-    sta::with_output_to_variable text { read_sdc $sdc }
+# Read a mode's SDC and stop on a name or an exception that matches nothing
+proc read_constraints {mode sdc} {
+    sta::with_output_to_variable text { read_sdc -mode $mode $sdc }
     puts -nonewline $text
     set misses [regexp -all -line -inline {^.*(STA-036[0-9]|STA-0471|not found|does nothing).*$} $text]
     if {[llength $misses]} {
         error "constraints: [llength $misses] lines of $sdc match nothing"
     }
 }
+
+# Time both modes at both corners. The functional mode takes the corners' own scenes, slow and fast, and scan
+# shift gets two more, so that every repair also meets the shift mode's checks.
+proc read_modes {} {
+    read_constraints func $::func_sdc
+    read_constraints shift $::shift_sdc
+    set names [lmap scene [sta::scenes] { $scene name }]
+    if {"shift_slow" ni $names} {
+        define_scene shift_slow -mode shift -liberty [concat $::slow_lib $::macro_slow_libs]
+        define_scene shift_fast -mode shift -liberty [concat $::fast_lib $::macro_fast_libs]
+    }
+    set_mode func
+}
+
+# Mode and corner of each scene
+set scene_names {slow fast shift_slow shift_fast}
+set scene_modes {slow func fast func shift_slow shift shift_fast shift}
+set scene_corners {slow slow fast fast shift_slow slow shift_fast fast}
 
 # Stop on an endpoint that no constraint times
 proc check_constrained {report} {
@@ -77,7 +96,7 @@ proc save_stage {name} {
     puts "stage $name saved"
 }
 
-# Print and keep a stage's timing and size figures, by corner
+# Print and keep a stage's timing and size figures, by mode and corner
 proc report_timing_figures {stage} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -92,11 +111,12 @@ proc report_timing_figures {stage} {
         if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}]; incr cells }
     }
     set figures {}
-    foreach corner {slow fast} {
-        lappend figures setup_wns_${corner}_ns [format %.3f [worst_slack -max -corner $corner]] \
-            setup_tns_${corner}_ns [format %.3f [total_negative_slack -max -corner $corner]] \
-            hold_wns_${corner}_ns [format %.3f [worst_slack -min -corner $corner]] \
-            hold_tns_${corner}_ns [format %.3f [total_negative_slack -min -corner $corner]]
+    foreach scene $::scene_names {
+        set label [dict get $::scene_modes $scene]_[dict get $::scene_corners $scene]
+        lappend figures setup_wns_${label}_ns [format %.3f [worst_slack -max -scene $scene]] \
+            setup_tns_${label}_ns [format %.3f [total_negative_slack -max -scene $scene]] \
+            hold_wns_${label}_ns [format %.3f [worst_slack -min -scene $scene]] \
+            hold_tns_${label}_ns [format %.3f [total_negative_slack -min -scene $scene]]
     }
     lappend figures cells $cells cell_area_um2 [format %.0f $cell_area] \
         utilization_pct [format %.2f [expr {100 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]]
@@ -125,4 +145,32 @@ proc set_routing_capacity {} {
     foreach {layer adjustment} $::layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
+}
+
+# Extract a routed layout from its DEF in a separate session, and time every scene on its corner's copy
+proc extract_corners {def spef} {
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    set log [file rootname $spef]_extract.log
+    if {[catch {exec {*}$::env(RUN_EXTRACT) [file join $::flow_dir extract.tcl] > $log 2>@1} message]} {
+        error "extract: extraction of $def failed, see $log"
+    }
+    foreach scene $::scene_names {
+        read_spef -corner $scene [file rootname $spef]_[dict get $::scene_corners $scene].spef
+    }
+    puts "extract: every scene timed on [file rootname $spef]_*.spef"
+}
+
+# Worst setup and hold slack of every scene, and the scenes that miss
+proc timing_misses {} {
+    set misses {}
+    foreach scene $::scene_names {
+        set label "[dict get $::scene_modes $scene] [dict get $::scene_corners $scene]"
+        foreach {side check} {max setup min hold} {
+            set slack [worst_slack -$side -scene $scene]
+            puts [format "timing: %-5s %-11s worst slack %.3f ns" $check $label $slack]
+            if {$slack < 0} { lappend misses [list $scene $check $slack] }
+        }
+    }
+    return $misses
 }

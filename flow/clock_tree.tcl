@@ -79,7 +79,7 @@ detailed_placement
 
 # Time with the built tree, then repair setup and hold
 set ::clock_tree_built 1
-read_constraints $func_sdc
+read_modes
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

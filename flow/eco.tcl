@@ -1,86 +1,67 @@
-# Reset tree ECO on the routed layout
+# Timing ECO on the routed layout
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] open.tcl]
 set reports $build/reports
-file mkdir $reports
-set shift_sdc [file join [file dirname $func_sdc] gannet_sfb_shift.sdc]
-estimate_parasitics -global_routing
-
-# Walk back from a reset pin through buffers to the gate that drives the reset tree
-proc tree_root {iterm} {
-    set net [$iterm getNet]
-    while {1} {
-        set driver ""
-        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
-        if {$driver eq "" || ![regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]} { return $net }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-}
-
-# The buffers that repair strung below a root net
-proc tree_buffers {root} {
-    set found {}
-    set front [list $root]
-    while {[llength $front]} {
-        set ahead {}
-        foreach net $front {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} continue
-                set inst [$iterm getInst]
-                if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} continue
-                lappend found [$inst getName]
-                lappend ahead [[$inst findITerm X] getNet]
-            }
-        }
-        set front $ahead
-    }
-    return $found
-}
-
-# In shift mode the test mode bypasses the ring's reset synchronizer, so the port reaches every ring register
-# within the reset's 7.27 ns bound. Repair had strung the reset through a chain of 36 buffers, since in the
-# functional mode it has the ring clock's 50 ns. Take the chain out and buffer the reset again as a tree.
-set probe [[$block findInst {u_ring.last_data[56]$_DFFE_PP0P_}] findITerm RESET_B]
-set root [tree_root $probe]
-set chain [tree_buffers $root]
-puts "eco: [llength $chain] buffers below [$root getName]"
-if {![llength $chain]} { error "eco: no buffers found below the ring reset" }
-
-remove_fillers
-global_route -start_incremental
-remove_buffers {*}$chain
-repair_design
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $hold_margin_ns
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
-
-# Route what changed, and fill again
+set eco $build/eco
+file mkdir $reports $eco
 lassign [split $routing_layers -] bottom_layer top_layer
-file delete -force $reports/12_eco_drc.rpt
-detailed_route -output_drc $reports/12_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -verbose 1
-set markers 0
-if {[file exists $reports/12_eco_drc.rpt]} {
-    set channel [open $reports/12_eco_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
-puts "route: $markers markers left by the router"
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-set antennas [check_antennas -report_file $reports/12_antenna.txt]
-puts "antenna: $antennas nets break the antenna rules"
-check_supplies
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : $eco_rounds}]
 
-# Figures of the reset in shift mode, then of the functional mode
-read_constraints $shift_sdc
-estimate_parasitics -global_routing
-report_checks -path_delay max -through [get_pins {u_ring.last_data[56]$_DFFE_PP0P_/RESET_B}] > $reports/12_eco_reset_shift.txt
-puts [format "timing: shift mode reset slack %.3f ns" [worst_slack -max]]
-read_constraints $func_sdc
+# Extract and time every mode and corner, repair what misses on the routed database, route it again, and repeat.
+# Whatever still misses after the last round stops the flow.
+for {set round 0} {1} {incr round} {
+    write_def $eco/round_$round.def
+    extract_corners $eco/round_$round.def $eco/round_$round.spef
+    set misses [timing_misses]
+    if {![llength $misses]} {
+        puts "eco: round $round, every mode and corner meets setup and hold"
+        break
+    }
+    foreach miss $misses {
+        lassign $miss scene check slack
+        set side [expr {$check eq "setup" ? "max" : "min"}]
+        report_checks -path_delay $side -scenes $scene -slack_max 0 -group_path_count 20 -format end \
+            > $reports/12_eco_round_${round}_${scene}_$check.txt
+    }
+    if {$round >= $rounds} {
+        error "eco: [llength $misses] scene checks still miss after $rounds rounds: $misses"
+    }
+    puts "eco: round [expr {$round + 1}] repairs [llength $misses] scene checks: $misses"
+
+    # Repair on the extracted wires, then legalize the changed cells
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin_ns
+    repair_timing -hold -hold_margin $eco_hold_margin_ns
+    detailed_placement
+    global_route -end_incremental
+    check_placement -verbose
+
+    # Route what changed, and fill again
+    file delete -force $reports/12_eco_drc.rpt
+    detailed_route -output_drc $reports/12_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -verbose 1
+    set markers 0
+    if {[file exists $reports/12_eco_drc.rpt]} {
+        set channel [open $reports/12_eco_drc.rpt]
+        set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+        close $channel
+    }
+    puts "route: $markers markers left by the router"
+    if {$markers} { error "route: the ECO route left $markers markers, see $reports/12_eco_drc.rpt" }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    set antennas [check_antennas -report_file $reports/12_antenna.txt]
+    puts "antenna: $antennas nets break the antenna rules"
+    if {$antennas} { error "antenna: $antennas nets break the antenna rules after the ECO route" }
+    check_supplies
+}
+
+# Figures on the extracted wires
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} > $reports/12_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/12_hold_paths.txt
 report_timing_figures 12_eco
 
 save_stage 12_eco

@@ -20,13 +20,14 @@ MACRO_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(call platform_or_kit,lib/$(m)_fa
 
 # Constraints
 SDC_FUNC = constraints/gannet_sfb_func.sdc
-SDC_FILES = $(SDC_FUNC) constraints/gannet_sfb_shift.sdc constraints/gannet_sfb_interface.sdc
+SDC_SHIFT = constraints/gannet_sfb_shift.sdc
+SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/gannet_sfb_interface.sdc
 FLOW_COMMON = flow/settings.tcl flow/open.tcl flow/checks.tcl $(SDC_FILES)
 
 # Environment of every step
-FLOW_ENV = DESIGN=$(DESIGN) TAPS=$(TAPS) THREADS=$(THREADS) FLOW_BUILD=$(FLOW_BUILD) SDC_FUNC=$(SDC_FUNC) \
+FLOW_ENV = DESIGN=$(DESIGN) TAPS=$(TAPS) THREADS=$(THREADS) FLOW_BUILD=$(FLOW_BUILD) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
            SLOW_LIB=$(SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" FAST_LIB=$(FAST_LIB) MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-           MACRO_LEFS="$(MACRO_LEFS)" RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(FLOW_BUILD)/synth \
+           MACRO_LEFS="$(MACRO_LEFS)" RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(FLOW_BUILD)/synth RUN_EXTRACT="$(RUN_EXTRACT)" \
            SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SIGNOFF_SDC_DIR=/opt/signoff
 
 # Rewrite a stage's digest only when the content of its inputs or settings changed. The stage's database depends
@@ -41,7 +42,7 @@ endef
 define stage
 	@echo "stage $(2) from $(3)"
 	@$(FLOW_ENV) FLOW_FROM=$(3) $(RUN_LAYOUT) flow/$(1).tcl > $(FLOW_BUILD)/$(2).log 2>&1; status=$$?; \
-	grep -E '^(floorplan|macros|pins|scan|grid|place|clock|timing|constraints|supply|route|antenna|eco|final|stage)[: ]' $(FLOW_BUILD)/$(2).log | tail -n 40; \
+	grep -E '^(floorplan|macros|pins|scan|grid|place|clock|timing|constraints|supply|route|antenna|eco|extract|final|stage)[: ]' $(FLOW_BUILD)/$(2).log | tail -n 40; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(FLOW_BUILD)/$(2).log; echo "stage $(2) failed"; fi; exit $$status
 endef
 
@@ -103,11 +104,11 @@ $(FLOW_BUILD)/11_detail_route.hash: $(FLOW_BUILD)/10_global_route.odb flow/detai
 $(FLOW_BUILD)/11_detail_route.odb: $(FLOW_BUILD)/11_detail_route.hash
 	$(call stage,detail_route,11_detail_route,$(FLOW_BUILD)/10_global_route.odb)
 
-$(FLOW_BUILD)/12_eco.hash: $(FLOW_BUILD)/11_detail_route.odb flow/eco.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+$(FLOW_BUILD)/12_eco.hash: $(FLOW_BUILD)/11_detail_route.odb flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) FORCE ; $(stamp)
 $(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/12_eco.hash
 	$(call stage,eco,12_eco,$(FLOW_BUILD)/11_detail_route.odb)
 
-$(FLOW_BUILD)/13_final.hash: $(FLOW_BUILD)/12_eco.odb flow/final.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+$(FLOW_BUILD)/13_final.hash: $(FLOW_BUILD)/12_eco.odb flow/final.tcl flow/extract.tcl $(FLOW_COMMON) FORCE ; $(stamp)
 $(FLOW_BUILD)/13_final.odb: $(FLOW_BUILD)/13_final.hash
 	$(call stage,final,13_final,$(FLOW_BUILD)/12_eco.odb)
 

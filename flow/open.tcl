@@ -31,7 +31,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# Constraints, wires and cells
-read_constraints $func_sdc
+# Constraints of both modes, wires and cells
+read_modes
 source $platform/setRC.tcl
 set_dont_use $dont_use

@@ -12,6 +12,7 @@ set macro_slow_libs $::env(MACRO_SLOW_LIBS)
 set fast_lib $::env(FAST_LIB)
 set macro_fast_libs $::env(MACRO_FAST_LIBS)
 set func_sdc $::env(SDC_FUNC)
+set shift_sdc $::env(SDC_SHIFT)
 set threads $::env(THREADS)
 
 # Cells that layout steps may not add
@@ -60,6 +61,18 @@ set clock_max_skew_ns 0.25
 
 # Timing repair
 set hold_margin_ns 0.1
+
+# Extraction
+# Sign-off extracts with the platform's rules and the technology LEF's cut resistances, then times the slow
+# corner with 12% more capacitance than nominal and the fast corner with 12% less. The flow does the same, so
+# that its routed slack predicts sign-off's.
+set extraction_rules $platform/IHP_rcx_patterns.rules
+set corner_capacitance {slow 1.12 fast 0.88}
+
+# ECO
+set eco_rounds 3
+set eco_setup_margin_ns 0.02
+set eco_hold_margin_ns 0.03
 
 # Routing
 set routing_layers Metal2-Metal5
