@@ -79,9 +79,11 @@ own-checks: $(FLOW_BUILD)/13_final.odb
 	exit $$status
 
 # The whole flow from a clean checkout, the hand-off views, the full sign-off run and the own checks
+# (SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv)
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: handoff power-sources
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
