@@ -59,6 +59,7 @@ module gannet_sfb_tb;
   bit          clocks_on = 1'b0;
   bit          check_latency = 1'b0;
   bit          hold_for_ring = 1'b0;
+  bit          reset_checks = 1'b0;
 
   // Vectors
   logic [31:0]  counts[$];
@@ -659,6 +660,15 @@ module gannet_sfb_tb;
   int          repeat_of = -1;
   int          repeat_expect = -1;
   int unsigned holds_done = 0;
+  int          packet_gap[int];
+  string       packet_note[int];
+
+  // Idle nibbles before the next packet, fewer than the usual gap for a collecting packet
+  function automatic int unsigned next_gap();
+    if (repeat_of < 0 && ring_queue.size() > 0 && packet_gap.exists(ring_queue[0]))
+      return packet_gap[ring_queue[0]];
+    return RING_GAP;
+  endfunction
 
   task automatic build_packet(input int index);
     logic [191:0] line;
@@ -753,6 +763,8 @@ module gannet_sfb_tb;
             packet_errors++;
             line = events[packet_event];
             source = repeat_packet ? "bench repeat of event" : "event";
+            if (packet_note.exists(packet_event))
+              source = {"reset check, ", packet_note[packet_event], ", event"};
             fail($sformatf("ring packet %0d (%s %0d, command %h, address %02h) nibble %0d is %h, expected %h mask %h",
                            packet_number, source, packet_event, line[151:148], line[147:140],
                            rx_position, seen, rx_expected[rx_position], rx_mask[rx_position]));
@@ -776,7 +788,7 @@ module gannet_sfb_tb;
         ring_in = (tx_position < PACKET) ? tx_nibbles[tx_position] : 4'h0;
         last_idle = 1'b0;
         tx_position++;
-      end else if ((repeat_of >= 0 || ring_queue.size() > 0) && ring_gap >= RING_GAP) begin
+      end else if ((repeat_of >= 0 || ring_queue.size() > 0) && ring_gap >= next_gap()) begin
         packet_number++;
         packet_errors = 0;
         if (repeat_of >= 0) begin
@@ -853,6 +865,201 @@ module gannet_sfb_tb;
                line[147:140], events[repeat_expect][67:4], packet_number, edge_count - hold_start, hold_stopped_cycles);
   endtask
 
+  // Reset and response checks after the case's stream has ended
+  localparam logic [3:0] NO_OPERATION = 4'h0;
+  localparam logic [3:0] REGISTER_WRITE = 4'h1;
+  localparam logic [3:0] REGISTER_READ = 4'h2;
+  localparam logic [3:0] PLAN_WRITE = 4'h3;
+  localparam logic [3:0] PLAN_READ = 4'h4;
+  localparam logic [7:0] CONTROL = 8'h01;
+  localparam logic [7:0] STATUS = 8'h02;
+  localparam logic [7:0] READY = 8'h03;
+  localparam logic [7:0] STROBE_MERGED = 8'h15;
+  localparam int RESET_WAIT = 16;
+
+  // Last completed request as the ring reports it, and the one before it
+  bit          answer_refused = 1'b1;
+  logic [63:0] answer_data = '0;
+  bit          earlier_refused = 1'b1;
+  bit          answer_pending = 1'b0;
+  string       check_step = "";
+
+  // Encode a plan word as the plan table stores it
+  function automatic logic [63:0] plan_encode(input logic [55:0] data);
+    logic [5:0] check;
+    logic [63:0] word;
+    int position;
+    check = '0;
+    position = 1;
+    for (int i = 0; i < 56; i++) begin
+      position++;
+      while ((position & (position - 1)) == 0)
+        position++;
+      if (data[i])
+        check ^= 6'(position);
+    end
+    word = {2'b00, check, data};
+    word[62] = ^word[61:0];
+    return word;
+  endfunction
+
+  // Queue one addressed packet with what it must carry out, then record its own outcome.
+  // A packet sent right after a request to the sample domain may find that request still
+  // outstanding at nibble 2, so busy is not compared and refused only where both candidates agree.
+  task automatic queue_checked(input logic [3:0] command, input logic [7:0] address, input logic [63:0] data,
+                               input int unsigned gap, input bit ready, input bit issued, input bit refused,
+                               input logic [63:0] response);
+    logic [191:0] line;
+    logic [3:0] mask;
+    mask = 4'hF;
+    if (answer_pending) begin
+      mask[2] = 1'b0;
+      if (answer_refused != earlier_refused)
+        mask[1] = 1'b0;
+    end
+    line = '0;
+    line[191:160] = NONE;
+    line[159:156] = 4'd2;
+    line[151:148] = command;
+    line[147:140] = address;
+    line[139:76] = data;
+    line[75:72] = {1'b1, 1'b0, answer_refused, ready};
+    line[71:68] = mask;
+    line[67:4] = answer_data;
+    line[0] = 1'b1;
+    events.push_back(line);
+    packet_gap[events.size() - 1] = gap;
+    packet_note[events.size() - 1] = check_step;
+    ring_queue.push_back(events.size() - 1);
+    earlier_refused = answer_refused;
+    answer_refused = refused;
+    answer_data = response;
+    answer_pending = issued;
+  endtask
+
+  // Read a register and collect it with a no-operation sent right behind
+  task automatic read_checked(input logic [7:0] address, input logic [31:0] value);
+    queue_checked(REGISTER_READ, address, '0, RING_GAP, 1'b1, 1'b1, 1'b0, {32'd0, value});
+    queue_checked(NO_OPERATION, 8'h00, '0, 0, 1'b1, 1'b0, 1'b0, '0);
+  endtask
+
+  task automatic wait_ring_idle();
+    int unsigned cycles;
+    cycles = 0;
+    while (ring_queue.size() > 0 || ring_busy || ring_reset_active) begin
+      @(posedge ring_clk);
+      cycles++;
+      if (cycles > 4000) begin
+        fatal("ring checks: the ring driver did not finish its packets");
+        return;
+      end
+    end
+  endtask
+
+  task automatic start_step(input string name);
+    check_step = name;
+    $display("[bench] reset checks: %s", name);
+  endtask
+
+  task automatic end_step(input int unsigned errors_before);
+    wait_ring_idle();
+    if (error_count == errors_before)
+      $display("[bench] reset checks: %s passed", check_step);
+    else
+      $display("[bench] reset checks: %s gave %0d errors", check_step, error_count - errors_before);
+  endtask
+
+  task automatic pulse_strobes(input int count);
+    repeat (count) begin
+      @(negedge clk);
+      dwell_strobe = 1'b1;
+      @(negedge clk);
+      dwell_strobe = 1'b0;
+      repeat (3) @(negedge clk);
+    end
+  endtask
+
+  task automatic ring_reset_alone();
+    wait_ring_idle();
+    ring_reset_request = 6;
+    ring_reset_active = 1'b1;
+    wait_ring_idle();
+    answer_refused = 1'b1;
+    answer_data = '0;
+    answer_pending = 1'b0;
+  endtask
+
+  task automatic run_reset_checks();
+    logic [55:0] plan_data;
+    int unsigned errors_before;
+    in_valid = 1'b0;
+    out_ready = 1'b1;
+    $display("[bench] reset checks start at ring cycle %0d", ring_cycle);
+
+    // Ring reset alone, then the first packet allowed after it
+    errors_before = error_count;
+    start_step("first packet after a ring reset");
+    ring_reset_alone();
+    queue_checked(NO_OPERATION, 8'h00, '0, RING_GAP, 1'b1, 1'b0, 1'b0, '0);
+    queue_checked(REGISTER_WRITE, CONTROL, 64'd6, RING_GAP, 1'b1, 1'b1, 1'b0, '0);
+    read_checked(CONTROL, 32'd6);
+    queue_checked(REGISTER_WRITE, CONTROL, 64'd9, RING_GAP, 1'b1, 1'b1, 1'b0, '0);
+    queue_checked(NO_OPERATION, 8'h00, '0, RING_GAP, 1'b1, 1'b0, 1'b0, '0);
+    end_step(errors_before);
+
+    // Reset the sample domain alone with a write as the last request, and send a read inside the reset.
+    // An odd number of requests went out since the ring reset, the case in which a toggle handshake
+    // left at 1 can pass for a new request once the reset ends.
+    errors_before = error_count;
+    start_step("request inside rst_n");
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    queue_checked(REGISTER_READ, STATUS, '0, RING_GAP, 1'b0, 1'b0, 1'b1, '0);
+    wait_ring_idle();
+    repeat (4) @(posedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    $display("[bench] reset checks: rst_n released at cycle %0d", edge_count + 1);
+    repeat (RESET_WAIT) @(posedge ring_clk);
+    queue_checked(NO_OPERATION, 8'h00, '0, RING_GAP, 1'b1, 1'b0, 1'b0, '0);
+    end_step(errors_before);
+
+    // Nothing that came before the reset may run again
+    errors_before = error_count;
+    start_step("registers after rst_n");
+    read_checked(CONTROL, 32'd15);
+    read_checked(READY, 32'd0);
+    read_checked(STATUS, 32'd0);
+    read_checked(STROBE_MERGED, 32'd0);
+    end_step(errors_before);
+
+    // Merge strobe edges into one armed switch, clear the count and merge two more
+    errors_before = error_count;
+    start_step("strobe count across a ring reset");
+    pulse_strobes(3);
+    read_checked(STROBE_MERGED, 32'd2);
+    queue_checked(REGISTER_WRITE, STROBE_MERGED, '0, RING_GAP, 1'b1, 1'b1, 1'b0, '0);
+    queue_checked(NO_OPERATION, 8'h00, '0, RING_GAP, 1'b1, 1'b0, 1'b0, '0);
+    wait_ring_idle();
+    pulse_strobes(2);
+
+    // Ring reset alone with the clear as the last request, again after an odd number of requests
+    ring_reset_alone();
+    queue_checked(NO_OPERATION, 8'h00, '0, RING_GAP, 1'b1, 1'b0, 1'b0, '0);
+    read_checked(STROBE_MERGED, 32'd2);
+    end_step(errors_before);
+
+    // Plan read collected by the packet right behind it
+    errors_before = error_count;
+    start_step("plan read collected by the next packet");
+    plan_data = 56'h9C_3A5E_71B2_D408;
+    queue_checked(PLAN_WRITE, 8'h95, {8'd0, plan_data}, RING_GAP, 1'b1, 1'b1, 1'b0, '0);
+    queue_checked(PLAN_READ, 8'h95, '0, 0, 1'b1, 1'b1, 1'b0, plan_encode(plan_data));
+    queue_checked(NO_OPERATION, 8'h00, '0, 0, 1'b1, 1'b0, 1'b0, '0);
+    end_step(errors_before);
+  endtask
+
   // Main sequence
   initial begin
     int unsigned words;
@@ -870,6 +1077,7 @@ module gannet_sfb_tb;
     segment_limit = (reset_starts.size() > 0) ? reset_starts[0] : n_out;
     check_latency = seed == 0 && case_name != "ring_stall";
     hold_for_ring = case_name == "ring_stall";
+    reset_checks = case_name == "reset_sample" || case_name == "reset_ring";
     if (seed != 0)
       set_stall_profile();
 
@@ -901,6 +1109,8 @@ module gannet_sfb_tb;
       ring_loop();
     join_none
     sample_loop();
+    if (reset_checks && !finishing)
+      run_reset_checks();
 
     // Final checks
     if (hold_for_ring && holds_done == 0)
