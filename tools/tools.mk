@@ -25,6 +25,11 @@ RUN_LAYOUT = $(LAYPNR) -exit
 # that sign-off runs, so the flow's routed slack would miss sign-off's by about 40 ps.
 RUN_EXTRACT = $(OPENROAD) -no_init -exit
 
+# Read-back of the hand-off views in OpenSTA. The router's timer takes an output's hold check against a reference
+# pin's late arrival, where sign-off's timer takes the early one, 0.10 to 0.15 ns apart on the DAC outputs.
+STA ?= sta
+RUN_TIMER = $(STA) -no_init -no_splash -threads $(THREADS) -exit
+
 # Pictures
 RUN_PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
 
@@ -35,7 +40,7 @@ RUN_EQCHECK = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/eqcheck.sh
 RUN_CHECK = $(LAYPNR) -exit
 
 # Installed commands that the build needs; a missing one stops it
-TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(OPENROAD) $(EQCHECK) poppy signoff verilator klayout
+TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(OPENROAD) $(STA) $(EQCHECK) poppy signoff verilator klayout
 .PHONY: check-tools
 check-tools:
 	@for command in $(TOOL_COMMANDS); do \
