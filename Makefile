@@ -53,20 +53,61 @@ SCAN_NETLIST ?= $(FLOW_BUILD)/$(SCAN_STAGE).v
 scan-shift: $(FLOW_BUILD)/$(SCAN_STAGE).odb
 	$(RUN_SCAN_SHIFT) $(SCAN_NETLIST) $(FLOW_BUILD)/scan_chains.txt build/scan_shift
 
-# Hand-off views from the routed database, one session for each corner
+# Hand-off views from the routed database and the final stage's parasitics of each corner: the constraints of each
+# mode, then one session for each corner, the abstract's antenna figures, and each timing view against the block
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
+FINAL_SPEFS = $(FINAL_DIR)/$(DESIGN)_slow.spef $(FINAL_DIR)/$(DESIGN)_fast.spef
+HANDOFF_ENV = $(FLOW_ENV) FLOW_FROM=$(FLOW_BUILD)/13_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+              SLOW_SPEF=$(FINAL_DIR)/$(DESIGN)_slow.spef FAST_SPEF=$(FINAL_DIR)/$(DESIGN)_fast.spef
 .PHONY: handoff
-handoff: $(FINAL_GDS) flow/handoff.tcl
+handoff: $(FINAL_GDS) $(FINAL_SPEFS) flow/handoff.tcl flow/handoff_constraints.tcl flow/handoff_antenna.tcl scripts/compare_arcs.tcl
 	@mkdir -p $(HANDOFF_DIR)
+	@for mode in func shift; do \
+	  $(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	    $(RUN_LAYOUT) flow/handoff_constraints.tcl > $(FLOW_BUILD)/handoff_$$mode.log 2>&1 \
+	    || { tail -n 20 $(FLOW_BUILD)/handoff_$$mode.log; exit 1; }; \
+	  grep '^handoff:' $(FLOW_BUILD)/handoff_$$mode.log; \
+	done
 	@for corner in slow fast; do \
-	  $(FLOW_ENV) FLOW_FROM=$(FLOW_BUILD)/13_final.odb HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
-	    $(RUN_LAYOUT) flow/handoff.tcl > $(FLOW_BUILD)/handoff_$$corner.log 2>&1 \
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner $(RUN_LAYOUT) flow/handoff.tcl > $(FLOW_BUILD)/handoff_$$corner.log 2>&1 \
 	    || { tail -n 20 $(FLOW_BUILD)/handoff_$$corner.log; exit 1; }; \
 	  grep '^handoff:' $(FLOW_BUILD)/handoff_$$corner.log; \
 	done
-	@cp $(FINAL_GDS) constraints/gannet_sfb_func.sdc constraints/gannet_sfb_shift.sdc \
-	    constraints/gannet_sfb_interface.sdc $(HANDOFF_DIR)/
-	@echo "handoff: GDS and constraints copied to $(HANDOFF_DIR)"
+	@$(HANDOFF_ENV) $(RUN_LAYOUT) flow/handoff_antenna.tcl > $(FLOW_BUILD)/handoff_antenna.log 2>&1; status=$$?; \
+	grep '^handoff:' $(FLOW_BUILD)/handoff_antenna.log || tail -n 20 $(FLOW_BUILD)/handoff_antenna.log; exit $$status
+	@cp $(FINAL_GDS) $(HANDOFF_DIR)/
+	@status=0; for corner in slow fast; do \
+	  $(HANDOFF_ENV) ARCS_CORNER=$$corner ARCS_LIBERTY=$(HANDOFF_DIR)/$(DESIGN)_$$corner.lib \
+	    ARCS_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v ARCS_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$corner.spef \
+	    ARCS_TABLE=$(HANDOFF_DIR)/$(DESIGN)_$${corner}_arcs.txt \
+	    $(RUN_CHECK) scripts/compare_arcs.tcl > $(FLOW_BUILD)/compare_arcs_$$corner.log 2>&1 || status=1; \
+	  grep '^handoff:' $(FLOW_BUILD)/compare_arcs_$$corner.log || tail -n 20 $(FLOW_BUILD)/compare_arcs_$$corner.log; \
+	done; exit $$status
+	@echo "handoff: views in $(HANDOFF_DIR)"
+
+# Every hand-off view read back, and the constraints timed against the full sign-off run
+PYTHON_EXE ?= $(PYTHON)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/full
+.PHONY: handoff-check
+handoff-check:
+	@status=0; \
+	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_DIR) $(DESIGN) || status=1; \
+	for corner in slow fast; do \
+	  $(FLOW_ENV) CHECK_LIBERTY=$(HANDOFF_DIR)/$(DESIGN)_$$corner.lib \
+	    $(RUN_TIMER) scripts/check_handoff_liberty.tcl > $(FLOW_BUILD)/check_handoff_$$corner.log 2>&1 || status=1; \
+	  grep '^handoff:' $(FLOW_BUILD)/check_handoff_$$corner.log || tail -n 20 $(FLOW_BUILD)/check_handoff_$$corner.log; \
+	  for mode in func shift; do \
+	    for references in written signoff; do \
+	      $(FLOW_ENV) HANDOFF_DIR=$(HANDOFF_DIR) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SIGNOFF=$(HANDOFF_SIGNOFF) \
+	        CHECK_REFERENCES=$$references $(RUN_TIMER) scripts/check_handoff_timing.tcl \
+	        > $(FLOW_BUILD)/check_handoff_$${mode}_$${corner}_$$references.log 2>&1 || status=1; \
+	      grep '^handoff:' $(FLOW_BUILD)/check_handoff_$${mode}_$${corner}_$$references.log \
+	        || tail -n 20 $(FLOW_BUILD)/check_handoff_$${mode}_$${corner}_$$references.log; \
+	    done; \
+	  done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "handoff: all checks pass"; else echo "handoff: FAIL, see the lines above"; fi; \
+	exit $$status
 
 # Own checks on the routed block
 .PHONY: own-checks
