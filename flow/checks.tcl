@@ -161,16 +161,62 @@ proc extract_corners {def spef} {
     puts "extract: every scene timed on [file rootname $spef]_*.spef"
 }
 
-# Worst setup and hold slack of every scene, and the scenes that miss
-proc timing_misses {} {
+# Worst setup and hold slack of every scene, and the scenes whose slack is under the floor given for each check
+proc timing_misses {{setup_floor 0.0} {hold_floor 0.0}} {
     set misses {}
     foreach scene $::scene_names {
         set label "[dict get $::scene_modes $scene] [dict get $::scene_corners $scene]"
-        foreach {side check} {max setup min hold} {
+        foreach {side check floor} [list max setup $setup_floor min hold $hold_floor] {
             set slack [worst_slack -$side -scene $scene]
             puts [format "timing: %-5s %-11s worst slack %.3f ns" $check $label $slack]
-            if {$slack < 0} { lappend misses [list $scene $check $slack] }
+            if {$slack < $floor} { lappend misses [list $scene $check $slack] }
         }
     }
     return $misses
+}
+
+# Resistance of each cut layer in ohms, as the technology LEF gives it
+proc lef_cut_resistances {lef} {
+    set channel [open $lef]
+    set text [read $channel]
+    close $channel
+    set found {}
+    set layer ""
+    set cut 0
+    foreach line [split $text \n] {
+        set line [string trim [lindex [split $line #] 0]]
+        if {[regexp {^LAYER\s+(\S+)$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^END\s+(\S+)$} $line -> name] && $name eq $layer} {
+            set layer ""
+        } elseif {$layer ne "" && [regexp {^TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set found $layer $ohms
+        }
+    }
+    if {![dict size $found]} { error "flow: no cut resistance in $lef" }
+    return $found
+}
+
+# Skew of the sample clock at the slow corner: the spread of the latest rising arrivals at its register and SRAM
+# clock pins
+proc sample_clock_skew {} {
+    set pins [all_registers -clock clk -clock_pins]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
+                lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    set arrivals {}
+    foreach pin $pins {
+        sta::with_output_to_variable text { report_arrival -scene slow -digits 6 $pin }
+        if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { lappend arrivals $late }
+    }
+    if {![llength $arrivals]} { error "clock: no arrival at the sample clock's pins" }
+    return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 }

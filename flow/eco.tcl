@@ -12,13 +12,17 @@ set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : $eco_ro
 for {set round 0} {1} {incr round} {
     write_def $eco/round_$round.def
     extract_corners $eco/round_$round.def $eco/round_$round.spef
-    set misses [timing_misses]
+    set misses [timing_misses 0.0 $eco_hold_floor_ns]
+    set skew [sample_clock_skew]
+    puts [format "clock: sample clock skew %.3f ns at the slow corner, target %.3f ns" $skew $eco_clock_skew_ns]
+    if {$skew > $eco_clock_skew_ns} { lappend misses [list slow skew $skew] }
     if {![llength $misses]} {
-        puts "eco: round $round, every mode and corner meets setup and hold"
+        puts "eco: round $round, every mode and corner meets setup and hold, and the clock its skew target"
         break
     }
     foreach miss $misses {
         lassign $miss scene check slack
+        if {$check eq "skew"} continue
         set side [expr {$check eq "setup" ? "max" : "min"}]
         report_checks -path_delay $side -scenes $scene -slack_max 0 -group_path_count 20 -format end \
             > $reports/12_eco_round_${round}_${scene}_$check.txt
@@ -27,6 +31,19 @@ for {set round 0} {1} {incr round} {
         error "eco: [llength $misses] scene checks still miss after $rounds rounds: $misses"
     }
     puts "eco: round [expr {$round + 1}] repairs [llength $misses] scene checks: $misses"
+
+    # Even out the routed tree on its extraction, then time it again in the next round
+    if {[lsearch -index 1 $misses skew] >= 0} {
+        repair_clock_tree -max_skew $eco_clock_skew_aim_ns -judge_by skew -rounds 3 \
+            -extract_args [list -ext_model_file $extraction_rules] \
+            -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+        check_placement -verbose
+        set antennas [check_antennas -report_file $reports/12_antenna.txt]
+        puts "antenna: $antennas nets break the antenna rules"
+        if {$antennas} { error "antenna: $antennas nets break the antenna rules after the clock repair" }
+        check_supplies
+        continue
+    }
 
     # Repair on the extracted wires, then legalize the changed cells
     remove_fillers

@@ -35,3 +35,9 @@ set dbu [$tech getDbUnitsPerMicron]
 read_modes
 source $platform/setRC.tcl
 set_dont_use $dont_use
+
+# Give the vias the technology LEF's resistance again. The platform's wire script sets a tenth of it, so the clock
+# tree was balanced on estimates that its routed wires then missed by 0.37 ns of skew at the slow corner.
+dict for {layer ohms} [lef_cut_resistances $tech_lef] {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+}

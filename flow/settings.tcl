@@ -70,9 +70,16 @@ set extraction_rules $platform/IHP_rcx_patterns.rules
 set corner_capacitance {slow 1.12 fast 0.88}
 
 # ECO
+# The clock tree is balanced on placement estimates. The routed tree is evened out, aiming at 0.45 ns, when its skew
+# at the slow corner exceeds the specification's 0.6 ns less a margin of 50 ps.
 set eco_rounds 3
+set eco_clock_skew_ns 0.55
+set eco_clock_skew_aim_ns 0.45
 set eco_setup_margin_ns 0.02
 set eco_hold_margin_ns 0.03
+
+# Hold under 20 ps counts as a miss, so that the routed block keeps some margin for what sign-off does not model
+set eco_hold_floor_ns 0.02
 
 # Routing
 set routing_layers Metal2-Metal5
