@@ -1,85 +1,245 @@
 Integration notes
 =================
 
-Gannet-SFB is delivered as one hard block, ``gannet_sfb``, for the payload
-processor's eight beam ports. This page tells you what the chip must provide
-around each copy. The ports and their protocols are in *Gannet-SFB interface*, and
-the floorplan and clocking in *Gannet-SFB specification*.
+Gannet-SFB is delivered as one hard block, ``gannet_sfb``, for each of the
+payload processor's eight beam ports. It holds about 38,800 placed cells and
+six SRAMs of the kit. This page tells you what the chip must provide around
+each copy and what it may rely on. The ports and their protocols are specified
+in *Gannet-SFB interface*, and the floorplan and clocking in *Gannet-SFB
+specification*. Unless a figure names another source, it comes from the
+release run of version 1.0 (``runs/017_release.rst``).
 
 Views
 -----
 
-``make handoff`` builds the views from the routed database into
-``build/gannet_sfb/handoff``.
+``make handoff`` writes the views from the routed database into
+``build/gannet_sfb/handoff``, and ``make handoff-check`` reads them back.
 
-=================  ==========================================================
-View               Contents
-=================  ==========================================================
-GDS                the merged layout, cells and SRAMs included
-LEF                the abstract, with pins on Metal2 to Metal5 and the
-                   supply stripes on TopMetal1
-Liberty            one timing view for each corner (slow 1.08 V 125 C and
-                   fast 1.32 V -40 C), each written in a session of its own
-Netlist            the final netlist, with scan chains stitched
-SPEF               parasitics at the slow and the fast corner
-SDC                the functional and the shift constraints
-=================  ==========================================================
+========================  ===================================================
+File                      Contents
+========================  ===================================================
+``gannet_sfb.gds``        merged layout, standard cells and SRAMs included
+``gannet_sfb.lef``        abstract with pins, antenna areas and obstructions
+``gannet_sfb.v``          final netlist, with the scan chains stitched
+``gannet_sfb_func.sdc``   functional constraints of the routed block
+``gannet_sfb_shift.sdc``  scan shift constraints of the routed block
+``gannet_sfb_slow.lib``   timing model at the slow corner (1.08 V, 125 C)
+``gannet_sfb_fast.lib``   timing model at the fast corner (1.32 V, -40 C)
+``gannet_sfb_slow.spef``  parasitics at the slow corner
+``gannet_sfb_fast.spef``  parasitics at the fast corner
+========================  ===================================================
 
-Clocks and resets
------------------
+Each Liberty file is a stand-alone abstraction of the block's boundary paths
+in the functional mode at one corner. It carries no crosstalk, and no typical
+corner is delivered, although sign-off also timed the block at 1.20 V and
+25 C. The SDCs are written from the final database, so the clocks propagate
+through the built tree. The port budgets count from one reference register
+for each clock, chosen near the mean clock arrival at both corners, and suit
+this layout only. Sign-off chooses the register nearest the mean at each
+corner alone, so with these files the port slacks differ from sign-off's by
+up to 6 ps, and with sign-off's registers named they are equal. Both SPEF files come from one nominal extraction, with only
+the capacitance scaled, by 1.12 at slow and 0.88 at fast, as sign-off reads
+the corners (242.7 pF of wire nominal, 271.8 pF slow and 213.5 pF fast). The
+LEF obstructs Metal1 to TopMetal1 over the whole outline.
 
-The sample clock ``clk`` must come from the chip's sample-clock spine, which
-ends at the block's south-west corner. The block's own tree starts at the
-``clk`` pin there. Every slice must get the clock with the same phase at its
-pin, because the slices switch on the same output sample only if their
-streams are aligned to within the switch network's jitter. ``ring_clk`` is
-the 20 MHz clock of the control ring and has no phase relation to ``clk``.
+Outline and pins
+----------------
 
-Both resets may be asserted at any time and must be held low for at least four
-``ring_clk`` cycles. Each is released inside the block through a two-stage
-synchronizer.
+The die is 1491.36 um by 1156.68 um and the core 1471.20 um by 1134.00 um,
+leaving margins of 10.08 um on the west and east and 11.34 um on the south
+and north. The pins are 0.20 um by 0.72 um and touch the outline. Spans run
+between pin centres, with x from the west edge and y from the south edge.
+
+=====  ======  ====  ==================================================  ==================
+Side   Layer   Pins  Ports                                               Span (um)
+=====  ======  ====  ==================================================  ==================
+West   Metal3  34    ``in_data[31:0]``, ``in_valid``, ``in_ready``       y 896.28 to 986.58
+East   Metal3  34    ``out_data[31:0]``, ``out_valid``, ``out_ready``    y 736.68 to 824.88
+South  Metal2  13    ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,   x 129.12 to 157.92
+                     ``dwell_strobe``, ``ring_in``, ``ring_out``
+South  Metal2  3     ``scan_in[1:0]``, ``test_mode``                     x 169.92 to 174.72
+South  Metal2  17    ``scan_in[8:2]``, ``scan_out[8:0]``, ``scan_en``    x 385.92 to 467.52
+North          0
+=====  ======  ====  ==================================================  ==================
+
+The supply pins are 19 ``VDD`` and 20 ``VSS`` stripes on TopMetal1, 5 um
+wide and 75.6 um apart for each net, running north and south over the full
+height of the die. The first ``VSS`` stripe is centred at x = 30.08 um, the
+first ``VDD`` stripe at 67.88 um and the last ``VSS`` stripe at 1466.48 um.
+The SRAM array supply is tied to ``VDD`` inside the block.
+
+Placing the slices
+------------------
+
+Signals in the block route on Metal1 to Metal5 (the 1.69 m of routed wire
+lies on Metal2 to Metal5), and the grid uses Metal1 followpins, Metal5 stripes
+over the SRAMs and the TopMetal1 stripes. TopMetal2 is the only layer on which
+the chip may route over the block. Keep chip signals there few and quiet,
+because sign-off saw no wire above the block.
+
+Slices must not abut on the west, east or south sides. The margins hold no
+cells, but the pins on those sides reach the outline, and the router may run
+the block's own wires through the margins. A neighbour at
+such an edge would leave the pins without access. The north margin holds only
+the ends of the TopMetal1 stripes.
+
+A gap of at least 35 um between slices placed side by side is recommended. The
+gap carries the DAC stream of the western slice and the switch stream of the
+eastern one, 68 wires that turn from the Metal3 pins onto the vertical layers
+Metal2 and Metal4. At their 0.48 um pitch, 34 tracks on each layer take
+16.3 um, and using half of the tracks, to leave room for the turns, the vias
+and the chip's other nets, gives about 33 um. The TopMetal2 straps cross the
+gap without taking width, but repeaters placed in it add their width and
+supply. The south side needs a channel for the clock spine, the strobe, the
+resets, the ring and the scan ports.
+
+Clocks
+------
+
+The sample clock ``clk`` enters on Metal2 at the south edge, centred at
+x = 129.12 um, y = 0.36 um, where the chip's sample-clock spine ends beside
+the payload timing unit. The block's tree starts at that pin. The Liberty
+carries the insertion delay as the clock-tree-path arcs of ``clk``, so read it
+from the release Liberty for your clock tree. The figures below are for
+planning.
+
+=============================================  ========  ========
+Clock figure                                   Slow      Fast
+=============================================  ========  ========
+``clk`` mean arrival at the registers          1.968 ns  0.835 ns
+``clk`` port register furthest from the mean   0.348 ns  0.209 ns
+``clk`` latest arrival (insertion delay)       2.316 ns  1.045 ns
+``clk`` skew over registers and SRAMs          0.489 ns  0.271 ns
+``ring_clk`` mean arrival at the registers     0.907 ns  0.421 ns
+=============================================  ========  ========
+
+The ``clk`` pins of the eight slices must see the same phase, because the
+beams must switch on the same output sample. The switching instant travels
+with the flagged frame and the latency is fixed, so a slice whose port misses
+a cycle can put its stream one sample off the others, and nothing downstream
+realigns it. The port budgets in
+*Gannet-SFB specification*, section Clocks and modes, count from the mean
+clock arrival at the slice's registers. Balance the chip's tree so that the
+registers of all eight slices, and the chip registers at the other end of
+their ports, are clocked within 0.22 ns of each other at the slow corner. That
+is the setup uncertainty that sign-off reserved at each port, and a larger
+spread comes out of the chip's side of the budgets. Check hold across the
+boundary with the fast Liberty, because the input budgets start at 0 ns.
+
+Resets and start-up
+-------------------
+
+Both resets may be asserted at any time. Hold each low for at least four
+``ring_clk`` cycles while both clocks run, because each domain also takes the
+other's reset through a synchronizer. ``in_ready`` and ``out_valid`` stay low
+until the release of ``rst_n`` has passed its synchronizer, and the first word
+offered is accepted as soon as ``in_ready`` is high. The first nibble of a
+ring packet is sampled at the third ``ring_clk`` edge after ``ring_rst_n``
+rises, or later, provided the rise comes at least a setup time before the
+first of those edges.
+
+After ``rst_n`` the ready bits of all dwells are clear. The host must
+therefore write and commit each dwell it uses, and set ``CONTROL.last_dwell``,
+before the switch network sends the first marker.
 
 Streams, strobe and switching
 -----------------------------
 
-The switch network must send every frame to all eight slices with the same
-switch flag (bit 30) on its marker word. The payload timing unit must raise
-``dwell_strobe`` at least one ``clk`` cycle before the flagged marker word is
-accepted in every slice. The output of every slice then switches on the same
-output sample, whatever its stalls.
+The switch network must send each frame to all eight slices with the same
+switch flag (bit 30) on its marker word. ``dwell_strobe`` is one net from the
+payload timing unit to all eight slices, sampled on each rising edge of
+``clk``. A rising edge of the strobe (a high sample after a low one) arms the
+switch, and a flagged marker word takes it only if the strobe was sampled high
+at an edge strictly before the edge at which that word is accepted. The timing
+unit must therefore raise the strobe at least one ``clk`` cycle before the
+flagged marker word is accepted in any slice. All slices then switch on the
+same output sample whatever their stalls. The strobe is sampled on the
+free-running clock, so a stall cannot lose it. A second rising edge before the
+switch is taken is merged and counted in ``STROBE_MERGED``. An armed switch
+waits while a ramp is in progress, so a dwell lasts at least four frames.
 
 Control ring
 ------------
 
-The eight slices form one ring: ``ring_out`` of each feeds ``ring_in`` of the
-next. A packet is addressed by its hop count, which each slice decrements, so
-the first slice after the host is hop 0. A packet takes 21 ``ring_clk``
-cycles, and a request is answered within four ``ring_clk`` cycles of its last
-nibble, so a host collects each answer with its next packet to the same slice.
+The eight slices and the host form one ring, ``ring_out`` of each feeding
+``ring_in`` of the next. A packet is 21 nibbles long and passes each slice in
+one ``ring_clk`` cycle. Each slice decrements the hop count (nibble 1), and the
+slice that receives hop count 0 acts on the packet, so the first slice after
+the host is addressed with 0. That slice replaces nibble 2 with its status
+and nibbles 5 to 20 with response data, both from the last completed request.
+A host therefore reads a value with one packet and collects it with the next
+packet to the same slice, for which a no-operation is enough.
+
+In the status nibble, bit 3 is always 1 and shows that the packet was
+answered. Bit 2 (busy) shows that a request was still outstanding, so this
+packet was refused. Bit 1 shows that the last completed request was refused,
+and bit 0 (ready) that the sample domain is out of reset.
+
+The link from one slice to the next is a register-to-register path on
+``ring_clk``. Time it with the two slices' Liberty models, and balance
+``ring_clk`` between neighbours or fix hold on the link at the fast corner.
 
 Power
 -----
 
-The block's supply pins are the TopMetal1 stripes ``VDD`` and ``VSS``, which
-run north and south over the whole core. TopMetal2 belongs to the chip, and
-its straps must cross the TopMetal1 stripes and connect to them by vias. The
-block's drop was analysed with TopMetal2 straps 10 um wide running east and
-west, 100 um apart for each net, with the ``VSS`` straps halfway between the
-``VDD`` straps, fed where they cross the stripes. At that pitch the static
-drop inside the block is 1.5 mV (0.13%) at 26 mW, in the sign-off run of the
-routed block. The specification allows 3% on each rail for the block and its
-feed together, so the chip's grid may take the rest. A coarser strap pitch
-raises the block's share, and must be analysed again.
+The chip's TopMetal2 straps must cross the block's TopMetal1 stripes and
+connect to them by vias. The drop was analysed with straps 10 um wide running
+east and west, 100 um apart for each net, with the first ``VDD`` strap 50 um
+above the south edge and the ``VSS`` straps halfway between. Ideal supplies
+fed the block at the 228 ``VDD`` and 220 ``VSS`` crossings.
+
+==================================  ============================
+Figure at the typical corner        Value
+==================================  ============================
+Power on the sustained workload     24.6 mW (clock tree 4.3 mW)
+Static drop, ``VDD``                1.48 mV (0.12%)
+Static drop, ``VSS``                1.40 mV (0.12%)
+==================================  ============================
+
+The power leaves out glitches, because the activity came from a simulation
+without cell delays. The specification allows 3% on each rail for the block
+and its feed together. The block takes 0.12%, so the chip's grid may take the
+rest, up to 34.5 mV on each rail at 1.20 V. A coarser strap pitch raises the
+block's share and must be analysed again.
 
 Scan
 ----
 
-=======  ============  =========================================
-Chains   Clock         Ports
-=======  ============  =========================================
-0 to 7   ``clk``       ``scan_in[7:0]``, ``scan_out[7:0]``
-8        ``ring_clk``  ``scan_in[8]``, ``scan_out[8]``
-=======  ============  =========================================
+Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. Its length is that of
+the scan stitching of the routed block.
 
-``scan_en`` high shifts the chains and opens every clock gate. ``test_mode``
-high makes both internal resets follow their ports. Shift runs at 25 MHz.
+=============  ============  ==========
+Chains         Clock         Flip-flops
+=============  ============  ==========
+0, 2, 5        ``clk``       604 each
+1, 3, 4, 6, 7  ``clk``       603 each
+8              ``ring_clk``  302
+=============  ============  ==========
+
+Shift runs at 25 MHz on both clocks, with ``scan_en`` and ``test_mode`` high.
+``scan_en`` opens all clock gates, and ``test_mode`` makes both internal
+resets follow their ports directly, so hold both resets high while you shift.
+Tie both low in functional use. Sign-off timed the functional and the shift
+mode only, so a capture cycle with ``test_mode`` high was not timed.
+
+Antennas
+--------
+
+The LEF gives each input pin the gate area that it reaches inside the block
+(``ANTENNAGATEAREA``) and each output pin the diffusion area of its driver
+(``ANTENNADIFFAREA``), with the partial metal and cut areas of the block's
+wire on each layer. The chip's antenna check adds its wire to those partial
+areas and divides by the gate area. An output is discharged by its driver, but
+an input has no diode inside the block, which needed none. A long chip wire to
+a block input may therefore need a diode, or a jump to a higher layer, next
+to the pin.
+
+What sign-off did not check
+---------------------------
+
+Metal density was not checked, because the block is not filled. Fill is the
+chip's job, and the kit's density rules must run on the chip layout with the
+block in it. The inside of the SRAMs was not checked either, because the
+kit's macros stand as black boxes in DRC and LVS, which checked their edges.
+Within those limits sign-off found no DRC error, a clean LVS and no antenna
+violation.

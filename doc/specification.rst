@@ -175,8 +175,12 @@ At three taps the six macros take 391,400 um2 and the standard cells about
 506,000 um2, 897,700 um2 together. Starting utilization is the synthesized
 netlist's cell area plus the macro area over the core area, before scan
 flip-flops are swapped in. At 54% the core takes 1,662,000 um2, which at an
-aspect ratio of 1.3:1 is about 1,470 um by 1,131 um. The floorplan stage
-computes these figures from the netlist and prints them. The frame buffer and
+aspect ratio of 1.3:1 is about 1,470 um by 1,131 um. Rounded up to whole
+sites and rows, that gave the outline frozen with the RTL: a core of
+1471.20 um by 1134.00 um (1.297:1, 53.86%) at 10.08 um and 11.34 um from the
+edges of a 1491.36 um by 1156.68 um die. The floorplan stage builds exactly
+this outline from fixed figures, whatever the netlist, and prints the starting
+utilization. The frame buffer and
 the plan table side by side need 1,487 um plus a pin channel, so the plan table
 could sit in the north row only in a core at least 1,510 um wide. At three taps
 it therefore sits at the top of the delay-line column, with its pins facing
@@ -200,7 +204,10 @@ its register.
 The sample clock enters at the south-west corner. The path to the far corner
 is 2.7 to 2.8 mm, so the clock is carried by a designed trunk of strong
 buffers to the middle of the core before the tree builder takes over. The
-insertion delay must stay within 2.7 ns and the skew within 0.6 ns.
+insertion delay must stay within 2.7 ns and the skew within 0.6 ns, measured
+over every register and SRAM clock pin of ``clk``. The tree is built on
+placement estimates and evened out again on the routed layout's extraction
+when its skew at the slow corner exceeds 0.55 ns.
 
 Floorplan
 ---------

@@ -4,7 +4,8 @@ Runs
 Each run that decided something has a record in this folder. Setup and hold
 are at the slow corner unless a second hold figure (fast corner) is given.
 Figures before the clock tree use ideal clocks and placement wires, those of
-the final stage the flow's own extraction, and those of a sign-off run its own
+the final stage the flow's own extraction (from ``012_two_mode_repair`` on, the
+same extraction and corner scaling as sign-off's), and those of a sign-off run its own
 extraction at its worst mode and corner. Area is the standard cells' area with
 the utilization of the core, macros included.
 
@@ -22,4 +23,9 @@ Run                                    Stage reached    WNS (ns)   TNS      Hold
 ``007_reset_eco``                      13_final, GDS    +0.564     0        +0.098, +0.088   0         0        658,678 (62.94%)
 ``009_signoff_after_eco``, of 007      sign-off         +0.331     0        +0.167, +0.084   0         0        658,678 (62.94%)
 ``010_clean_signoff``, clean clone     sign-off         +0.331     0        +0.167, +0.084   0         0        658,678 (62.94%)
+``011_frozen_outline``                 8_detail_place   n/a        n/a      n/a              n/a       n/a      507,168 (53.86%) at start
+``012_two_mode_repair``                13_final, GDS    +0.660     0        +0.149, +0.084   0         0        667,180 (63.45%)
+``013_extraction``, of 012             sign-off, slack  +0.660     0        +0.149, +0.084   n/a       n/a      667,180 (63.45%)
+``016_clock_skew``, of 012             sign-off         +0.660     0        +0.149, +0.084   0         0        667,180 (63.45%)
+``016_clock_skew``, tree ECO           13_final, GDS    +0.512     0        +0.195, +0.083   0         0        643,247 (62.02%)
 =====================================  ===============  =========  =======  ===============  ========  =======  ======================

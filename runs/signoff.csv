@@ -5,16 +5,16 @@ gannet_sfb,bench_last_delivery_ns,84878.8
 gannet_sfb,bench_latency_cycles,216
 gannet_sfb,bench_output_samples_per_cycle,1
 gannet_sfb,bench_switch_sample_index,640
-gannet_sfb,cell_area_um2,658678
+gannet_sfb,cell_area_um2,643247
 gannet_sfb,core_area_um2,1.66834e+06
 gannet_sfb,die_area_um2,1.72503e+06
 gannet_sfb,excepted_endpoints,2420
 gannet_sfb,exceptions,10
-gannet_sfb,hold_slack_ns,0.084364
+gannet_sfb,hold_slack_ns,0.082984
 gannet_sfb,max_delays_ns,7.2727
 gannet_sfb,period_ns,7.2727
-gannet_sfb,power_mw,26.2893
-gannet_sfb,setup_slack_ns,0.330823
+gannet_sfb,power_mw,24.621
+gannet_sfb,setup_slack_ns,0.511957
 gannet_sfb,synth_cells,31832
 gannet_sfb,timed_endpoints,22998
-gannet_sfb,wire_length_um,1.69744e+06
+gannet_sfb,wire_length_um,1.69058e+06
