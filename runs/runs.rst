@@ -28,4 +28,5 @@ Run                                    Stage reached    WNS (ns)   TNS      Hold
 ``013_extraction``, of 012             sign-off, slack  +0.660     0        +0.149, +0.084   n/a       n/a      667,180 (63.45%)
 ``016_clock_skew``, of 012             sign-off         +0.660     0        +0.149, +0.084   0         0        667,180 (63.45%)
 ``016_clock_skew``, tree ECO           13_final, GDS    +0.512     0        +0.195, +0.083   0         0        643,247 (62.02%)
+``017_release``, clean clone           sign-off         +0.512     0        +0.195, +0.083   0         0        643,247 (62.02%)
 =====================================  ===============  =========  =======  ===============  ========  =======  ======================
