@@ -37,7 +37,8 @@ through the built tree. The port budgets count from one reference register
 for each clock, chosen near the mean clock arrival at both corners, and suit
 this layout only. Sign-off chooses the register nearest the mean at each
 corner alone, so with these files the port slacks differ from sign-off's by
-up to 6 ps, and with sign-off's registers named they are equal. Both SPEF files come from one nominal extraction, with only
+up to 1.3 ps at slow and 2.7 ps at fast, and with sign-off's registers named
+they are equal. Both SPEF files come from one nominal extraction, with only
 the capacitance scaled, by 1.12 at slow and 0.88 at fast, as sign-off reads
 the corners (242.7 pF of wire nominal, 271.8 pF slow and 213.5 pF fast). The
 LEF obstructs Metal1 to TopMetal1 over the whole outline.
