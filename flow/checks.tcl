@@ -158,13 +158,6 @@ proc extract_corners {def spef} {
     foreach scene $::scene_names {
         read_spef -corner $scene [file rootname $spef]_[dict get $::scene_corners $scene].spef
     }
-
-    # Resolve the port budgets again on the extracted tree, then read the wires once more, since the constraints
-    # drop the loads that they set until the parasitics are read again
-    read_modes
-    foreach scene $::scene_names {
-        read_spef -corner $scene [file rootname $spef]_[dict get $::scene_corners $scene].spef
-    }
     puts "extract: every scene timed on [file rootname $spef]_*.spef"
 }
 
