@@ -47,8 +47,11 @@ Hold, shift, fast      +0.084 ns           +0.084 ns           0 ps
 =====================  ==================  ==================  ======
 
 The one gap over 25 ps is the fast corner's functional setup, where the worst
-path starts at the input port ``in_valid``. The port budgets count from the
-mean clock arrival, which the constraints compute in the session that reads
-them, and the flow's session holds both corners. In a session with the fast
-corner alone the same path read +2.678 ns, 15 ps from sign-off. That corner
-has 2.7 ns of slack, so the gap was left.
+path starts at the input port ``in_valid``. In a session with the fast corner
+alone the same path read +2.678 ns, 15 ps from sign-off. That corner has
+2.7 ns of slack, so the gap was left at this point.
+
+The cause was found later (``017_release``): the final stage read the corner
+SPEFs after the constraints, so the budgets still counted from a reference
+register chosen on the unextracted tree. Resolving them again once the SPEFs are read
+was tried in ``018_budget_reread`` and left out of release 1.0.

@@ -98,11 +98,12 @@ Hold, shift fast   +0.083 ns           +0.083 ns           0 ps
 =================  ==================  ==================  ======
 
 The one gap over 25 ps is the functional setup at the fast corner, where the
-worst path starts at the input port ``in_data[31]``. Its budget counts from
-the reference register that the constraints choose in the session that reads
-them, and the flow's session holds four scenes where sign-off's holds one
-(``013_extraction``). The flow's figure is the lower one, and the path has
-2.7 ns of slack.
+worst path starts at the input port ``in_data[31]``. The final stage reads
+the corner SPEFs after the constraints, so the port budgets still count from
+the reference register chosen on the unextracted tree. Read again after the
+SPEFs, the same layout gave +2.78 ns, as sign-off does. The flow's figure is
+the lower one, and the path has 2.7 ns of slack. The change that reads them
+again was tried and left out of the release (``018_budget_reread``).
 
 Other figures
 -------------

@@ -29,4 +29,5 @@ Run                                    Stage reached    WNS (ns)   TNS      Hold
 ``016_clock_skew``, of 012             sign-off         +0.660     0        +0.149, +0.084   0         0        667,180 (63.45%)
 ``016_clock_skew``, tree ECO           13_final, GDS    +0.512     0        +0.195, +0.083   0         0        643,247 (62.02%)
 ``017_release``, clean clone           sign-off         +0.512     0        +0.195, +0.083   0         0        643,247 (62.02%)
+``018_budget_reread``, f9e79bc         hand-off fail    +0.512     0        +0.195, +0.081   0         0        n/a
 =====================================  ===============  =========  =======  ===============  ========  =======  ======================

@@ -47,7 +47,7 @@ constraints and layout flow at that commit, and the hand-off views that
 Liberty and SPEF at the slow and fast corners, the final netlist and one SDC
 for each mode. `doc/integration.rst` tells the chip team what it must
 provide. Later commits change only documents, the layout pictures and
-`runs/`.
+`runs/` (a flow change that was tried after the release was reverted).
 
 On that run `make signoff` gave **SIGNOFF PASS** (29 checks passed, none
 pending) with the locked limits beside it, every own check passed,
@@ -69,8 +69,11 @@ None of these fails a check.
   corners, so its port slacks differ from sign-off's by up to 2.7 ps (2.19%)
   at the fast corner. With sign-off's registers named they are equal.
 - The flow's functional setup slack at the fast corner reads 68 ps under
-  sign-off's, on an input-port path with 2.7 ns of slack. Every other slack of
-  the flow is within 1 ps of sign-off's.
+  sign-off's, on an input-port path with 2.7 ns of slack, because the flow
+  resolves the port budgets before it reads the routed parasitics. Every
+  other slack of the flow is within 1 ps of sign-off's. Reading the budgets
+  again was tried, and its clean run stopped at one hand-off Liberty arc
+  1.5 ps off (`runs/018_budget_reread.rst`), so it is not in release 1.0.
 - No chip-level antenna check has been run with the abstract's antenna areas.
 - The power figure leaves out glitches (activity from a zero-delay run).
 
