@@ -21,6 +21,9 @@ SYNTH_SUMMARY = FLOW-04[0-6]|ERROR
 # Layout steps, a Tcl script each
 RUN_LAYOUT = $(LAYPNR) -exit
 
+# Procedures that the layout steps call where OpenROAD has no command of its own
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+
 # Extraction of a routed layout. The router's own extractor gives about 4% more wire capacitance than the one
 # that sign-off runs, so the flow's routed slack would miss sign-off's by about 40 ps.
 RUN_EXTRACT = $(OPENROAD) -no_init -exit
@@ -34,7 +37,7 @@ RUN_TIMER = $(STA) -no_init -no_splash -threads $(THREADS) -exit
 RUN_PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit
 
 # Equivalence
-RUN_EQCHECK = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/eqcheck.sh
+RUN_EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) tools/eqcheck.sh
 
 # Checks on a placed design
 RUN_CHECK = $(LAYPNR) -exit
