@@ -69,11 +69,11 @@ foreach iterm [loads_of $tap_net] {
     if {$gated ne "NULL"} { lappend gated_nets [$gated getName] }
 }
 puts "clock: trees below [llength $gated_nets] clock gates"
-clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew_ns
+build_clock_tree $gated_nets $clock_cluster_size $clock_max_skew_ns
 
 # Then the tree below the tap and the ring clock's tree; the kit's fanout limit of 8 binds the leaves as well
-clock_tree_synthesis -clk_nets [list [$tap_net getName] [[[$block findBTerm ring_clk] getNet] getName]] \
-    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew_ns
+build_clock_tree [list [$tap_net getName] [[[$block findBTerm ring_clk] getNet] getName]] $clock_cluster_size \
+    $clock_max_skew_ns
 
 detailed_placement
 

@@ -34,9 +34,7 @@ for {set round 0} {1} {incr round} {
 
     # Even out the routed tree on its extraction, then time it again in the next round
     if {[lsearch -index 1 $misses skew] >= 0} {
-        repair_clock_tree -max_skew $eco_clock_skew_aim_ns -judge_by skew -rounds 3 \
-            -extract_args [list -ext_model_file $extraction_rules] \
-            -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+        balance_routed_clock_tree $eco_clock_skew_aim_ns $extraction_rules $bottom_layer $top_layer
         check_placement -verbose
         set antennas [check_antennas -report_file $reports/12_antenna.txt]
         puts "antenna: $antennas nets break the antenna rules"

@@ -22,13 +22,13 @@ MACRO_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(call platform_or_kit,lib/$(m)_fa
 SDC_FUNC = constraints/gannet_sfb_func.sdc
 SDC_SHIFT = constraints/gannet_sfb_shift.sdc
 SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/gannet_sfb_interface.sdc
-FLOW_COMMON = flow/settings.tcl flow/open.tcl flow/checks.tcl $(SDC_FILES)
+FLOW_COMMON = flow/settings.tcl flow/open.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
 
 # Environment of every step
 FLOW_ENV = DESIGN=$(DESIGN) TAPS=$(TAPS) THREADS=$(THREADS) FLOW_BUILD=$(FLOW_BUILD) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
            SLOW_LIB=$(SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" FAST_LIB=$(FAST_LIB) MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
            MACRO_LEFS="$(MACRO_LEFS)" RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(FLOW_BUILD)/synth RUN_EXTRACT="$(RUN_EXTRACT)" \
-           SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SIGNOFF_SDC_DIR=/opt/signoff
+           SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SIGNOFF_SDC_DIR=/opt/signoff LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 # Rewrite a stage's digest only when the content of its inputs or settings changed. The stage's database depends
 # on the digest alone, so a file that is touched without a change starts nothing.
@@ -149,9 +149,9 @@ flow-final: gds
 EQUIVALENCE_STAGE ?= 8_detail_place
 .PHONY: equivalence-synth equivalence-flow
 equivalence-synth: $(SYNTH_NETLIST)
-	@$(FLOW_ENV) $(RUN_EQCHECK) $(SYNTH_NETLIST) $(FLOW_BUILD)/equivalence_synth
+	@$(FLOW_ENV) $(RUN_EQUIVALENCE) $(SYNTH_NETLIST) $(FLOW_BUILD)/equivalence_synth
 equivalence-flow: $(FLOW_BUILD)/$(EQUIVALENCE_STAGE).odb
-	@$(FLOW_ENV) $(RUN_EQCHECK) $(FLOW_BUILD)/$(EQUIVALENCE_STAGE).v $(FLOW_BUILD)/equivalence_flow scan
+	@$(FLOW_ENV) $(RUN_EQUIVALENCE) $(FLOW_BUILD)/$(EQUIVALENCE_STAGE).v $(FLOW_BUILD)/equivalence_flow scan
 
 # Picture of the placed design
 .PHONY: picture

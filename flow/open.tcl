@@ -1,6 +1,7 @@
 # Open a stage
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source $::env(LAYOUT_HOOKS)
 set_thread_count $threads
 
 # Libraries at the slow and the fast corner
