@@ -15,6 +15,9 @@ SYNTH_DONT_USE ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2
                   sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*
 RUN_SYNTH = $(GATESYN) tools/synth.tcl
 
+# Synthesis of an ECO's patch logic on its own
+RUN_PATCH_SYNTH = $(GATESYN) tools/synth_patch.tcl
+
 # Lines of the synthesis log that summarize the result
 SYNTH_SUMMARY = FLOW-04[0-6]|ERROR
 
@@ -55,3 +58,6 @@ RUN_FOUR_STATE = tools/four_state.sh
 
 # Scan shift through every chain of a stitched netlist
 RUN_SCAN_SHIFT = tools/scan_shift.sh
+
+# Unit benches of an ECO's new logic
+RUN_UNIT_BENCH = tools/unit_bench.sh
