@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/saturated/saturated.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -38,20 +39,23 @@ function:
 early: $(FLOW_BUILD)/7_scan_stitch.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/7_scan_stitch.def --out $(SIGNOFF_OUT)/early
 
-# What CI runs on every landing
-ci: check-tools check-model function flow-ci early
+# What CI runs on every landing, release 1.1's source checks included
+ci: check-tools check-model function flow-ci early saturated-function
 
 # Four-state run: no control output unknown after reset
+FOUR_STATE_OUT ?= build/four_state
+FOUR_STATE_RTL ?= rtl
 .PHONY: four-state
 four-state:
-	$(RUN_FOUR_STATE) build/four_state
+	$(RUN_FOUR_STATE) $(FOUR_STATE_OUT) $(FOUR_STATE_RTL)
 
 # Scan shift through every chain of the placed netlist
 SCAN_STAGE ?= 8_detail_place
 SCAN_NETLIST ?= $(FLOW_BUILD)/$(SCAN_STAGE).v
+SCAN_OUT ?= build/scan_shift
 .PHONY: scan-shift
 scan-shift: $(FLOW_BUILD)/$(SCAN_STAGE).odb
-	$(RUN_SCAN_SHIFT) $(SCAN_NETLIST) $(FLOW_BUILD)/scan_chains.txt build/scan_shift
+	$(RUN_SCAN_SHIFT) $(SCAN_NETLIST) $(FLOW_BUILD)/scan_chains.txt $(SCAN_OUT)
 
 # Hand-off views from the routed database and the final stage's parasitics of each corner: the constraints of each
 # mode, then one session for each corner, the abstract's antenna figures, and each timing view against the block
@@ -85,11 +89,18 @@ handoff: $(FINAL_GDS) $(FINAL_SPEFS) flow/handoff.tcl flow/handoff_constraints.t
 	done; exit $$status
 	@echo "handoff: views in $(HANDOFF_DIR)"
 
-# Every hand-off view read back, and the constraints timed against the full sign-off run
+# Every hand-off view of both releases read back, and the constraints timed against each release's sign-off run
 PYTHON_EXE ?= $(PYTHON)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/full
-.PHONY: handoff-check
+.PHONY: handoff-check handoff-check-release
 handoff-check:
+	@status=0; \
+	echo "handoff: release 1.0 in $(HANDOFF_DIR)"; \
+	$(MAKE) --no-print-directory handoff-check-release || status=1; \
+	echo "handoff: release 1.1 in $(SATURATED_BUILD)/handoff"; \
+	$(SATURATED_MAKE) handoff-check-release HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/saturated || status=1; \
+	exit $$status
+handoff-check-release:
 	@status=0; \
 	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_DIR) $(DESIGN) || status=1; \
 	for corner in slow fast; do \
@@ -119,12 +130,14 @@ own-checks: $(FLOW_BUILD)/13_final.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=13_final || status=1; \
 	exit $$status
 
-# The whole flow from a clean checkout, the hand-off views, the full sign-off run and the own checks
-# (SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv)
+# The whole flow from a clean checkout, the hand-off views, the full sign-off run and the own checks, for 1.0 and
+# then for 1.1 (SIGNOFF_FLAGS=--record writes each run's figures into runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: handoff power-sources
+signoff: handoff power-sources saturated-handoff
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run $(SATURATED_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/saturated || status=1; \
+	$(MAKE) --no-print-directory saturated-own-checks || status=1; \
 	exit $$status

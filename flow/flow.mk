@@ -104,9 +104,11 @@ $(FLOW_BUILD)/11_detail_route.hash: $(FLOW_BUILD)/10_global_route.odb flow/detai
 $(FLOW_BUILD)/11_detail_route.odb: $(FLOW_BUILD)/11_detail_route.hash
 	$(call stage,detail_route,11_detail_route,$(FLOW_BUILD)/10_global_route.odb)
 
-$(FLOW_BUILD)/12_eco.hash: $(FLOW_BUILD)/11_detail_route.odb flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+# A functional ECO build starts the timing ECO from its own stage
+ECO_FROM ?= $(FLOW_BUILD)/11_detail_route.odb
+$(FLOW_BUILD)/12_eco.hash: $(ECO_FROM) flow/eco.tcl flow/extract.tcl $(FLOW_COMMON) FORCE ; $(stamp)
 $(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/12_eco.hash
-	$(call stage,eco,12_eco,$(FLOW_BUILD)/11_detail_route.odb)
+	$(call stage,eco,12_eco,$(ECO_FROM))
 
 $(FLOW_BUILD)/13_final.hash: $(FLOW_BUILD)/12_eco.odb flow/final.tcl flow/extract.tcl $(FLOW_COMMON) FORCE ; $(stamp)
 $(FLOW_BUILD)/13_final.odb: $(FLOW_BUILD)/13_final.hash
