@@ -347,10 +347,24 @@ Address    Name                  Type  Fields
 0x16       ``REFUSED_WRITE``     RC    15:0 plan writes refused
 0x17       ``UNREADY_SWITCH``    RC    15:0 switches into a dwell that was not ready
 0x18       ``REALIGN``           RC    15:0 frame realignments
+0x19       ``SATURATED``         RC    15:0 output samples clipped at the output rounding
+                                       (release 1.1 and later; refused in release 1.0)
 =========  ====================  ====  ====================================================
 
 RC counters saturate at 0xFFFF. Any write clears them, and a read does not.
-An event in the cycle of the clearing write still counts. A register read
+An event in the cycle of the clearing write still counts.
+
+``SATURATED`` counts the output samples in which the I or the Q result was
+clipped when the tap total is rounded to 16 bits (step 11 of the pipeline in
+*Gannet-SFB specification*). A sample that clips in both counts once. It is
+counted in the cycle in which it enters the output register, so a stalled
+cycle counts nothing, and only samples that the block delivers are counted
+(not the pipeline's contents after power-up). Clipping inside the inverse FFT
+is not counted. Note
+that the gain stage limits every bin to 12 bits, so the inverse FFT output
+stays within 10,574 and the rounded filter output within 11,246 in magnitude
+(the bound that the reference model computes). The output rounding therefore
+cannot clip with any plan or input, and ``SATURATED`` reads 0. A register read
 returns its value in data 31:0 with bits 63:32 zero, and unused bits read as
 0. Every register except ``INJECT_LOW`` and ``INJECT_HIGH`` is in the sample
 domain and is reset by ``rst_n``.

@@ -17,6 +17,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
 # Inputs, each on the output of a 1.0 register
 set patch_inputs {
     advance                u_sum.advance$_DFF_PP0_
+    transmit               u_sum.transmit_delay[1]$_DFF_PP0_
     linked_sample          u_crossing.linked_sample$_DFFE_PP0P_
     ring_up_sample         u_crossing.u_sync_ring_reset.stable$_DFF_P_
     busy                   u_crossing.busy$_DFFE_PP0P_

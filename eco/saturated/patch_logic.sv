@@ -6,6 +6,7 @@ module sfb_saturated_patch (
 
   // Tap sum
   input  logic        advance,
+  input  logic        transmit,
   input  logic [32:0] total_i,
   input  logic [32:0] total_q,
 
@@ -65,7 +66,7 @@ module sfb_saturated_patch (
     if (!rst_n) begin
       filter_saturated <= 1'b0;
     end else begin
-      filter_saturated <= advance && (clipped_i || clipped_q);
+      filter_saturated <= advance && transmit && (clipped_i || clipped_q);
     end
   end
 

@@ -1,6 +1,6 @@
-diff -ru a/rtl/gannet_sfb.sv b/rtl/gannet_sfb.sv
---- a/rtl/gannet_sfb.sv	2026-12-21 16:25:44.277507732 +0000
-+++ b/rtl/gannet_sfb.sv	2026-12-21 16:25:44.746438120 +0000
+diff -ruN a/rtl/gannet_sfb.sv b/rtl/gannet_sfb.sv
+--- a/rtl/gannet_sfb.sv	2026-12-21 17:09:58.297698046 +0000
++++ b/rtl/gannet_sfb.sv	2026-12-21 17:09:58.313561613 +0000
 @@ -55,6 +55,7 @@
    logic        event_strobe_merged;
    logic        event_unready_switch;
@@ -27,9 +27,9 @@ diff -ru a/rtl/gannet_sfb.sv b/rtl/gannet_sfb.sv
    );
  
  endmodule
-diff -ru a/rtl/sfb_ifft.sv b/rtl/sfb_ifft.sv
---- a/rtl/sfb_ifft.sv	2026-12-21 16:25:44.278069115 +0000
-+++ b/rtl/sfb_ifft.sv	2026-12-21 16:25:44.719019997 +0000
+diff -ruN a/rtl/sfb_ifft.sv b/rtl/sfb_ifft.sv
+--- a/rtl/sfb_ifft.sv	2026-12-21 17:09:58.298747457 +0000
++++ b/rtl/sfb_ifft.sv	2026-12-21 17:09:58.314017405 +0000
 @@ -343,16 +343,18 @@
      .WIDTH (20),
      .SHIFT (2)
@@ -53,9 +53,9 @@ diff -ru a/rtl/sfb_ifft.sv b/rtl/sfb_ifft.sv
    );
  
    always_ff @(posedge pipeline_clock) begin
-diff -ru a/rtl/sfb_registers.sv b/rtl/sfb_registers.sv
---- a/rtl/sfb_registers.sv	2026-12-21 16:25:44.278359775 +0000
-+++ b/rtl/sfb_registers.sv	2026-12-21 16:25:44.761930306 +0000
+diff -ruN a/rtl/sfb_registers.sv b/rtl/sfb_registers.sv
+--- a/rtl/sfb_registers.sv	2026-12-21 17:09:58.299282466 +0000
++++ b/rtl/sfb_registers.sv	2026-12-21 17:09:58.314334843 +0000
 @@ -29,6 +29,7 @@
    input  logic            event_strobe_merged,
    input  logic            event_unready_switch,
@@ -99,9 +99,9 @@ diff -ru a/rtl/sfb_registers.sv b/rtl/sfb_registers.sv
  
    // Decode counter clears at capture, off the adder path
    always_ff @(posedge clk or negedge rst_n) begin
-diff -ru a/rtl/sfb_round_saturate.sv b/rtl/sfb_round_saturate.sv
---- a/rtl/sfb_round_saturate.sv	2026-12-21 16:25:44.278592797 +0000
-+++ b/rtl/sfb_round_saturate.sv	2026-12-21 16:25:44.717140466 +0000
+diff -ruN a/rtl/sfb_round_saturate.sv b/rtl/sfb_round_saturate.sv
+--- a/rtl/sfb_round_saturate.sv	2026-12-21 17:09:58.299772932 +0000
++++ b/rtl/sfb_round_saturate.sv	2026-12-21 17:09:58.314637503 +0000
 @@ -5,7 +5,8 @@
    parameter int SHIFT = 2
  ) (
@@ -127,9 +127,9 @@ diff -ru a/rtl/sfb_round_saturate.sv b/rtl/sfb_round_saturate.sv
      end
    end
  
-diff -ru a/rtl/sfb_sum.sv b/rtl/sfb_sum.sv
---- a/rtl/sfb_sum.sv	2026-12-21 16:25:44.279858313 +0000
-+++ b/rtl/sfb_sum.sv	2026-12-21 16:25:44.736891252 +0000
+diff -ruN a/rtl/sfb_sum.sv b/rtl/sfb_sum.sv
+--- a/rtl/sfb_sum.sv	2026-12-21 17:09:58.300469676 +0000
++++ b/rtl/sfb_sum.sv	2026-12-21 17:09:58.537898414 +0000
 @@ -13,7 +13,8 @@
    input  logic                   sum_transmit,
    output logic [31:0]            filter_sample,
@@ -140,7 +140,7 @@ diff -ru a/rtl/sfb_sum.sv b/rtl/sfb_sum.sv
  );
  
    localparam int LINES = TAPS + 1;
-@@ -88,27 +89,40 @@
+@@ -88,21 +89,25 @@
    // Scale by 2^-13 into the output register
    logic signed [15:0] scaled_i;
    logic signed [15:0] scaled_q;
@@ -170,18 +170,18 @@ diff -ru a/rtl/sfb_sum.sv b/rtl/sfb_sum.sv
    );
  
    always_ff @(posedge pipeline_clock) begin
-     filter_sample <= {scaled_i, scaled_q};
+@@ -127,4 +132,14 @@
+     end
    end
  
-+  // Flag a sample that clipped as it enters the output register
++  // Flag an output sample that clipped as it enters the output register. Samples without the transmit flag, such
++  // as the unknown contents of the pipeline after power-up, are never output and are not counted.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      filter_saturated <= 1'b0;
 +    end else begin
-+      filter_saturated <= advance && (clipped_i || clipped_q);
++      filter_saturated <= advance && transmit_delay[1] && (clipped_i || clipped_q);
 +    end
 +  end
 +
-   // Carry the flags beside the sums
-   logic [1:0] start_delay;
-   logic [1:0] transmit_delay;
+ endmodule

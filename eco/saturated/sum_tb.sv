@@ -15,6 +15,7 @@ module sum_tb;
   logic                  clk = 1'b0;
   logic                  rst_n = 1'b1;
   logic                  advance_next = 1'b0;
+  logic                  sum_transmit = 1'b0;
   logic [30*LINES-1:0]   product_i = '0;
   logic [30*LINES-1:0]   product_q = '0;
   logic [31:0]           filter_sample;
@@ -32,7 +33,7 @@ module sum_tb;
     .product_i        (product_i),
     .product_q        (product_q),
     .sum_start        (1'b0),
-    .sum_transmit     (1'b0),
+    .sum_transmit     (sum_transmit),
     .filter_sample    (filter_sample),
     .filter_start     (filter_start),
     .filter_transmit  (filter_transmit),
@@ -152,8 +153,11 @@ module sum_tb;
   longint      out_q;
   longint      before_i;
   longint      before_q;
+  logic        stage1_transmit = 1'b0;
+  logic        stage2_transmit = 1'b0;
+  logic        out_transmit = 1'b0;
+  logic        out_clipped = 1'b0;
   logic        expect_flag = 1'b0;
-  logic        flag_known = 1'b1;
   logic        sample_known = 1'b0;
   logic [31:0] expect_sample;
 
@@ -168,6 +172,13 @@ module sum_tb;
   int unsigned q_positive = 0;
   int unsigned q_negative = 0;
   int unsigned both_clipped = 0;
+  int unsigned transmitted = 0;
+  int unsigned clipped_sent = 0;
+  int unsigned clipped_unsent = 0;
+  int unsigned clipped_after_change = 0;
+  int unsigned clipped_before_change = 0;
+  int unsigned run_length = 0;
+  int unsigned longest_run [2] = '{0, 0};
   int unsigned edge_hits [2][4];
   longint      edge_values [4] = '{32767, 32768, -32768, -32769};
 
@@ -177,24 +188,39 @@ module sum_tb;
         edge_hits[component][index]++;
   endtask
 
+  // Measure the runs of the transmit flag at the output
+  task automatic count_run(input logic previous, input logic current);
+    if (current != previous)
+      run_length = 0;
+    run_length++;
+    if (run_length > longest_run[current])
+      longest_run[current] = run_length;
+  endtask
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       advance_model = 1'b0;
       edge_advanced = 1'b0;
       loads = 0;
+      stage1_transmit = 1'b0;
+      stage2_transmit = 1'b0;
+      out_transmit = 1'b0;
+      out_clipped = 1'b0;
       expect_flag = 1'b0;
-      flag_known = 1'b1;
       sample_known = 1'b0;
     end else begin
       edge_advanced = advance_model;
       if (advance_model) begin
-        flag_known = loads >= 2;
+        // Totals held from before the first two loads carry the reset flag of 0, so they must not count
+        expect_flag = 1'b0;
+        out_clipped = 1'b0;
         if (loads >= 2) begin
           before_i = out_i;
           before_q = out_q;
           out_i = round_scaled(stage2_i);
           out_q = round_scaled(stage2_q);
-          expect_flag = clips(out_i) || clips(out_q);
+          out_clipped = clips(out_i) || clips(out_q);
+          expect_flag = out_clipped && stage2_transmit;
           expect_sample = {saturate(out_i), saturate(out_q)};
           sample_known = 1'b1;
           samples++;
@@ -213,7 +239,25 @@ module sum_tb;
             else
               q_negative++;
           end
+
+          // Count the flag cases against the samples before and after
+          count_run(out_transmit, stage2_transmit);
+          if (stage2_transmit)
+            transmitted++;
+          if (out_clipped && stage2_transmit)
+            clipped_sent++;
+          if (out_clipped && !stage2_transmit)
+            clipped_unsent++;
+          if (out_clipped && stage2_transmit != out_transmit)
+            clipped_after_change++;
+          if (out_clipped && stage2_transmit != stage1_transmit)
+            clipped_before_change++;
         end
+
+        // Move the totals and their flags
+        out_transmit = stage2_transmit;
+        stage2_transmit = stage1_transmit;
+        stage1_transmit = sum_transmit;
         stage2_i = stage1_i;
         stage2_q = stage1_q;
         stage1_i = tap_total(product_i);
@@ -221,9 +265,8 @@ module sum_tb;
         loads++;
       end else begin
         expect_flag = 1'b0;
-        flag_known = 1'b1;
         stalled_edges++;
-        if (loads >= 2 && (clips(round_scaled(stage2_i)) || clips(round_scaled(stage2_q))))
+        if (loads >= 2 && stage2_transmit && (clips(round_scaled(stage2_i)) || clips(round_scaled(stage2_q))))
           held_clips++;
       end
       advance_model = advance_next;
@@ -235,18 +278,26 @@ module sum_tb;
 
   always @(negedge clk) begin
     if (checking) begin
-      if (flag_known && filter_saturated !== expect_flag) begin
+      if (filter_saturated !== expect_flag) begin
         if (!edge_advanced)
           fail($sformatf("filter_saturated %b in a stalled cycle", filter_saturated));
+        else if (!sample_known)
+          fail($sformatf("filter_saturated %b for a total held from before the first load, without the transmit flag",
+                         filter_saturated));
         else if (expect_flag)
           fail($sformatf("filter_saturated %b for a clipped sample (I %0d, Q %0d)", filter_saturated, out_i, out_q));
+        else if (out_clipped)
+          fail($sformatf("filter_saturated %b for a clipped sample without the transmit flag (I %0d, Q %0d)",
+                         filter_saturated, out_i, out_q));
         else
           fail($sformatf("filter_saturated %b for a sample that did not clip (I %0d, Q %0d, the one before I %0d, Q %0d)",
                          filter_saturated, out_i, out_q, before_i, before_q));
       end
       if (sample_known && filter_sample !== expect_sample)
         fail($sformatf("filter_sample %h, expected %h (I %0d, Q %0d)", filter_sample, expect_sample, out_i, out_q));
-      if (flag_known && expect_flag)
+      if (filter_transmit !== out_transmit)
+        fail($sformatf("filter_transmit %b, expected %b", filter_transmit, out_transmit));
+      if (expect_flag)
         expected_count++;
       if (filter_saturated === 1'b1)
         pulse_count++;
@@ -267,6 +318,20 @@ module sum_tb;
     end
   endtask
 
+  // Transmit flag in runs, mostly long, of alternating value
+  int unsigned transmit_left = 0;
+
+  task automatic drive_transmit();
+    if (transmit_left == 0) begin
+      sum_transmit = ~sum_transmit;
+      if ($urandom_range(0, 99) < 25)
+        transmit_left = $urandom_range(1, 4);
+      else
+        transmit_left = $urandom_range(24, 200);
+    end
+    transmit_left--;
+  endtask
+
   // Main sequence
   initial begin
     void'($value$plusargs("cycles=%d", cycles));
@@ -284,6 +349,7 @@ module sum_tb;
     for (cycle = 1; cycle <= cycles; cycle++) begin
       @(negedge clk);
       drive_advance();
+      drive_transmit();
       product_i = pick_products();
       product_q = pick_products();
       if (cycle % 5000 == 0)
@@ -299,7 +365,7 @@ module sum_tb;
     repeat (2) @(negedge clk);
     checking = 1'b0;
 
-    $display("[sum_tb] %0d samples checked, %0d stalled cycles, %0d of them holding a clipped total",
+    $display("[sum_tb] %0d samples checked, %0d stalled cycles, %0d of them holding a clipped total with the flag",
              samples, stalled_edges, held_clips);
     $display("[sum_tb] clipped samples: I only %0d positive %0d negative, Q only %0d positive %0d negative, both %0d",
              i_positive, i_negative, q_positive, q_negative, both_clipped);
@@ -307,6 +373,10 @@ module sum_tb;
       $display("[sum_tb] %s rounded to 32767: %0d, 32768: %0d, -32768: %0d, -32769: %0d",
                component == 0 ? "I" : "Q", edge_hits[component][0], edge_hits[component][1],
                edge_hits[component][2], edge_hits[component][3]);
+    $display("[sum_tb] transmit flag set on %0d samples, longest run of 0: %0d, of 1: %0d", transmitted,
+             longest_run[0], longest_run[1]);
+    $display("[sum_tb] clipped samples with the flag %0d, without %0d, next to a change of the flag %0d after, %0d before",
+             clipped_sent, clipped_unsent, clipped_after_change, clipped_before_change);
     $display("[sum_tb] filter_saturated counted %0d clipped samples, reference %0d", pulse_count, expected_count);
 
     // Fail a run that missed a case, showing these errors whatever came before
@@ -318,7 +388,13 @@ module sum_tb;
         if (edge_hits[component][index] == 0)
           fail($sformatf("rounded value %0d never reached", edge_values[index]));
     if (held_clips == 0)
-      fail("no stall held a clipped total");
+      fail("no stall held a clipped total with the transmit flag");
+    if (clipped_sent == 0 || clipped_unsent == 0)
+      fail("clipped totals were not driven both with and without the transmit flag");
+    if (clipped_after_change == 0 || clipped_before_change == 0)
+      fail("no clipped sample next to a change of the transmit flag");
+    if (longest_run[0] < 32 || longest_run[1] < 32)
+      fail($sformatf("transmit flag runs too short (0: %0d, 1: %0d)", longest_run[0], longest_run[1]));
     if (pulse_count != expected_count)
       fail($sformatf("%0d pulses for %0d clipped samples", pulse_count, expected_count));
 
