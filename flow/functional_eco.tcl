@@ -133,6 +133,26 @@ proc neighbours_of {inst} {
     }
     return $found
 }
+# Keep every aim out of the SRAMs and their halos. A cluster aimed at an SRAM is split across it by the legalizer,
+# and its nets then crowd the channel at the SRAM's end.
+set keepouts {}
+set halo [expr {round($halo_um * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+        [expr {[$box yMax] + $halo}]]
+}
+proc outside_keepouts {x y} {
+    foreach box $::keepouts {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
+        set best [lindex [lsort -real -index 0 [lmap move $moves { list [expr {abs([lindex $move 0]) + abs([lindex $move 1])}] {*}$move }]] 0]
+        return [list [expr {$x + [lindex $best 1]}] [expr {$y + [lindex $best 2]}]]
+    }
+    return [list $x $y]
+}
 foreach inst $new_cells { set place($inst) {} }
 for {set round 0} {$round < 40} {incr round} {
     foreach inst $new_cells {
@@ -150,7 +170,7 @@ for {set round 0} {$round < 40} {incr round} {
             set sum_y [expr {$sum_y + $y}]
             incr count
         }
-        if {$count} { set place($inst) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+        if {$count} { set place($inst) [outside_keepouts [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
     }
 }
 foreach inst $new_cells {
@@ -160,9 +180,26 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
-# Legalize the new cells alone, into the free sites
+# Cells that drive an intercepted data pin aim at its register, since they sit on its old path
+set drivers {}
+foreach {next patched register} $patch_intercepts {
+    set driver [[driver_of [dict get $nets $patched]] getInst]
+    set place($driver) [center_of [find_inst $register]]
+    lappend drivers $driver
+}
+foreach inst $new_cells {
+    lassign $place($inst) x y
+    $inst setLocation [expr {round($x) - [[$inst getMaster] getWidth] / 2}] [expr {round($y) - [[$inst getMaster] getHeight] / 2}]
+}
+
+# Legalize the new cells alone, into the free sites: first the drivers of intercepted pins next to their registers,
+# then the rest around them
 foreach inst [$block getInsts] {
-    if {![info exists place($inst)]} { $inst setPlacementStatus LOCKED }
+    if {$inst ni $drivers} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach inst $new_cells {
+    $inst setPlacementStatus [expr {$inst in $drivers ? "LOCKED" : "PLACED"}]
 }
 detailed_placement
 check_placement -verbose
@@ -291,8 +328,9 @@ proc chain_of {index} {
     error "eco: scan chain $index does not end"
 }
 
-# Append each new register to the sample-clock chain whose last flop is nearest, in order of distance from it. The
-# new flops go in just ahead of the buffer that drives the chain's output port, so no functional load moves.
+# Append each new register to the sample-clock chain whose last flop is nearest, of those that stay within three
+# flops of the longest chain, so that the chains stay balanced to 1%. The new flops go in just ahead of the buffer
+# that drives the chain's output port, so no functional load moves.
 set chains {}
 set lengths {}
 for {set index 0} {$index <= $sample_chains} {incr index} {
@@ -301,10 +339,13 @@ for {set index 0} {$index <= $sample_chains} {incr index} {
     if {$index < $sample_chains} { dict set chains $index $flops }
 }
 set joining {}
+set longest [tcl::mathfunc::max {*}[lrange $lengths 0 end-1]]
 foreach inst $new_registers {
     lassign [center_of $inst] x y
     set best ""
     dict for {index flops} $chains {
+        set joined [expr {[dict exists $joining $index] ? [llength [dict get $joining $index]] : 0}]
+        if {[lindex $lengths $index] + $joined >= $longest + 3} continue
         lassign [center_of [lindex $flops end]] end_x end_y
         set distance [expr {abs($end_x - $x) + abs($end_y - $y)}]
         if {$best eq "" || $distance < $best_distance} { set best $index; set best_distance $distance }

@@ -13,8 +13,11 @@ BASE_SOURCES = $(sort $(shell find rtl model tb tests -type f))
 SATURATED_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory FLOW_BUILD=$(SATURATED_BUILD) \
                  RTL_FILES="$(SATURATED_RTL)" ECO_FROM=$(SATURATED_BUILD)/11_saturated.odb
 
-# Patched copy of the 1.0 sources
-$(SATURATED_BUILD)/source.hash: $(SATURATED_PATCHES) $(BASE_SOURCES) FORCE ; $(stamp)
+# Patched copy of the 1.0 sources, made again when the content of a patch or a source changes
+$(SATURATED_BUILD)/source.hash: $(SATURATED_PATCHES) $(BASE_SOURCES) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the patched sources changed"; fi
 $(SATURATED_SOURCE)/patched: $(SATURATED_BUILD)/source.hash
 	@rm -rf $(SATURATED_SOURCE) && mkdir -p $(SATURATED_SOURCE)
 	@cp -r rtl model tb tests $(SATURATED_SOURCE)/
@@ -50,6 +53,7 @@ $(SATURATED_BUILD)/11_saturated.odb: export PATCH_NETLIST := $(PATCH_NETLIST)
 $(SATURATED_BUILD)/11_saturated.odb: export PATCH_CONNECTIONS := eco/saturated/connections.tcl
 $(SATURATED_BUILD)/11_saturated.odb: $(SATURATED_BUILD)/11_saturated.hash
 	$(call stage,functional_eco,11_saturated,$(BASE_BUILD)/13_final.odb)
+	@cp $(BASE_BUILD)/floorplan.txt $(SATURATED_BUILD)/floorplan.txt
 
 # The ECO's layout to GDS, and the patched RTL's netlist for the equivalence checks
 .PHONY: saturated-source saturated saturated-handoff saturated-own-checks saturated-function saturated-unit
