@@ -19,7 +19,8 @@ cd "$(dirname "$0")/.."
 run_bench() {
   local name=$1
   local top=$2
-  shift 2
+  local options=$3
+  shift 3
   local log="$out/$name.log"
 
   echo "unit_bench: $name on $rtl_dir, seed $seed"
@@ -31,7 +32,9 @@ run_bench() {
   done
   printf '%s\n' "$@" > "$out/$name.f"
 
-  timeout 60 poppy sim -f "$out/$name.f" --top "$top" --seed "$seed" 2>&1 | tee "$log" | grep -E --line-buffered '^(\[|ERROR|BENCH)'
+  # shellcheck disable=SC2086
+  timeout 60 poppy sim -f "$out/$name.f" --top "$top" --seed "$seed" $options 2>&1 | tee "$log" \
+    | grep -E --line-buffered '^(\[|ERROR|BENCH)'
   local status=${PIPESTATUS[0]}
   local last
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
@@ -44,10 +47,14 @@ run_bench() {
 
 failed=0
 
-run_bench sum sum_tb eco/saturated/sum_tb.sv tb/models/sg13g2_slgcp_1.sv \
-  "$rtl_dir/sfb_clock_gate.sv" "$rtl_dir/sfb_round_saturate.sv" "$rtl_dir/sfb_sum.sv" || failed=1
+sum_files=(eco/saturated/sum_tb.sv tb/models/sg13g2_slgcp_1.sv
+  "$rtl_dir/sfb_clock_gate.sv" "$rtl_dir/sfb_round_saturate.sv" "$rtl_dir/sfb_sum.sv")
+run_bench sum sum_tb "" "${sum_files[@]}" || failed=1
 
-run_bench registers registers_tb eco/saturated/registers_tb.sv "$rtl_dir/sfb_registers.sv" || failed=1
+# Start the tap sum's registers at random too, as after power-up, where unknown totals must never count
+run_bench sum_random_start sum_tb "--two-state=random:$seed --two-state-module sfb_sum" "${sum_files[@]}" || failed=1
+
+run_bench registers registers_tb "" eco/saturated/registers_tb.sv "$rtl_dir/sfb_registers.sv" || failed=1
 
 if [ $failed -ne 0 ]; then
   echo "unit_bench: FAIL"
