@@ -98,7 +98,7 @@ handoff-check:
 	echo "handoff: release 1.0 in $(HANDOFF_DIR)"; \
 	$(MAKE) --no-print-directory handoff-check-release || status=1; \
 	echo "handoff: release 1.1 in $(SATURATED_BUILD)/handoff"; \
-	$(SATURATED_MAKE) handoff-check-release HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/saturated || status=1; \
+	$(MAKE) --no-print-directory saturated-handoff-check || status=1; \
 	exit $$status
 handoff-check-release:
 	@status=0; \

@@ -56,7 +56,8 @@ $(SATURATED_BUILD)/11_saturated.odb: $(SATURATED_BUILD)/11_saturated.hash
 	@cp $(BASE_BUILD)/floorplan.txt $(SATURATED_BUILD)/floorplan.txt
 
 # The ECO's layout to GDS, and the patched RTL's netlist for the equivalence checks
-.PHONY: saturated-source saturated saturated-handoff saturated-own-checks saturated-function saturated-unit
+.PHONY: saturated-source saturated saturated-handoff saturated-handoff-check saturated-own-checks saturated-function \
+        saturated-unit
 saturated-source: $(SATURATED_SOURCE)/patched
 saturated: gds saturated-source
 	@$(SATURATED_MAKE) synth gds
@@ -67,9 +68,11 @@ saturated-picture: saturated
 	@$(PYTHON) scripts/eco_picture.py $(SATURATED_BUILD)/final/$(DESIGN).def $(SATURATED_BUILD)/$(DESIGN)_saturated_eco.png \
 	  --start $(BASE_BUILD)/final/$(DESIGN).def $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef))
 
-# Hand-off views of 1.1
+# Hand-off views of 1.1, and their read-back against the 1.1 sign-off run
 saturated-handoff: saturated
 	@$(SATURATED_MAKE) handoff
+saturated-handoff-check:
+	@$(SATURATED_MAKE) handoff-check-release HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/saturated
 
 # Own checks of 1.1: the four-state run on the patched RTL, scan shift at the new chain lengths, the clock at both
 # corners, the floorplan, and the unit benches of the new counter
