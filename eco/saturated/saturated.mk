@@ -57,7 +57,7 @@ $(SATURATED_BUILD)/11_saturated.odb: $(SATURATED_BUILD)/11_saturated.hash
 
 # The ECO's layout to GDS, and the patched RTL's netlist for the equivalence checks
 .PHONY: saturated-source saturated saturated-handoff saturated-handoff-check saturated-own-checks saturated-function \
-        saturated-unit
+        saturated-unit saturated-equivalence saturated-equivalence-run
 saturated-source: $(SATURATED_SOURCE)/patched
 saturated: gds saturated-source
 	@$(SATURATED_MAKE) synth gds
@@ -75,7 +75,7 @@ saturated-handoff-check:
 	@$(SATURATED_MAKE) handoff-check-release HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/saturated
 
 # Own checks of 1.1: the four-state run on the patched RTL, scan shift at the new chain lengths, the clock at both
-# corners, the floorplan, and the unit benches of the new counter
+# corners, the floorplan, the unit benches of the new counter, and the routed netlist's equivalence
 saturated-own-checks: saturated
 	@status=0; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_OUT=$(SATURATED_BUILD)/four_state \
@@ -85,7 +85,14 @@ saturated-own-checks: saturated
 	$(SATURATED_MAKE) check-clock CLOCK_STAGE=13_final CLOCK_SPEF=$(SATURATED_BUILD)/final/$(DESIGN)_CORNER.spef || status=1; \
 	$(SATURATED_MAKE) check-floorplan CHECK_STAGE=13_final || status=1; \
 	$(MAKE) --no-print-directory saturated-unit || status=1; \
+	$(MAKE) --no-print-directory saturated-equivalence || status=1; \
 	exit $$status
+
+# The ECO's routed netlist proved equal to the patched RTL, with the scan enable and test mode held low
+saturated-equivalence: saturated
+	@$(SATURATED_MAKE) saturated-equivalence-run
+saturated-equivalence-run:
+	@$(FLOW_ENV) $(RUN_EQUIVALENCE) $(FINAL_DIR)/$(DESIGN).v $(FLOW_BUILD)/equivalence_final scan
 
 # Unit benches of the new counter on the patched RTL
 saturated-unit: saturated-source
