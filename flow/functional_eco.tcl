@@ -119,6 +119,40 @@ foreach {next patched register} $patch_intercepts {
 }
 puts "eco: [llength $new_cells] cells added, [llength $new_registers] of them registers"
 
+# Keep every net that the patch reads within the kit's fan-out limit of 8. The patch's pins on a net that would
+# exceed it move behind a new buffer, with as many of the net's farthest other pins as that needs.
+set fanout_limit 8
+set splits 0
+foreach {port register} $patch_inputs {
+    set net [dict get $nets $port]
+    set sinks [loads_of $net]
+    if {[llength $sinks] <= $fanout_limit} continue
+    set ours {}
+    set theirs {}
+    foreach iterm $sinks {
+        if {[$iterm getInst] in $new_cells} { lappend ours $iterm } else { lappend theirs $iterm }
+    }
+    lassign [center_of [[driver_of $net] getInst]] driver_x driver_y
+    set theirs [lsort -decreasing -command [list apply {{x y a b} {
+        lassign [center_of [$a getInst]] ax ay
+        lassign [center_of [$b getInst]] bx by
+        expr {(abs($ax - $x) + abs($ay - $y)) - (abs($bx - $x) + abs($by - $y))}
+    }} $driver_x $driver_y] $theirs]
+    set moving [concat $ours [lrange $theirs 0 [expr {[llength $theirs] - $fanout_limit}]]]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] ${patch_prefix}_fanout_$splits]
+    set branch [odb::dbNet_create $block ${patch_prefix}_fanout_net_$splits]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $moving {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    lappend new_cells $buffer
+    dict set nets ${patch_prefix}_fanout_net_$splits $branch
+    puts "eco: [$net getName] keeps [llength [loads_of $net]] loads, [llength $moving] moved behind [$buffer getName]"
+    incr splits
+}
+
 # Place each new cell at the mean of the cells that it connects to, the start cells held, and repeat until the
 # new cells settle
 proc neighbours_of {inst} {
