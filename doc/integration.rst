@@ -7,7 +7,8 @@ six SRAMs of the kit. This page tells you what the chip must provide around
 each copy and what it may rely on. The ports and their protocols are specified
 in *Gannet-SFB interface*, and the floorplan and clocking in *Gannet-SFB
 specification*. Unless a figure names another source, it comes from the
-release run of version 1.0 (``runs/017_release.rst``).
+release run of version 1.0 (``runs/017_release.rst``). The last section gives
+what release 1.1 changes, from its release run (``runs/021_release_1_1.rst``).
 
 Views
 -----
@@ -244,3 +245,36 @@ block in it. The inside of the SRAMs was not checked either, because the
 kit's macros stand as black boxes in DRC and LVS, which checked their edges.
 Within those limits sign-off found no DRC error, a clean LVS and no antenna
 violation.
+
+Release 1.1
+-----------
+
+Release 1.1 is the 1.0 layout with the register ``SATURATED`` added by an
+ECO (*Gannet-SFB interface*, section Registers). The ports, the pin shapes and
+their order, the outline and the place of every 1.0 cell are unchanged, so a
+chip floorplan made for 1.0 takes 1.1 as it is. The build writes the same set
+of views as for 1.0 into ``build/gannet_sfb_saturated/handoff``, and
+``make handoff-check`` reads back both releases. Use the 1.1 views as a set,
+because the ECO rerouted about 360 nets of the 1.0 layout besides its own.
+
+========================================  ==================  ==================
+Figure                                    1.0                 1.1
+========================================  ==================  ==================
+Placed cells                              38,837              38,985
+``clk`` insertion delay, slow and fast    2.316, 1.045 ns     2.328, 1.051 ns
+``clk`` skew, slow and fast               0.489, 0.271 ns     0.498, 0.276 ns
+Sample scan chains 0 to 7                 603 or 604 flops    603 to 607 flops
+Worst setup, func slow (sign-off)         +0.512 ns           +0.504 ns
+Worst hold, fast (sign-off)               +0.083 ns           +0.083 ns
+Power on the workload                     24.6 mW             24.8 mW
+========================================  ==================  ==================
+
+The chain lengths of 1.1 are, in order, 604, 603, 607, 607, 607, 607, 607 and
+604, and chain 8 keeps 302. The Liberty arcs of the ports moved by a median of
+4 ps. The largest changes are on ``ring_in[3]``, whose setup arc at the slow
+corner grew by 85 ps (to 3.95 ns), because the router moved the wire behind
+its input buffer (15 fF more on 210 fF), and ``ring_in[1]`` (36 ps). Time the
+ring link again with the 1.1 models. As in 1.0, the SDC of each mode counts its port
+budgets from one reference register, so its port slacks differ from
+sign-off's by up to 2.0 ps at the slow corner and 3.3 ps at the fast corner,
+and with sign-off's registers named they are equal.

@@ -108,6 +108,12 @@ output 70 advance cycles after its marker is accepted. The back end (steps 5
 to 11) presents sample 0 of the output frame at the output register 144
 advance cycles later.
 
+From release 1.1, step 11 also flags each delivered sample whose I or Q
+result clipped, and the register ``SATURATED`` counts the flags through a
+registered event pulse, as the other event counters count theirs. The gain stage bounds every bin to 12
+bits, so the inverse FFT stays within 10,574 and the output within 11,246 in
+magnitude, and step 11 cannot clip in this design.
+
 When the input stops, the pipeline stops with it, because advance needs a
 word in the input skid. Samples already built stay in the pipeline until the
 input resumes.

@@ -30,4 +30,8 @@ Run                                    Stage reached    WNS (ns)   TNS      Hold
 ``016_clock_skew``, tree ECO           13_final, GDS    +0.512     0        +0.195, +0.083   0         0        643,247 (62.02%)
 ``017_release``, clean clone           sign-off         +0.512     0        +0.195, +0.083   0         0        643,247 (62.02%)
 ``018_budget_reread``, f9e79bc         hand-off fail    +0.512     0        +0.195, +0.081   0         0        n/a
+``019_layout_hooks``, 58a6096          13_final, GDS    +0.512     0        +0.195, +0.083   0         0        643,247 (62.02%)
+``020_saturated_eco``, mean aim        1.1 first query  -0.599     n/a      +0.201, +0.082   0         0        n/a
+``020_saturated_eco``, final           1.1 13_final     +0.503     0        +0.201, +0.082   0         0        645,741 (62.17%)
+``021_release_1_1``, clean clone       1.1 sign-off     +0.504     0        +0.201, +0.083   0         0        645,741 (62.17%)
 =====================================  ===============  =========  =======  ===============  ========  =======  ======================

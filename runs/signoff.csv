@@ -18,3 +18,22 @@ gannet_sfb,setup_slack_ns,0.511957
 gannet_sfb,synth_cells,31832
 gannet_sfb,timed_endpoints,22998
 gannet_sfb,wire_length_um,1.69058e+06
+gannet_sfb_saturated,bench_cycles,11972
+gannet_sfb_saturated,bench_first_delivery_ns,67360.5
+gannet_sfb_saturated,bench_last_delivery_ns,84878.8
+gannet_sfb_saturated,bench_latency_cycles,216
+gannet_sfb_saturated,bench_output_samples_per_cycle,1
+gannet_sfb_saturated,bench_switch_sample_index,640
+gannet_sfb_saturated,cell_area_um2,645741
+gannet_sfb_saturated,core_area_um2,1.66834e+06
+gannet_sfb_saturated,die_area_um2,1.72503e+06
+gannet_sfb_saturated,excepted_endpoints,2462
+gannet_sfb_saturated,exceptions,10
+gannet_sfb_saturated,hold_slack_ns,0.082949
+gannet_sfb_saturated,max_delays_ns,7.2727
+gannet_sfb_saturated,period_ns,7.2727
+gannet_sfb_saturated,power_mw,24.777
+gannet_sfb_saturated,setup_slack_ns,0.50365
+gannet_sfb_saturated,synth_cells,31906
+gannet_sfb_saturated,timed_endpoints,23112
+gannet_sfb_saturated,wire_length_um,1.71691e+06
