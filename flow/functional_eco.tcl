@@ -44,6 +44,10 @@ foreach {match master name pins} [regexp -all -inline {\n\s*(sg13g2_\w+)\s+(\\\S
     }
     lappend patch_cells [string trimleft $name \\] $master $connections
 }
+set statements [regexp -all {;} [regsub -all {\n\s*(module|input|output|wire)\M[^;]*;} $text {}]]
+if {$statements != [llength $patch_cells] / 3} {
+    error "eco: the patch netlist holds [expr {$statements - [llength $patch_cells] / 3}] statements that are neither declarations nor cells"
+}
 puts "eco: [expr {[llength $patch_cells] / 3}] cells in the patch netlist $::env(PATCH_NETLIST)"
 
 # Start cells, kept where they stand
