@@ -58,6 +58,9 @@ ECO's database into `build/gannet_sfb_saturated/handoff`, and
 `doc/integration.rst` lists what changes for the chip. The bench of 1.1 runs
 the new case `saturated` under the stall profile of seed 4 in place of the
 stalls case of that seed, because sign-off takes twelve runs at most.
+Later commits change documents and `runs/`, and add a check to the ECO stage
+that stops on a patch netlist statement that it would not carry over. A
+rebuild with it gave the release's final DEF byte for byte.
 
 On the release run `make signoff` gave **SIGNOFF PASS** for both
 configurations (29 checks for 1.0 and 30 for 1.1, none pending),
