@@ -4,6 +4,12 @@ set db [ord::get_db]
 set core [$block getCoreArea]
 proc um {value} { expr {double($value) / $::dbu} }
 
+# Clock wires priced on the layers that the settings name, else on the platform's clock values
+if {[llength $clock_wire_layers]} {
+    set_wire_rc -clock -layers $clock_wire_layers
+    puts "clock: clock wires estimated on $clock_wire_layers"
+}
+
 # Sinks of a net, without its driver
 proc loads_of {net} {
     lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }

@@ -22,13 +22,16 @@ MACRO_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(call platform_or_kit,lib/$(m)_fa
 SDC_FUNC = constraints/gannet_sfb_func.sdc
 SDC_SHIFT = constraints/gannet_sfb_shift.sdc
 SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) constraints/gannet_sfb_interface.sdc
-FLOW_COMMON = flow/settings.tcl flow/open.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
+# A derivative's settings file, read over flow/settings.tcl; empty for release 1.x
+FLOW_SETTINGS ?=
+FLOW_COMMON = flow/settings.tcl $(FLOW_SETTINGS) flow/open.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(SDC_FILES)
 
 # Environment of every step
 FLOW_ENV = DESIGN=$(DESIGN) TAPS=$(TAPS) THREADS=$(THREADS) FLOW_BUILD=$(FLOW_BUILD) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
            SLOW_LIB=$(SLOW_LIB) MACRO_SLOW_LIBS="$(MACRO_SLOW_LIBS)" FAST_LIB=$(FAST_LIB) MACRO_FAST_LIBS="$(MACRO_FAST_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
            MACRO_LEFS="$(MACRO_LEFS)" RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(FLOW_BUILD)/synth RUN_EXTRACT="$(RUN_EXTRACT)" \
-           SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SIGNOFF_SDC_DIR=/opt/signoff LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+           SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SIGNOFF_SDC_DIR=/opt/signoff LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+           FLOW_SETTINGS=$(FLOW_SETTINGS)
 
 # Rewrite a stage's digest only when the content of its inputs or settings changed. The stage's database depends
 # on the digest alone, so a file that is touched without a change starts nothing.
@@ -161,6 +164,13 @@ picture: $(FLOW_BUILD)/8_detail_place.odb
 	@$(FLOW_ENV) PICTURE_DEF=$(FLOW_BUILD)/8_detail_place.def PICTURE_PNG=$(FLOW_BUILD)/$(DESIGN)_placed.png \
 	$(RUN_PICTURE) scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/picture.log; exit 1; }
 	@grep '^picture:' $(FLOW_BUILD)/picture.log
+
+# Picture of the routed layout
+.PHONY: picture-final
+picture-final: $(FLOW_BUILD)/13_final.odb
+	@$(FLOW_ENV) PICTURE_DEF=$(FINAL_DIR)/$(DESIGN).def PICTURE_PNG=$(FLOW_BUILD)/$(DESIGN)_routed.png \
+	$(RUN_PICTURE) scripts/layout_picture.tcl > $(FLOW_BUILD)/picture_final.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/picture_final.log; exit 1; }
+	@grep '^picture:' $(FLOW_BUILD)/picture_final.log
 
 # Floorplan and scan check of a placed stage, and the part of the flow that CI runs
 CHECK_STAGE ?= 8_detail_place

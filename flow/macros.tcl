@@ -154,5 +154,14 @@ set corridor [odb::dbBlockage_create $block $corridor_x0 $core_y0 $corridor_x1 $
 $corridor setSoft
 puts [format "macros: corridor %.2f um wide west of the delay lines" [expr {double($corridor_x1 - $corridor_x0) / $dbu}]]
 
+# Keep the placer out of the corridor east of the stack, which the product buses of every band cross to the sum
+if {$stack_end_soft_blockage} {
+    set east_x0 [expr {[[[lindex $lines 0] getBBox] xMax] + [um $halo_um]}]
+    set east_y1 [expr {[[[lindex $lines end] getBBox] yMax] + [um $halo_um]}]
+    set east [odb::dbBlockage_create $block $east_x0 $core_y0 $core_x1 $east_y1]
+    $east setSoft
+    puts [format "macros: corridor %.2f um wide east of the delay lines" [expr {double($core_x1 - $east_x0) / $dbu}]]
+}
+
 check_macros
 save_stage 2_macros

@@ -48,6 +48,17 @@ proc first_stage_follower {flop} {
     set q [[$flop findITerm Q] getNet]
     set loads [lmap iterm [$q getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
     if {[llength $loads] != 2} { return "" }
+
+    # Look through a buffer that timing-driven placement put between the stages
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {$inst eq $flop || ![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm X] getNet]
+        if {$out eq "NULL"} { return "" }
+        set beyond [lmap pin [$out getITerms] { if {[$pin isOutputSignal]} continue; set pin }]
+        if {[llength $beyond] != 1} { return "" }
+        set loads [lreplace $loads [lsearch -exact $loads $iterm] [lsearch -exact $loads $iterm] [lindex $beyond 0]]
+    }
     set next ""
     foreach iterm $loads {
         set inst [$iterm getInst]

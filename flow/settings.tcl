@@ -44,6 +44,9 @@ set plan_row_min_core_um 1510.0
 set plan_row_channel_um 40.0
 set gcell_um 7.2
 
+# Keep the placer out of the corridor at the east end of the stack (1 for a soft blockage there)
+set stack_end_soft_blockage 0
+
 # Pins
 set pin_corner_span_um 300.0
 
@@ -58,6 +61,13 @@ set clock_trunk_buffer sg13g2_buf_16
 set clock_trunk_step_um 240.0
 set clock_cluster_size 8
 set clock_max_skew_ns 0.25
+# Layers whose resistance and capacitance price the clock wires in the clock stage, where the tree is built,
+# balanced and timed. Empty keeps the platform's set_wire_rc -clock (2.49 ohm and 0.145 fF per um, near Metal2),
+# on which release 1.0 built its tree. The router puts the trunk and the tree's long wires on Metal4 and Metal5
+# (0.63 and 0.68 ohm per um), so that estimate made the long branches, such as the frame buffer's, about 0.2 ns
+# too slow against the routed wires, and the tree builder balanced them against the short ones with that error.
+# {Metal4 Metal5} prices them as routed. Wires that the router takes round an SRAM stack are still estimated straight.
+set clock_wire_layers {}
 
 # Timing repair
 set hold_margin_ns 0.1
@@ -86,3 +96,8 @@ set routing_layers Metal2-Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# A derivative's own settings, read over these (its make include names the file)
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

@@ -27,6 +27,10 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $spef
     puts "clock: wires from $spef"
 } else {
+    if {[llength $clock_wire_layers]} {
+        set_wire_rc -clock -layers $clock_wire_layers
+        puts "clock: clock wires estimated on $clock_wire_layers, as the clock stage prices them"
+    }
     estimate_parasitics -placement
     puts "clock: wires estimated from the placement"
 }
