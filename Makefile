@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include eco/saturated/saturated.mk
+include derivative/four_taps/four_taps.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -39,8 +40,8 @@ function:
 early: $(FLOW_BUILD)/7_scan_stitch.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/7_scan_stitch.def --out $(SIGNOFF_OUT)/early
 
-# What CI runs on every landing, release 1.1's source checks included
-ci: check-tools check-model function flow-ci early saturated-function
+# What CI runs on every landing, the source checks of releases 1.1 and 2.0 included
+ci: check-tools check-model function flow-ci early saturated-function four-taps-function
 
 # Four-state run: no control output unknown after reset
 FOUR_STATE_OUT ?= build/four_state

@@ -157,6 +157,69 @@ Findings on the revised plan
        old word has an uncorrectable error, every bin ramps from zero.
      - ``ramp`` and ``reset_sample`` runs
 
+Risks of release 2.0
+--------------------
+
+Release 2.0 carries the design to four taps in its own outline. Each new risk
+below has the run or check that covers it. The run records named are in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Risk
+     - Severity
+     - Fix or design
+     - Covered by
+   * - DR-2.1
+     - The rotation index and the advance enable must reach five delay-line
+       macros and four tap multipliers in one cycle, a fifth more loads spread
+       over a taller stack than at three taps.
+     - high
+     - The advance enable stays one register replicated by region, with one
+       replica at each delay line and each tap slice, placed with its loads.
+       The rotation index is registered once in the filter control and
+       broadcast.
+     - The twelve bench runs of 2.0 (bit-exact under random stalls, so every
+       macro enable and every coefficient age is right in every cycle), the
+       gate-level runs on the routed netlist, and sign-off setup at the slow
+       corner on the paths into the replicas and the ROM address registers
+       (``026_four_tap_signoff``)
+   * - DR-2.2
+     - The four-tap sum adds a fifth product, which could lengthen the sum's
+       path or add a pipeline stage and change the latency.
+     - high
+     - The sum keeps two levels: the lines in pairs, then the three pair sums.
+       The latency stays 216 cycles.
+     - The bench's latency check (216 cycles in every run that checks it),
+       gate-level latency on the routed netlist, and sign-off setup on the
+       paths into ``u_sum`` (``026_four_tap_signoff``)
+   * - DR-2.3
+     - The 256-coefficient prototype could raise the output beyond 16 bits or
+       spread the branch sums.
+     - medium
+     - Kaiser window of beta 4.5 kept. Branch sums 8,161 to 8,228, output
+       bound 13,042, so the rounding cannot clip and ``SATURATED`` reads 0.
+     - ``make check-model`` on the 2.0 sources (the clipping bound and the
+       branch sums), and the ``saturated`` run of 2.0
+   * - DR-2.4
+     - A parity error on the fifth delay line could go uncounted or drop the
+       wrong tap.
+     - medium
+     - The parity inversion of the ``errors`` case steps through every line
+       by the fill order, line (frame + 1) mod 5 at four taps.
+     - ``errors`` run of 2.0 against the model
+   * - DR-2.5
+     - Seven macros in an outline sized for 54% starting utilization could
+       crowd the corridors between the macro rows.
+     - medium
+     - Plan table in the north row, no pocket, gaps between back-to-back
+       delay lines kept free of cells.
+     - Global-route overflow and the congestion map of the first full pass
+       (``024_four_tap_floorplan``), and sign-off's routing check
+
 Figures found within budget
 ---------------------------
 

@@ -112,7 +112,14 @@ From release 1.1, step 11 also flags each delivered sample whose I or Q
 result clipped, and the register ``SATURATED`` counts the flags through a
 registered event pulse, as the other event counters count theirs. The gain stage bounds every bin to 12
 bits, so the inverse FFT stays within 10,574 and the output within 11,246 in
-magnitude, and step 11 cannot clip in this design.
+magnitude, and step 11 cannot clip in this design. At four taps (release 2.0)
+the largest sum of a branch's coefficient magnitudes grows from 8,712 to
+10,104, so the output stays within 13,042, and step 11 still cannot clip.
+
+The sum of step 10 adds the lines in pairs and then adds the pairs, whatever
+the tap count: two pairs at three taps, two pairs and a single line at four.
+The latency is therefore 216 cycles in every release, and slices of release
+1.x and 2.0 switch on the same output sample.
 
 When the input stops, the pipeline stops with it, because advance needs a
 word in the input skid. Samples already built stay in the pipeline until the
@@ -192,6 +199,17 @@ could sit in the north row only in a core at least 1,510 um wide. At three taps
 it therefore sits at the top of the delay-line column, with its pins facing
 the output region.
 
+Release 2.0 is the derivative at four taps, with five delay lines and a
+prototype of 256 coefficients. The same Kaiser window of beta 4.5 keeps its
+branch sums from 8,161 to 8,228 (within 0.44% of 8,192). Its first synthesis
+gave 34,662 cells, 5,427 of them registers. The seven macros take
+441,893 um2 and the standard cells 546,285 um2, 988,178 um2 together. At
+54% the core takes 1,830,000 um2, which at 1.3:1 is about 1,542 um by
+1,187 um. Rounded up to whole sites and rows, that gives a core of
+1542.72 um by 1186.92 um (1.300:1, 53.97%) at the same margins, in a die of
+1562.88 um by 1209.60 um (1,890,460 um2). The core is wider than 1,510 um, so
+the plan table sits in the north row beside the frame buffer.
+
 Timing budgets
 --------------
 
@@ -253,6 +271,16 @@ buffer's south edge. The DAC pins sit on the east edge level with the output reg
 ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``dwell_strobe``, ``ring_in``
 and ``ring_out`` sit at the south-west corner, and the scan ports on the west
 part of the south edge. Signals route on Metal1 to Metal5.
+
+In release 2.0 the plan table sits in the north row, flush with the east
+edge, with a 55 um channel between it and the frame buffer, so no pocket is
+kept free of cells. The five delay lines stand in the east column from the
+south edge: lines 0 and 1 around the first tap band, lines 2 and 3 around the
+second, and line 4 with its pins facing the output region. A delay line whose
+pins face up may move up by as many as ten rows to put its pin edge just
+inside a gcell of the global router, and the gap that this opens between two
+back-to-back lines is kept free of cells, because a strip there can be reached
+only from its ends.
 
 Power grid
 ----------
