@@ -556,9 +556,11 @@ def case_errors():
     case.spacer(None)
     case.packet(None, model.NOOP, require=True)
 
-    # Invert the parity of line 0 while the empty frame before frame 0 fills it
+    # Invert the parity of line 0 while the empty frame before frame 0 fills it. Drop 100 words before the
+    # first marker, more than a frame's worth, so that the line that the empty frame fills is checked
+    # after a long run of dropped words too.
     case.packet(None, model.REGISTER_WRITE, 0x06, 1 << 0)
-    case.filler(24)
+    case.filler(100)
 
     for frame in range(48):
         case.frame(flag=frame in (6, 14, 22, 30), shuffle=True)
@@ -653,6 +655,23 @@ def case_ramp():
     case.strobe(case.frames[9] + 10)
     case.strobe(case.frames[14] + 10)
     case.strobe(case.frames[19] + 10)
+
+    # Then up through the upper dwells: last_dwell raised to 9 while dwell 1 plays, a switch every fourth
+    # frame from frame 24 to frame 52, so that ramps run out of muted dwell 5 into dwell 6 (ready) and out
+    # of dwell 8 into dwell 9, which keeps half of dwell 8's sources. Dwell 8's sources differ from dwell 0's.
+    upper = {4: plan_mixed(case.random, base, 0.0), 5: plan_mixed(case.random, base, 0.0)}
+    upper[6] = plan_mixed(case.random, upper[5], 0.5)
+    upper[7] = plan_mixed(case.random, upper[6], 0.5)
+    upper[8] = plan_mixed(case.random, base, 0.0)
+    upper[9] = plan_mixed(case.random, upper[8], 0.5)
+    for dwell, entries in upper.items():
+        case.write_dwell(None, dwell, entries, commit=dwell != 5)
+    case.packet(case.frames[21] + 10, model.REGISTER_WRITE, 0x01, 9)
+    case.packet(case.frames[21] + 10 + SPACING, model.REGISTER_READ, 0x01)
+    case.packet(case.frames[21] + 10 + 2 * SPACING, model.NOOP, require=True)
+    case.frames_until(58, flag=True)
+    for frame in range(23, 52, 4):
+        case.strobe(case.frames[frame] + 10)
     return case
 
 

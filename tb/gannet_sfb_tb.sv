@@ -12,6 +12,7 @@ module gannet_sfb_tb;
   localparam int READY_LIMIT = 32;
   localparam int DRAIN_CYCLES = 300;
   localparam int ERROR_LIMIT = 8;
+  localparam int OUTPUT_LEAD = 8;
   localparam logic [31:0] NONE = 32'hFFFF_FFFF;
 
   // Ports
@@ -60,6 +61,7 @@ module gannet_sfb_tb;
   bit          check_latency = 1'b0;
   bit          hold_for_ring = 1'b0;
   bit          reset_checks = 1'b0;
+  bit          hold_output = 1'b0;
 
   // Vectors
   logic [31:0]  counts[$];
@@ -295,6 +297,15 @@ module gannet_sfb_tb;
       return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  // In the runs that check latency, out_ready stays low from the start of each segment until OUTPUT_LEAD
+  // cycles before its first sample is due. The output skid is empty all that time, so by the advance rule
+  // the pipeline must run on as if out_ready were high, and every latency stays 216.
+  function automatic bit hold_before_output(input int unsigned edge_number);
+    if (!hold_output)
+      return 1'b0;
+    return !marker_seen || edge_number + OUTPUT_LEAD < first_marker_edge + LATENCY;
   endfunction
 
   // Shared state of the two drivers
@@ -558,7 +569,7 @@ module gannet_sfb_tb;
       end
 
       // Take samples
-      out_ready = !(stall_output() || ring_hold) || drain > 0;
+      out_ready = !(stall_output() || ring_hold || hold_before_output(upcoming)) || drain > 0;
 
       // Let the design settle before it is observed
       #0.01;
@@ -875,6 +886,8 @@ module gannet_sfb_tb;
   localparam logic [7:0] STATUS = 8'h02;
   localparam logic [7:0] READY = 8'h03;
   localparam logic [7:0] STROBE_MERGED = 8'h15;
+  localparam logic [7:0] FIRST_COUNTER = 8'h10;
+  localparam logic [7:0] LAST_COUNTER = 8'h18;
   localparam int RESET_WAIT = 16;
 
   // Last completed request as the ring reports it, and the one before it
@@ -1034,6 +1047,15 @@ module gannet_sfb_tb;
     read_checked(STROBE_MERGED, 32'd0);
     end_step(errors_before);
 
+    // Every counter of release 1.0 is reset by rst_n, and a read does not clear it, so each reads 0 twice
+    errors_before = error_count;
+    start_step("counters after rst_n");
+    for (int address = FIRST_COUNTER; address <= LAST_COUNTER; address++)
+      read_checked(8'(address), 32'd0);
+    for (int address = FIRST_COUNTER; address <= LAST_COUNTER; address++)
+      read_checked(8'(address), 32'd0);
+    end_step(errors_before);
+
     // Merge strobe edges into one armed switch, clear the count and merge two more
     errors_before = error_count;
     start_step("strobe count across a ring reset");
@@ -1058,6 +1080,29 @@ module gannet_sfb_tb;
     queue_checked(PLAN_READ, 8'h95, '0, 0, 1'b1, 1'b1, 1'b0, plan_encode(plan_data));
     queue_checked(NO_OPERATION, 8'h00, '0, 0, 1'b1, 1'b0, 1'b0, '0);
     end_step(errors_before);
+
+    // A request still outstanding when rst_n falls is answered as refused with data 0, whether or not it
+    // took effect. rst_n falls in the clk cycle after the edge that takes nibble 20 of a register read, long
+    // before its answer can cross back. The request before it completed without refusal.
+    errors_before = error_count;
+    start_step("request outstanding at rst_n");
+    queue_checked(NO_OPERATION, 8'h00, '0, RING_GAP, 1'b1, 1'b0, 1'b0, '0);
+    wait_ring_idle();
+    queue_checked(REGISTER_READ, CONTROL, '0, RING_GAP, 1'b1, 1'b1, 1'b1, '0);
+    wait (ring_busy && tx_position == PACKET);
+    @(posedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    $display("[bench] reset checks: rst_n asserted at ring cycle %0d, right after nibble 20", ring_cycle);
+    repeat (6) @(posedge ring_clk);
+    wait_ring_idle();
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (RESET_WAIT) @(posedge ring_clk);
+    answer_pending = 1'b0;
+    queue_checked(NO_OPERATION, 8'h00, '0, RING_GAP, 1'b1, 1'b0, 1'b0, '0);
+    read_checked(CONTROL, 32'd15);
+    end_step(errors_before);
   endtask
 
   // Main sequence
@@ -1077,6 +1122,9 @@ module gannet_sfb_tb;
     segment_limit = (reset_starts.size() > 0) ? reset_starts[0] : n_out;
     check_latency = seed == 0 && case_name != "ring_stall";
     hold_for_ring = case_name == "ring_stall";
+    hold_output = check_latency;
+    if (hold_output)
+      $display("[bench] out_ready held low until %0d cycles before the first sample of each segment is due", OUTPUT_LEAD);
     reset_checks = case_name == "reset_sample" || case_name == "reset_ring";
     if (seed != 0)
       set_stall_profile();
