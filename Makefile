@@ -100,6 +100,8 @@ handoff-check:
 	$(MAKE) --no-print-directory handoff-check-release || status=1; \
 	echo "handoff: release 1.1 in $(SATURATED_BUILD)/handoff"; \
 	$(MAKE) --no-print-directory saturated-handoff-check || status=1; \
+	echo "handoff: release 2.0 in $(FOUR_TAPS_BUILD)/handoff"; \
+	$(MAKE) --no-print-directory four-taps-handoff-check || status=1; \
 	exit $$status
 handoff-check-release:
 	@status=0; \
@@ -131,11 +133,13 @@ own-checks: $(FLOW_BUILD)/13_final.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=13_final || status=1; \
 	exit $$status
 
-# The whole flow from a clean checkout, the hand-off views, the full sign-off run and the own checks, for 1.0 and
-# then for 1.1 (SIGNOFF_FLAGS=--record writes each run's figures into runs/signoff.csv)
+# The whole flow from a clean checkout, the hand-off views, the full sign-off run and the own checks: 1.0 and then
+# 1.1, and 2.0 beside them (make -j2 signoff runs the two in parallel). SIGNOFF_FLAGS=--record writes each run's
+# figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: handoff power-sources saturated-handoff
+.PHONY: signoff signoff-1.x
+signoff: signoff-1.x four-taps-signoff
+signoff-1.x: handoff power-sources saturated-handoff
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
