@@ -133,6 +133,11 @@ own-checks: $(FLOW_BUILD)/13_final.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=13_final || status=1; \
 	exit $$status
 
+# The rebuilt 1.0 and 1.1 layouts against the final DEFs of their releases
+.PHONY: release-checksums
+release-checksums:
+	@sha256sum -c eco/saturated/release_1.0.sha256 eco/saturated/release_1.1.sha256
+
 # The whole flow from a clean checkout, the hand-off views, the full sign-off run and the own checks: 1.0 and then
 # 1.1, and 2.0 beside them (make -j2 signoff runs the two in parallel). SIGNOFF_FLAGS=--record writes each run's
 # figures into runs/signoff.csv.
@@ -141,6 +146,7 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-1.x four-taps-signoff
 signoff-1.x: handoff power-sources saturated-handoff
 	@status=0; \
+	$(MAKE) --no-print-directory release-checksums || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run $(SATURATED_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/saturated || status=1; \
