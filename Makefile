@@ -62,6 +62,7 @@ scan-shift: $(FLOW_BUILD)/$(SCAN_STAGE).odb
 # mode, then one session for each corner, the abstract's antenna figures, and each timing view against the block
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
 FINAL_SPEFS = $(FINAL_DIR)/$(DESIGN)_slow.spef $(FINAL_DIR)/$(DESIGN)_fast.spef
+$(FINAL_SPEFS): $(FLOW_BUILD)/13_final.odb ;
 HANDOFF_ENV = $(FLOW_ENV) FLOW_FROM=$(FLOW_BUILD)/13_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
               SLOW_SPEF=$(FINAL_DIR)/$(DESIGN)_slow.spef FAST_SPEF=$(FINAL_DIR)/$(DESIGN)_fast.spef
 .PHONY: handoff
