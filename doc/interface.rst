@@ -252,7 +252,9 @@ Delay lines
 -----------
 
 The filter keeps ``TAPS`` + 1 delay-line memories of one frame each. Word *n*
-holds output branch *n* of one inverse-FFT frame.
+holds output branch *n* of one inverse-FFT frame. ``TAPS`` is 3 in releases
+1.0 and 1.1 and 4 in release 2.0, so software tells them apart by ``IDENT``
+(0x5FB10003 or 0x5FB10004). The register map is otherwise the same.
 
 =========  =================================================================
 Bits       Field

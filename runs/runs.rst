@@ -34,4 +34,10 @@ Run                                    Stage reached    WNS (ns)   TNS      Hold
 ``020_saturated_eco``, mean aim        1.1 first query  -0.599     n/a      +0.201, +0.082   0         0        n/a
 ``020_saturated_eco``, final           1.1 13_final     +0.503     0        +0.201, +0.082   0         0        645,741 (62.17%)
 ``021_release_1_1``, clean clone       1.1 sign-off     +0.504     0        +0.201, +0.083   0         0        645,741 (62.17%)
+``022_surviving_mutants``              bench, mutants   n/a        n/a      n/a              n/a       n/a      n/a
+``023_four_tap_outline``               2.0 synthesis    n/a        n/a      n/a              n/a       n/a      988,178 at TAPS=4
+``024_four_tap_floorplan``, first      global route     +0.484     0        +0.150, +0.100   3         n/a      712,615 (63.05%)
+``024_four_tap_floorplan``, fixed      2.0 13_final     +0.520     0        +0.098, +0.071   0         0        708,256 (62.81%)
+``025_four_tap_clock_tree``            2.0 13_final     +0.520     0        +0.098, +0.071   0         0        708,256 (62.81%)
+``026_four_tap_signoff``               2.0 sign-off     +0.521     0        +0.098, +0.076   0         0        708,256 (62.81%)
 =====================================  ===============  =========  =======  ===============  ========  =======  ======================
