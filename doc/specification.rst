@@ -231,7 +231,10 @@ buffers to the middle of the core before the tree builder takes over. The
 insertion delay must stay within 2.7 ns and the skew within 0.6 ns, measured
 over every register and SRAM clock pin of ``clk``. The tree is built on
 placement estimates and evened out again on the routed layout's extraction
-when its skew at the slow corner exceeds 0.55 ns.
+when its skew at the slow corner exceeds 0.55 ns. In release 2.0 the clock
+stage prices clock wires on Metal4 and Metal5, where the router puts the
+trunk and the tree's upper levels, and the routed tree stays within the limits
+without that repair.
 
 Floorplan
 ---------
