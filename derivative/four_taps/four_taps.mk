@@ -73,6 +73,11 @@ four-taps-equivalence: four-taps
 four-taps-equivalence-run:
 	@$(FLOW_ENV) $(RUN_EQUIVALENCE) $(FINAL_DIR)/$(DESIGN).v $(FLOW_BUILD)/equivalence_final scan
 
+# The rebuilt 2.0 layout against the final DEF of its release
+.PHONY: four-taps-checksum
+four-taps-checksum:
+	@sha256sum -c derivative/four_taps/release_2.0.sha256
+
 # Picture of the routed layout
 four-taps-picture: four-taps
 	@$(FOUR_TAPS_MAKE) picture-final
