@@ -7,8 +7,10 @@ six SRAMs of the kit. This page tells you what the chip must provide around
 each copy and what it may rely on. The ports and their protocols are specified
 in *Gannet-SFB interface*, and the floorplan and clocking in *Gannet-SFB
 specification*. Unless a figure names another source, it comes from the
-release run of version 1.0 (``runs/017_release.rst``). The last section gives
-what release 1.1 changes, from its release run (``runs/021_release_1_1.rst``).
+release run of version 1.0 (``runs/017_release.rst``). The last two sections
+give what release 1.1 changes, from its release run
+(``runs/021_release_1_1.rst``), and what differs in release 2.0, the four-tap
+derivative, from its release run (``runs/027_release_2_0.rst``).
 
 Views
 -----
@@ -278,3 +280,60 @@ ring link again with the 1.1 models. As in 1.0, the SDC of each mode counts its 
 budgets from one reference register, so its port slacks differ from
 sign-off's by up to 2.0 ps at the slow corner and 3.3 ps at the fast corner,
 and with sign-off's registers named they are equal.
+
+Release 2.0
+-----------
+
+Release 2.0 is the same block and function as 1.1 at four taps, with five
+delay-line SRAMs, seven SRAMs in all, laid out in its own outline. The
+register map is 1.1's, ``SATURATED`` included, and ``IDENT`` reads
+0x5FB10004. The latency is 216 cycles, as in 1.x, so slices of 1.1 and 2.0
+can share one payload and switch on the same output sample, although their
+filters differ. The build writes the same set of views into
+``build/gannet_sfb_four_taps/handoff``, and ``make handoff-check`` reads them
+back with those of 1.0 and 1.1. A chip floorplan made for 1.x does not take
+2.0: the outline, the pins and the supply stripes all move.
+
+The die is 1562.88 um by 1209.60 um and the core 1542.72 um by 1186.92 um,
+with the margins of 1.x.
+
+=====  ======  ====  ==================================================  ===================
+Side   Layer   Pins  Ports                                               Span (um)
+=====  ======  ====  ==================================================  ===================
+West   Metal3  34    ``in_data[31:0]``, ``in_valid``, ``in_ready``       y 957.18 to 1043.28
+East   Metal3  34    ``out_data[31:0]``, ``out_valid``, ``out_ready``    y 959.28 to 1028.58
+South  Metal2  13    ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``,   x 129.12 to 157.92
+                     ``dwell_strobe``, ``ring_in``, ``ring_out``
+South  Metal2  3     ``scan_in[1:0]``, ``test_mode``                     x 169.92 to 174.72
+South  Metal2  17    ``scan_in[8:2]``, ``scan_out[8:0]``, ``scan_en``    x 407.52 to 467.52
+=====  ======  ====  ==================================================  ===================
+
+The supply pins are 20 ``VDD`` and 21 ``VSS`` stripes on TopMetal1, 5 um wide
+and 75.6 um apart for each net, over the full height of the die. The first
+``VSS`` stripe is centred at x = 30.08 um, the first ``VDD`` stripe at
+67.88 um and the last ``VSS`` stripe at 1542.08 um. With the chip's TopMetal2
+straps as for 1.x, 10 um wide and 100 um apart for each net, the block meets
+them at 240 ``VDD`` and 252 ``VSS`` crossings.
+
+========================================  ==================  ==================
+Figure                                    1.1                 2.0
+========================================  ==================  ==================
+Placed cells                              38,985              42,115
+``clk`` mean arrival, slow and fast       1.974, 0.838 ns     1.923, 0.896 ns
+``clk`` insertion delay, slow and fast    2.328, 1.051 ns     2.106, 1.017 ns
+``clk`` skew, slow and fast               0.498, 0.276 ns     0.370, 0.247 ns
+``ring_clk`` mean arrival, slow and fast  0.910, 0.422 ns     0.790, 0.390 ns
+Sample scan chains 0 to 7                 603 to 607 flops    640 or 641 flops
+Worst setup, func slow (sign-off)         +0.504 ns           +0.521 ns
+Worst hold, fast (sign-off)               +0.083 ns           +0.076 ns
+Power on the workload (typical)           24.8 mW             28.3 mW
+Static drop, worst rail                   0.12%               0.15%
+========================================  ==================  ==================
+
+The sample chains of 2.0 hold 641, 641, 640, 641, 641, 640, 641 and 640
+flops in order, and chain 8 keeps 302. As in 1.x, the SDC of each mode counts its port budgets
+from one reference register, so its port slacks differ from sign-off's by up to
+1.5 ps (1.08%) at the fast corner, and with sign-off's registers named they
+are equal. The clock tree of 2.0 was balanced on clock wires priced on Metal4
+and Metal5 and needed no repair after routing (``runs/025_four_tap_clock_tree.rst``).
+

@@ -40,4 +40,5 @@ Run                                    Stage reached    WNS (ns)   TNS      Hold
 ``024_four_tap_floorplan``, fixed      2.0 13_final     +0.520     0        +0.098, +0.071   0         0        708,256 (62.81%)
 ``025_four_tap_clock_tree``            2.0 13_final     +0.520     0        +0.098, +0.071   0         0        708,256 (62.81%)
 ``026_four_tap_signoff``               2.0 sign-off     +0.521     0        +0.098, +0.076   0         0        708,256 (62.81%)
+``027_release_2_0``, clean clone       2.0 sign-off     +0.521     0        +0.098, +0.076   0         0        708,256 (62.81%)
 =====================================  ===============  =========  =======  ===============  ========  =======  ======================

@@ -18,6 +18,25 @@ gannet_sfb,setup_slack_ns,0.511957
 gannet_sfb,synth_cells,31832
 gannet_sfb,timed_endpoints,22998
 gannet_sfb,wire_length_um,1.69058e+06
+gannet_sfb_four_taps,bench_cycles,11972
+gannet_sfb_four_taps,bench_first_delivery_ns,67360.5
+gannet_sfb_four_taps,bench_last_delivery_ns,84878.8
+gannet_sfb_four_taps,bench_latency_cycles,216
+gannet_sfb_four_taps,bench_output_samples_per_cycle,1
+gannet_sfb_four_taps,bench_switch_sample_index,640
+gannet_sfb_four_taps,cell_area_um2,708256
+gannet_sfb_four_taps,core_area_um2,1.83109e+06
+gannet_sfb_four_taps,die_area_um2,1.89046e+06
+gannet_sfb_four_taps,excepted_endpoints,2484
+gannet_sfb_four_taps,exceptions,10
+gannet_sfb_four_taps,hold_slack_ns,0.076306
+gannet_sfb_four_taps,max_delays_ns,7.2727
+gannet_sfb_four_taps,period_ns,7.2727
+gannet_sfb_four_taps,power_mw,28.2556
+gannet_sfb_four_taps,setup_slack_ns,0.520748
+gannet_sfb_four_taps,synth_cells,34655
+gannet_sfb_four_taps,timed_endpoints,24338
+gannet_sfb_four_taps,wire_length_um,1.90431e+06
 gannet_sfb_saturated,bench_cycles,11972
 gannet_sfb_saturated,bench_first_delivery_ns,67360.5
 gannet_sfb_saturated,bench_last_delivery_ns,84878.8
