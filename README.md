@@ -7,9 +7,8 @@ switch, gives each of 64 output bins a source subchannel and a gain from the
 current dwell of a hop plan (with a linear ramp at each switching instant),
 and turns the bins into one beam's wideband signal with a streaming 64-point
 inverse FFT and a polyphase synthesis filter of three taps (four in release
-2.0). A 4-bit control
-ring on its own 20 MHz clock loads the hop plan and reads the counters. The
-payload processor carries eight slices, one per beam port. Release 1.1 adds
+2.0). A 4-bit control ring on its own 20 MHz clock loads the hop plan and reads
+the counters. The payload processor carries eight slices, one per beam port. Release 1.1 adds
 the counter `SATURATED`, built as an ECO on the routed 1.0 layout. Release 2.0
 is the derivative at four taps, with five delay lines and seven SRAMs in all,
 synthesized and laid out from its RTL in its own outline.
