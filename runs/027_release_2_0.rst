@@ -94,5 +94,9 @@ Not checked
 -----------
 
 Metal density, the SRAMs' insides and a chip-level antenna check, as for 1.x.
-The second ``--release`` run that the release script starts after step 3 was
-not needed for the verdict above.
+The release script ran ``--release`` for 2.0 a second time once step 1 had
+ended, beside step 3, and it gave SIGNOFF PASS again (30 checks, 23:10 to
+23:28).
+
+CI (``.ci/run`` with an empty HOME, a fresh clone of commit 19b1c2a with the
+locked limits beside it) passed in 530 s, with the source checks of 2.0.

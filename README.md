@@ -177,8 +177,8 @@ It checks the locked limits, the model and its cases, runs the testbench,
 coverage and the mutants through the sign-off command for 1.0, 1.1 and 2.0,
 runs the 1.0 layout flow through scan stitching with the floorplan and scan
 check, proves the stitched netlist equal to the RTL, and runs the sign-off
-command's early checks on the stitched layout. On a fresh clone of commit 973c17e
-it took about nine minutes (525 s) on this machine's 15 cores.
+command's early checks on the stitched layout. On a fresh clone of commit
+19b1c2a it took about nine minutes (530 s) on this machine's 15 cores.
 
 | Target | What it does |
 |---|---|
