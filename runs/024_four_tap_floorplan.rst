@@ -76,6 +76,20 @@ The total wire length is 2,672,800 um, 12% more than the 2,390,284 um of 1.0.
 After routing and the timing ECO (which had nothing to repair) the block holds
 42,115 cells with 708,256 um2 of standard-cell area, 62.81% of the core.
 
+The advance replicas and the broadcast of the branch and rotation index were
+left to the timing-driven placer, and no stage places them by script. On the
+routed layout the filter control's branch and rotation registers sit in the
+second band, at x = 1,096 to 1,207 um and y = 438 to 537 um, so the broadcast
+reaches the taps of the outer bands over at most about 450 um. The delay-line
+replicas sit 19 to 49 um from their lines' pin edges, and the tap replicas of
+lines 0, 2 and 4 within 53 um. The tap replicas of lines 1 and 3 sit across
+their macros, 170 um and 257 um from the pin edges, on the same side as the
+clock gates that they enable (about 10 um and 120 um from them), so the gated
+clock of those taps crosses the macro instead of the enable. The paths stay within the period with room: +1.000 ns into
+the replicas and +0.520 ns for the broadcast, the block's worst
+(``026_four_tap_signoff``).
+
 Not checked: the corridor widths were not tried below 90 um with the blockage
-in place, and no congestion picture was drawn. The figures above come from the
-global router's reports.
+in place, the west corridor was kept at the 20 um of 1.x without counting the
+nets that cross it, and no congestion picture was drawn. The figures above
+come from the global router's reports.
