@@ -164,6 +164,13 @@ None of these fails a check.
   stack are routed round its ends (`runs/025_four_tap_clock_tree.rst`).
   Release 1.0 keeps the platform's clock wire values and the repair of its
   routed tree, so that it rebuilds byte for byte.
+- In 2.0 the advance replicas and the broadcast of the branch and rotation
+  index are left to the timing-driven placer. Two tap replicas sit across
+  their macros, with their clock gates, 170 um and 257 um from the pin edges,
+  and the broadcast is the block's worst path at +0.520 ns
+  (`runs/024_four_tap_floorplan.rst`). No stage places them by script.
+- The west corridor of 2.0 keeps the 20 um of 1.x. The nets that cross it were
+  not counted.
 - No chip-level antenna check has been run with the abstracts' antenna areas.
 - The power figures leave out glitches (activity from a zero-delay run).
 
