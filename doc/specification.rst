@@ -313,3 +313,42 @@ the ring and, in shift mode, 10 ns for the scan ports. Every port is driven by
 ``sg13g2_buf_2`` (clocks by ``sg13g2_buf_8``) and every output carries 20 fF.
 The only paths between ``clk`` and ``ring_clk`` are the crossing's held bundles
 and synchronizers, which are bounded by a maximum delay.
+
+Test cases and clock ratio
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench starts a ring packet when the word that triggers it is accepted,
+and ``model/make_cases.py`` bounds in ``clk`` cycles when each packet acts. A
+set of cases is therefore generated for one ratio of ``ring_clk`` to ``clk``
+and holds only in a band around it. You set the ratio with
+``--sample-period-ns``, the ``clk`` period at a ``ring_clk`` of 50 ns. The
+default of 7.2727 ns gives 6.875 ``clk`` cycles per ``ring_clk`` cycle and the
+committed cases of 1.0, 1.1 and 2.0. Release 2.1 runs ``clk`` at 6.4 ns (7.8125
+cycles), so its sources generate their cases with ``--sample-period-ns 6.4``
+after the patches of 1.1 and 2.0 are applied, and check them with the same
+option and ``--check``.
+
+Some ring traffic must act before a given frame marker: the rewrite and commit
+of dwell 1 before the switch into it in ``reset_sample``, and the rewrite of
+dwell 0 after ``rst_n`` before the next marker in ``saturated``. The generator
+stops with an error if such a packet could act after its marker with
+``ring_clk`` 5% slower than 50 ns. At a ratio where the check fails, these two
+cases move the marker later, by whole frames in ``reset_sample`` (9 at 6.4 ns)
+and by 64 filler words at a time in ``saturated`` (320 at 6.4 ns). At 7.2727 ns
+neither moves. In ``errors`` each parity write is placed by the arrival of its
+last nibble, 21 ``ring_clk`` cycles after its trigger.
+
+The bench was run over a range of ``clk`` periods with ``ring_clk`` at 50 ns
+(run ``028_clock_ratio_cases``):
+
+=================  ============  ====================  ================================================
+Cases              Generated at  All twelve runs pass  First failures outside that range
+=================  ============  ====================  ================================================
+1.0, 1.1 and 2.0   7.2727 ns     6.75 to 9.0 ns        ``reset_sample`` at 6.72 ns, ``errors`` at 9.5 ns
+2.1                6.4 ns        6.0 to 7.8 ns         ``reset_sample`` at 5.8 ns, ``errors`` at 8.0 ns
+=================  ============  ====================  ================================================
+
+Only the ratio matters. The 2.0 cases at 7.2727 ns pass with ``ring_clk`` from
+45 to 53 ns and fail ``reset_sample`` at 54 ns. Note that the cases of 1.0, 1.1
+and 2.0 must not be run at 6.4 ns, while the cases of 2.1 also pass at
+7.2727 ns.

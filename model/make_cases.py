@@ -17,7 +17,9 @@ CASES = ROOT / "tests" / "cases"
 SCRATCH = ROOT / "build" / "model" / "cases"
 
 # Clock ratio and ring timing, in clk cycles and ring_clk cycles
-RING = 50.0 / 7.2727
+RING_PERIOD = 50.0
+SAMPLE_PERIOD = 7.2727
+RING = RING_PERIOD / SAMPLE_PERIOD
 NIBBLES = 21
 IDLE = 4
 COMPLETION = 60
@@ -25,6 +27,7 @@ MARGIN = 15
 SURE_GAP = 16
 SYNC_GAP = 12
 SPACING = 280
+RING_SLOW = 1.05
 VARIANTS = 6
 FRAME_SAMPLES = 64
 
@@ -43,6 +46,7 @@ class Case:
         self.words = []
         self.events = []
         self.required = []
+        self.ordered = []
         self.frames = []
         self.stall_free = False
         self.inject_mask = 0
@@ -92,6 +96,10 @@ class Case:
         # A packet for another slice lets the request before it complete
         return self.packet(trigger, model.NOOP, hops=1)
 
+    def before_frame(self, numbers, frame):
+        # The packets must act before the marker of the frame, such as one that takes a switch
+        self.ordered += [(number, frame) for number in numbers]
+
     def reset_sample(self, trigger, duration):
         return self.event(trigger, "reset_sample", duration)
 
@@ -134,16 +142,18 @@ def plan_mixed(generator, base, keep):
 
 # Timing
 
-def ring_cycle(clock):
-    return math.floor(clock / RING) + 1
+def ring_cycle(clock, ring):
+    return math.floor(clock / ring) + 1
 
 
-def analyse(case):
+def analyse(case, ring=None):
     """Place the events in time and bound the effect of every ring packet"""
+    ring = ring or RING
     events = sorted(case.events, key=lambda item: -1 if item[0] is None else item[0])
     order = sorted(range(len(case.events)), key=lambda index: -1 if case.events[index][0] is None
                    else case.events[index][0])
     case.required = [order.index(number) for number in case.required]
+    case.ordered = [(order.index(number), frame) for number, frame in case.ordered]
     case.events = events
 
     # Advance of every word from a run without ring effects
@@ -160,13 +170,13 @@ def analyse(case):
                 raise CaseError("only ring packets may come before traffic")
             placed[number] = {"start": ring_free, "n20": ring_free + NIBBLES - 1}
             ring_free += NIBBLES + IDLE
-    first_word = ring_free * RING + 8
+    first_word = ring_free * ring + 8
 
     # Clock time of every word without stalls
     extra = {}
     for trigger, kind, payload in events:
         if kind == "reset_sample":
-            extra[trigger] = payload * RING + 10
+            extra[trigger] = payload * ring + 10
     clock = [0.0] * len(case.words)
     for index in range(len(case.words)):
         if index == 0:
@@ -181,14 +191,14 @@ def analyse(case):
             continue
         time = clock[trigger] + 1
         if kind == "packet":
-            start = max(ring_cycle(time), ring_free)
+            start = max(ring_cycle(time, ring), ring_free)
             placed[number] = {"start": start, "n20": start + NIBBLES - 1}
             ring_free = start + NIBBLES + IDLE
         elif kind == "reset_sample":
-            release = time + payload * RING
+            release = time + payload * ring
             sample_resets.append({"number": number, "word": trigger, "assert": time, "release": release})
         elif kind == "reset_ring":
-            begin = ring_cycle(time)
+            begin = ring_cycle(time, ring)
             release = begin + payload
             ring_resets.append({"number": number, "begin": begin, "release": release})
 
@@ -200,14 +210,14 @@ def analyse(case):
         trigger, kind, packet = events[number]
         info["state"] = "executed"
         info["aborted"] = False
-        n20_clock = info["n20"] * RING
+        n20_clock = info["n20"] * ring
         for reset in sample_resets:
             if number < reset["number"] and n20_clock + COMPLETION >= reset["assert"]:
                 info["state"] = "undetermined"
 
             # A request whose last nibble arrives while rst_n is low is refused
-            if packet.hops == 0 and number > reset["number"] and n20_clock < reset["release"] + SYNC_GAP * RING:
-                inside = reset["assert"] + SYNC_GAP * RING <= n20_clock <= reset["release"] - SYNC_GAP * RING
+            if packet.hops == 0 and number > reset["number"] and n20_clock < reset["release"] + SYNC_GAP * ring:
+                inside = reset["assert"] + SYNC_GAP * ring <= n20_clock <= reset["release"] - SYNC_GAP * ring
                 info["state"] = "refused" if inside else "undetermined"
         for reset in ring_resets:
             if number < reset["number"] and info["n20"] + SURE_GAP > reset["begin"]:
@@ -235,6 +245,17 @@ def analyse(case):
     case.ring_resets = ring_resets
     case.clock = clock
     case.advance = advance
+
+
+def late_packets(case):
+    """Packets that may act after the marker that they must precede, with ring_clk RING_SLOW times slower"""
+    analyse(case, RING * RING_SLOW)
+    late = []
+    for number, frame in case.ordered:
+        marker = case.frames[frame]
+        if case.placed[number]["window"][1] >= marker:
+            late.append((number, marker, case.placed[number]["window"][1]))
+    return late
 
 
 def variant_schedules(case):
@@ -404,6 +425,11 @@ def check_rules(case):
 
 
 def write_case(case, folder):
+    late = late_packets(case)
+    if late:
+        number, marker, word = late[0]
+        raise CaseError(f"{case.name}: packet {number} must act before the marker at word {marker}, but with "
+                        f"ring_clk {RING_SLOW} times slower it may act after word {word}")
     analyse(case)
     check_rules(case)
     simulate(case)
@@ -569,11 +595,16 @@ def case_errors():
         case.strobe(case.frames[flagged] - 50)
     case.packet(case.frames[0] + 26, model.REGISTER_WRITE, 0x06, 0)
 
+    # Place each parity write by the arrival of its last nibble, NIBBLES ring_clk cycles after its trigger, so
+    # that at any clock ratio the set arrives 86 words before a fill and the clear 27 words after its 64 words
+    arrival = round(NIBBLES * RING)
+
     # Parity inversion on each delay line in turn, frame g filling line (g + 1) mod 4
     for frame in (21, 28, 35, 42):
         line = (frame + 1) % 4
-        case.packet(case.frames[frame] - 87, model.REGISTER_WRITE, 0x06, 1 << line)
-        case.packet(case.frames[frame] + 90, model.REGISTER_WRITE, 0x06, 0)
+        fill = case.frames[frame] + model.LINE_WRITE_OFFSET
+        case.packet(fill - arrival - 86, model.REGISTER_WRITE, 0x06, 1 << line)
+        case.packet(fill + FRAME_SAMPLES + 27 - arrival, model.REGISTER_WRITE, 0x06, 0)
 
     # Counters and status once the stream has stopped after the last word
     trigger = len(case.words) - 1
@@ -676,6 +707,15 @@ def case_ramp():
 
 
 def case_reset_sample():
+    # Switch at frame 72 after the reset, or at the first frame after it by which dwell 1's rewrite has landed
+    for flagged in range(72, 136):
+        case = reset_sample_switching_at(flagged)
+        if not late_packets(case):
+            return case
+    raise CaseError("reset_sample: dwell 1's rewrite does not land before a switch within 64 frames")
+
+
+def reset_sample_switching_at(flagged):
     case = Case("reset_sample", 707, "Sample-domain reset in traffic with a ring access in flight")
     base = plan_identity(120)
     dwell_one = plan_mixed(case.random, base, 0.5)
@@ -704,13 +744,16 @@ def case_reset_sample():
     case.packet(reset_word + 1, model.NOOP, require=True)
 
     # Dwell 1 written again and committed after the reset, then switched in
+    rewrite = len(case.events)
+    switch = len(case.frames) + flagged
     case.write_dwell(reset_word + 1, 1, dwell_one)
+    case.before_frame(range(rewrite, len(case.events)), switch)
     case.packet(reset_word + 1, model.REGISTER_READ, 0x03)
     case.spacer(reset_word + 1)
     case.packet(reset_word + 1, model.NOOP, require=True)
-    for frame in range(78):
-        case.frame(flag=frame == 72, shuffle=True)
-    case.strobe(case.frames[82] - 40)
+    for frame in range(flagged + 6):
+        case.frame(flag=frame == flagged, shuffle=True)
+    case.strobe(case.frames[switch] - 40)
     case.frame()
     return case
 
@@ -822,7 +865,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true",
                         help="generate into the build folder and compare with tests/cases")
+    parser.add_argument("--sample-period-ns", type=float, default=SAMPLE_PERIOD,
+                        help="clk period that places the ring packets, ring_clk staying at 50 ns")
     arguments = parser.parse_args()
+
+    # Set the clock ratio
+    global RING
+    RING = RING_PERIOD / arguments.sample_period_ns
+    print(f"make_cases: clk period {arguments.sample_period_ns} ns, {RING:.4f} clk cycles per ring_clk cycle", flush=True)
 
     try:
         generate(SCRATCH if arguments.check else CASES)

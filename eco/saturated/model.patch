@@ -148,7 +148,7 @@ diff -ruN a/model/gannet_sfb_model.py b/model/gannet_sfb_model.py
 diff -ruN a/model/make_cases.py b/model/make_cases.py
 --- a/model/make_cases.py	2026-12-21 16:23:24.600908447 +0000
 +++ b/model/make_cases.py	2026-12-21 16:33:47.716700867 +0000
-@@ -744,8 +744,81 @@
+@@ -806,8 +806,92 @@
      return case
  
  
@@ -183,6 +183,15 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +
 +
 +def case_saturated():
++    # Take 4200 filler words after the reset, or more where dwell 0's rewrite needs longer to land
++    for filler in range(4200, 8400, 64):
++        case = saturated_with_filler(filler)
++        if not late_packets(case):
++            return case
++    raise CaseError("saturated: dwell 0's rewrite does not land before the next marker within 8400 words")
++
++
++def saturated_with_filler(filler):
 +    case = Case("saturated", 1010, "Filter output driven to its peak, SATURATED across a reset")
 +
 +    # Other counters run beside it: a corrected word in every frame, a stray marker, a merged strobe
@@ -213,8 +222,10 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +        case.spacer(reset_word + 1)
 +    case.packet(reset_word + 1, model.REGISTER_READ, 0x19, require=True)
 +    case.packet(reset_word + 1, model.NOOP, require=True)
++    rewrite = len(case.events)
 +    case.write_dwell(reset_word + 1, 0, plan_identity(255))
-+    case.filler(4200)
++    case.before_frame(range(rewrite, len(case.events)), len(case.frames))
++    case.filler(filler)
 +    peak_frames(case, 1020, range(8, 64, 16))
 +
 +    # Counter once the stream has stopped
