@@ -1,0 +1,509 @@
+// Plan requests at a dwell switch
+
+`timescale 1ns/1ps
+
+module plan_switch_tb;
+
+  localparam real PERIOD = 7.2727;
+  localparam int DWELLS = 16;
+  localparam int WORDS = 16;
+  localparam int FRAME = 64;
+  localparam int ERROR_LIMIT = 12;
+  localparam int RESPONSE_LIMIT = 8;
+  localparam int RECORD_LIMIT = 12;
+  localparam int NEAREST = -3;
+  localparam int FARTHEST = 3;
+  localparam logic [3:0] PLAN_WRITE = 4'h3;
+  localparam logic [3:0] COMMIT = 4'h5;
+
+  typedef enum int {OTHER_WRITE, OWN_WRITE, OWN_COMMIT} kind_t;
+
+  string kind_names [3] = '{"write to another dwell", "write to the new dwell", "commit of the new dwell"};
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        in_valid = 1'b0;
+  logic [31:0] in_data = '0;
+  logic        dwell_strobe = 1'b0;
+  logic        read_request = 1'b0;
+  logic [7:0]  read_address = '0;
+  logic        plan_request = 1'b0;
+  logic [3:0]  plan_command = '0;
+  logic [7:0]  plan_address = '0;
+  logic [63:0] plan_word = '0;
+
+  logic        in_ready;
+  logic        in_open;
+  logic        in_stock;
+  logic        advance_next;
+  logic        switch_allowed;
+  logic        accept_start;
+  logic        accept_first;
+  logic        accept_take;
+  logic        status_synced;
+  logic        start_ready;
+  logic        start_take;
+  logic        write_enable;
+  logic [1:0]  write_slot;
+  logic [5:0]  write_subchannel;
+  logic [23:0] write_data;
+  logic [5:0]  write_position;
+  logic        write_synced;
+  logic        event_misplaced_marker;
+  logic        event_missing_marker;
+  logic        event_realign;
+  logic [3:0]  write_dwell;
+  logic        write_mute;
+  logic [3:0]  write_previous;
+  logic        write_previous_mute;
+  logic [2:0]  write_step;
+  logic [3:0]  read_dwell;
+  logic        read_mute;
+  logic [3:0]  read_previous;
+  logic        read_previous_mute;
+  logic [2:0]  read_step;
+  logic        read_empty;
+  logic [15:0] busy_dwells;
+  logic [3:0]  status_dwell;
+  logic [2:0]  status_ramp_step;
+  logic        status_armed;
+  logic        event_strobe_merged;
+  logic        event_unready_switch;
+  logic [55:0] entries;
+  logic        uncorrectable;
+  logic        event_corrected;
+  logic        event_uncorrectable;
+  logic        plan_done;
+  logic        plan_refused;
+  logic [63:0] plan_read_word;
+  logic [15:0] ready_bits;
+  logic [15:0] ready_next;
+  logic        event_refused_write;
+
+  // Front end as wired in gannet_sfb, with the output stream always ready
+  sfb_advance u_advance (
+    .in_open      (in_open),
+    .in_valid     (in_valid),
+    .in_stock     (in_stock),
+    .out_ready    (1'b1),
+    .out_space    (1'b1),
+    .advance_next (advance_next)
+  );
+
+  sfb_stream_in u_stream_in (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .scan_en                (1'b0),
+    .advance_next           (advance_next),
+    .in_valid               (in_valid),
+    .in_ready               (in_ready),
+    .in_data                (in_data),
+    .in_open                (in_open),
+    .in_stock               (in_stock),
+    .switch_allowed         (switch_allowed),
+    .accept_start           (accept_start),
+    .accept_first           (accept_first),
+    .accept_take            (accept_take),
+    .status_synced          (status_synced),
+    .start_ready            (start_ready),
+    .start_take             (start_take),
+    .write_enable           (write_enable),
+    .write_slot             (write_slot),
+    .write_subchannel       (write_subchannel),
+    .write_data             (write_data),
+    .write_position         (write_position),
+    .write_synced           (write_synced),
+    .event_misplaced_marker (event_misplaced_marker),
+    .event_missing_marker   (event_missing_marker),
+    .event_realign          (event_realign)
+  );
+
+  sfb_dwell_sequencer u_dwell (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (1'b0),
+    .advance_next         (advance_next),
+    .dwell_strobe         (dwell_strobe),
+    .last_dwell           (4'd15),
+    .ready_next           (ready_next),
+    .accept_start         (accept_start),
+    .accept_first         (accept_first),
+    .accept_take          (accept_take),
+    .status_synced        (status_synced),
+    .switch_allowed       (switch_allowed),
+    .start_ready          (start_ready),
+    .start_take           (start_take),
+    .write_synced         (write_synced),
+    .write_dwell          (write_dwell),
+    .write_mute           (write_mute),
+    .write_previous       (write_previous),
+    .write_previous_mute  (write_previous_mute),
+    .write_step           (write_step),
+    .read_dwell           (read_dwell),
+    .read_mute            (read_mute),
+    .read_previous        (read_previous),
+    .read_previous_mute   (read_previous_mute),
+    .read_step            (read_step),
+    .read_empty           (read_empty),
+    .busy_dwells          (busy_dwells),
+    .status_dwell         (status_dwell),
+    .status_ramp_step     (status_ramp_step),
+    .status_armed         (status_armed),
+    .event_strobe_merged  (event_strobe_merged),
+    .event_unready_switch (event_unready_switch)
+  );
+
+  sfb_plan_table u_plan_table (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (1'b0),
+    .advance_next        (advance_next),
+    .read_request        (read_request),
+    .read_address        (read_address),
+    .entries             (entries),
+    .uncorrectable       (uncorrectable),
+    .event_corrected     (event_corrected),
+    .event_uncorrectable (event_uncorrectable),
+    .plan_request        (plan_request),
+    .plan_command        (plan_command),
+    .plan_address        (plan_address),
+    .plan_word           (plan_word),
+    .plan_done           (plan_done),
+    .plan_refused        (plan_refused),
+    .plan_read_word      (plan_read_word),
+    .busy_dwells         (busy_dwells),
+    .ready_bits          (ready_bits),
+    .ready_next          (ready_next),
+    .event_refused_write (event_refused_write)
+  );
+
+  always #(PERIOD / 2.0) clk = ~clk;
+
+  // Error reporting
+  int unsigned cycle = 0;
+  int unsigned error_count = 0;
+
+  task automatic fail(input string message);
+    error_count++;
+    if (error_count <= ERROR_LIMIT)
+      $display("ERROR at cycle %0d: %s", cycle, message);
+  endtask
+
+  // Stream state. The word driven in this cycle is word_index, and a marker opens every frame.
+  bit          streaming = 1'b0;
+  bit          taking = 1'b0;
+  int unsigned word_index = 0;
+  int          flag_frame = -1;
+  bit          random_reads = 1'b0;
+
+  // Events seen at the unit's outputs, each with the edge that registered it
+  int unsigned done_edge = 0;
+  logic        done_refused = 1'b0;
+  int unsigned done_count = 0;
+  int unsigned switch_edge = 0;
+  int unsigned switch_count = 0;
+  int unsigned unready_edge = 0;
+  int unsigned unready_count = 0;
+  int unsigned refused_write_edge = 0;
+  int unsigned refused_write_count = 0;
+  int unsigned record_count = 0;
+  logic [3:0]  record_dwell = 4'd0;
+  logic        record_mute = 1'b0;
+  logic [2:0]  last_step = 3'd0;
+
+  // Advance to the next falling edge, note what the last rising edge registered, and drive this cycle
+  task automatic tick();
+    int unsigned frame;
+    int unsigned position;
+    @(negedge clk);
+    cycle++;
+    if (taking)
+      word_index++;
+
+    if (plan_done === 1'b1) begin
+      done_edge = cycle;
+      done_refused = plan_refused;
+      done_count++;
+    end
+    if (event_unready_switch === 1'b1) begin
+      unready_edge = cycle;
+      unready_count++;
+    end
+    if (event_refused_write === 1'b1) begin
+      refused_write_edge = cycle;
+      refused_write_count++;
+    end
+    if (write_step === 3'd1 && last_step !== 3'd1) begin
+      record_dwell = write_dwell;
+      record_mute = write_mute;
+      record_count++;
+    end
+    last_step = write_step;
+
+    frame = word_index / FRAME;
+    position = word_index % FRAME;
+    in_valid = streaming;
+    in_data = {position == 0, position == 0 && int'(frame) == flag_frame, 6'(position), 12'(word_index),
+               12'(frame)};
+    read_request = random_reads && cycle[0] == 1'b0 && $urandom_range(0, 1) == 1;
+    read_address = 8'($urandom);
+    #1;
+    taking = in_valid && in_ready === 1'b1;
+    if (accept_take === 1'b1) begin
+      switch_edge = cycle + 1;
+      switch_count++;
+    end
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) tick();
+  endtask
+
+  // Reference of the ready bits and written masks, as the interface defines them
+  bit [15:0] ready_reference = '0;
+  bit [15:0] mask_reference [DWELLS];
+
+  function automatic void apply(input logic [3:0] command, input int dwell, input int word, input bit refused);
+    if (command == PLAN_WRITE && !refused) begin
+      ready_reference[dwell] = 1'b0;
+      mask_reference[dwell][word] = 1'b1;
+    end else if (command == PLAN_WRITE) begin
+      mask_reference[dwell] = '0;
+    end else if (command == COMMIT && !refused) begin
+      ready_reference[dwell] = 1'b1;
+      mask_reference[dwell] = '0;
+    end
+  endfunction
+
+  // Put one request on the plan port for one cycle, as the register unit does
+  task automatic issue(input logic [3:0] command, input int dwell, input int word);
+    plan_request = 1'b1;
+    plan_command = command;
+    plan_address = command == COMMIT ? {4'($urandom), 4'(dwell)} : {4'(dwell), 4'(word)};
+    plan_word = {$urandom, $urandom};
+    tick();
+    plan_request = 1'b0;
+    plan_command = 4'($urandom);
+    plan_address = 8'($urandom);
+    plan_word = {$urandom, $urandom};
+  endtask
+
+  task automatic await_done(input int unsigned count_before, input string label, output bit seen);
+    int waited = 0;
+    while (done_count == count_before && waited < RESPONSE_LIMIT) begin
+      tick();
+      waited++;
+    end
+    seen = done_count != count_before;
+    if (!seen)
+      fail($sformatf("%s: no plan_done within %0d cycles", label, RESPONSE_LIMIT));
+  endtask
+
+  // A request away from any switch, which must be accepted
+  task automatic request(input logic [3:0] command, input int dwell, input int word, input string label);
+    int unsigned count_before = done_count;
+    bit          seen;
+    issue(command, dwell, word);
+    await_done(count_before, label, seen);
+    if (!seen)
+      return;
+    if (done_refused !== 1'b0)
+      fail($sformatf("%s: command %0d to dwell %0d word %0d refused", label, command, dwell, word));
+    apply(command, dwell, word, done_refused === 1'b1);
+    tick();
+    if (ready_bits !== ready_reference)
+      fail($sformatf("%s: ready bits %h, expected %h", label, ready_bits, ready_reference));
+  endtask
+
+  task automatic write_dwell_words(input int dwell, input string label);
+    for (int word = 0; word < WORDS; word++)
+      request(PLAN_WRITE, dwell, word, label);
+  endtask
+
+  task automatic prepare(input int dwell, input string label);
+    write_dwell_words(dwell, label);
+    request(COMMIT, dwell, 0, label);
+  endtask
+
+  // Coverage of the distance from the request's edge to the switch edge, for each kind and new dwell
+  int unsigned covered [3][DWELLS][FARTHEST - NEAREST + 1];
+  int          current_dwell = 0;
+  int          last_switch_frame = 0;
+
+  task automatic wait_word(input int unsigned target, input string label);
+    while (word_index < target)
+      tick();
+    if (word_index != target)
+      fail($sformatf("%s: schedule missed word %0d (at %0d)", label, target, word_index));
+  endtask
+
+  // One switch into the next dwell with one plan request placed at an offset from it. An offset of 0 puts
+  // the request's edge on the edge that accepts the flagged marker.
+  task automatic round(input kind_t kind, input int offset);
+    int          dwell = (current_dwell + 1) % DWELLS;
+    int          other = (dwell + 8) % DWELLS;
+    int          target = kind == OTHER_WRITE ? other : dwell;
+    int          word = $urandom_range(0, WORDS - 1);
+    logic [3:0]  command = kind == OWN_COMMIT ? COMMIT : PLAN_WRITE;
+    string       label = $sformatf("switch into dwell %0d, %s, offset %0d", dwell, kind_names[kind], offset);
+    int unsigned frame;
+    int unsigned marker;
+    int unsigned done_before;
+    int unsigned switches_before;
+    int unsigned unready_before;
+    int unsigned refused_before;
+    int unsigned records_before;
+    int          distance;
+    int          waited;
+    bit          seen;
+    bit          expect_refused;
+    bit [15:0]   ready_at_switch;
+    bit          expect_mute;
+
+    // Prepare the new dwell
+    if (kind == OWN_COMMIT)
+      write_dwell_words(dwell, label);
+    else if (!ready_reference[dwell])
+      prepare(dwell, label);
+
+    // Flag a frame that may take the switch, far enough ahead to arm the strobe first
+    frame = (word_index + 40) / FRAME + 1;
+    if (frame < last_switch_frame + 4)
+      frame = last_switch_frame + 4;
+    marker = frame * FRAME;
+    flag_frame = frame;
+    done_before = done_count;
+    switches_before = switch_count;
+    unready_before = unready_count;
+    refused_before = refused_write_count;
+    records_before = record_count;
+    wait_word(marker - 16, label);
+    dwell_strobe = 1'b1;
+    wait_word(marker - 12, label);
+    dwell_strobe = 1'b0;
+
+    // Place the request
+    wait_word(marker + offset - 1, label);
+    issue(command, target, word);
+    await_done(done_before, label, seen);
+    waited = 0;
+    while ((switch_count == switches_before || record_count == records_before) && waited < 2 * FRAME) begin
+      tick();
+      waited++;
+    end
+    idle(2);
+    if (switch_count != switches_before + 1) begin
+      fail($sformatf("%s: %0d switches taken, expected 1", label, switch_count - switches_before));
+      return;
+    end
+    if (!seen)
+      return;
+
+    // Expected outcome. A request on the switch edge acts first, and the new dwell is in progress after it.
+    distance = int'(done_edge) - int'(switch_edge);
+    expect_refused = target == dwell && distance > 0;
+    ready_at_switch = ready_reference;
+    if (distance <= 0) begin
+      if (command == PLAN_WRITE)
+        ready_at_switch[target] = 1'b0;
+      else
+        ready_at_switch[target] = 1'b1;
+    end
+    expect_mute = !ready_at_switch[dwell];
+    if (distance >= NEAREST && distance <= FARTHEST)
+      covered[kind][dwell][distance - NEAREST]++;
+
+    // Compare the unit's outputs
+    if (done_refused !== expect_refused)
+      fail($sformatf("%s, request %0d cycles from the switch: refused %b, expected %b", label, distance,
+                     done_refused, expect_refused));
+    if (refused_write_count != refused_before + int'(command == PLAN_WRITE && expect_refused))
+      fail($sformatf("%s, request %0d cycles from the switch: %0d refused-write events, expected %0d", label,
+                     distance, refused_write_count - refused_before, command == PLAN_WRITE && expect_refused));
+    if (unready_count != unready_before + int'(expect_mute) || (expect_mute && unready_edge != switch_edge))
+      fail($sformatf("%s, request %0d cycles from the switch: %0d unready-switch events, expected %0d", label,
+                     distance, unready_count - unready_before, expect_mute));
+    if (record_count == records_before)
+      fail($sformatf("%s: the flagged frame never reached the write register", label));
+    else if (record_dwell !== 4'(dwell) || record_mute !== expect_mute)
+      fail($sformatf("%s, request %0d cycles from the switch: frame record dwell %0d mute %b, expected dwell %0d mute %b",
+                     label, distance, record_dwell, record_mute, dwell, expect_mute));
+
+    apply(command, target, word, done_refused === 1'b1);
+    if (ready_bits !== ready_reference)
+      fail($sformatf("%s: ready bits %h, expected %h", label, ready_bits, ready_reference));
+    current_dwell = dwell;
+    last_switch_frame = frame;
+  endtask
+
+  // Main sequence
+  initial begin
+    int unsigned errors_before;
+    int          offset;
+    int          missing;
+
+    $display("[plan_switch_tb] plan requests at the switch into each of %0d dwells", DWELLS);
+
+    // Pulse the reset so that a two-state simulator sees its falling edge
+    idle(2);
+    rst_n = 1'b0;
+    idle(4);
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    idle(2);
+
+    // Write and commit every dwell before the first marker
+    $display("[plan_switch_tb] cycle %0d: write and commit all dwells before traffic", cycle);
+    for (int dwell = 0; dwell < DWELLS; dwell++)
+      prepare(dwell, $sformatf("set-up of dwell %0d", dwell));
+    streaming = 1'b1;
+    idle(2 * FRAME);
+    if (write_dwell !== 4'd0 || write_mute !== 1'b0 || unready_count != 0)
+      fail($sformatf("first frame: dwell %0d mute %b, %0d unready switches", write_dwell, write_mute, unready_count));
+
+    // Sweep the request from two cycles before the switch edge to two after, for each kind and every dwell
+    for (int kind = OTHER_WRITE; kind <= OWN_COMMIT; kind++) begin
+      for (offset = -2; offset <= 2; offset++) begin
+        errors_before = error_count;
+        for (int index = 0; index < DWELLS; index++)
+          round(kind_t'(kind), offset);
+        $display("[plan_switch_tb] cycle %0d: %s at offset %0d, 16 switches, %0d errors", cycle, kind_names[kind],
+                 offset, error_count - errors_before);
+      end
+    end
+
+    // Repeat with pipeline reads in random cycles, which delay the ring's request by one cycle
+    random_reads = 1'b1;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int kind = OTHER_WRITE; kind <= OWN_COMMIT; kind++) begin
+        errors_before = error_count;
+        for (int index = 0; index < DWELLS; index++)
+          round(kind_t'(kind), $urandom_range(0, 2) - 1);
+        $display("[plan_switch_tb] cycle %0d: %s with pipeline reads, 16 switches, %0d errors", cycle,
+                 kind_names[kind], error_count - errors_before);
+      end
+    end
+    random_reads = 1'b0;
+
+    // Every dwell must have met a request of each kind on its switch edge
+    missing = 0;
+    for (int kind = OTHER_WRITE; kind <= OWN_COMMIT; kind++)
+      for (int dwell = 0; dwell < DWELLS; dwell++)
+        if (covered[kind][dwell][-NEAREST] == 0) begin
+          missing++;
+          fail($sformatf("not covered: %s on the edge of the switch into dwell %0d", kind_names[kind], dwell));
+        end
+    $display("[plan_switch_tb] cycle %0d: %0d switches, %0d of %0d kind and dwell pairs met on the switch edge",
+             cycle, switch_count, 3 * DWELLS - missing, 3 * DWELLS);
+
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors, first at the top of the log", error_count);
+      $error("plan_switch_tb failed");
+    end
+    $finish;
+  end
+
+endmodule
