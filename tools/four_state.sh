@@ -3,10 +3,12 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Arguments: output folder, then the RTL folder (default rtl). The bench and its cases come from the folder that
-# holds the RTL folder, so that a patched or derived copy of the sources runs with its own cases.
+# Arguments: output folder, the RTL folder (default rtl) and the clk period in ns (default 7.2727). The bench and
+# its cases come from the folder that holds the RTL folder, so that a patched or derived copy of the sources runs
+# with its own cases.
 out=${1:-build/four_state}
 rtl_dir=${2:-rtl}
+period_ns=${3:-7.2727}
 source_dir=$(dirname "$rtl_dir")
 mkdir -p "$out"
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -23,9 +25,9 @@ sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 } > "$out/files.f"
 
 # Run the workload from unknown register values; the testbench fails on an X at a control output after reset
-echo "four_state: poppy on the workload case, registers start unknown"
+echo "four_state: poppy on the workload case at $period_ns ns, registers start unknown"
 poppy sim -f "$out/files.f" -nospecify --top gannet_sfb_tb --seed 1 +case=workload +cases="$source_dir/tests/cases" \
-  +period_ns=7.2727 > "$out/workload.log" 2>&1
+  +period_ns="$period_ns" > "$out/workload.log" 2>&1
 status=$?
 last=$(grep -v '^- ' "$out/workload.log" | grep -v '^\s*$' | tail -1)
 grep -E '^FIGURE|unknown|BENCH' "$out/workload.log" | head -20

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Unit testbenches of the SATURATED counter
+# Unit testbenches in Poppy
 set -u
 
-usage="usage: tools/unit_bench.sh RTL_DIR OUT [SEED]"
+usage="usage: [UNIT_BENCHES='NAME ...'] tools/unit_bench.sh RTL_DIR OUT [SEED]"
 if [ $# -lt 2 ]; then
   echo "$usage"
   exit 1
@@ -13,7 +13,9 @@ rtl_dir=$(realpath -m "$1")
 mkdir -p "$2"
 out=$(realpath "$2")
 seed=${3:-1}
+benches=${UNIT_BENCHES:-sum sum_random_start registers plan_switch}
 cd "$(dirname "$0")/.."
+sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # Run one testbench, which passes only on a clean exit ending in BENCH PASS
 run_bench() {
@@ -22,6 +24,10 @@ run_bench() {
   local options=$3
   shift 3
   local log="$out/$name.log"
+
+  if [[ " $benches " != *" $name "* ]]; then
+    return 0
+  fi
 
   echo "unit_bench: $name on $rtl_dir, seed $seed"
   for file in "$@"; do
@@ -55,6 +61,14 @@ run_bench sum sum_tb "" "${sum_files[@]}" || failed=1
 run_bench sum_random_start sum_tb "--two-state=random:$seed --two-state-module sfb_sum" "${sum_files[@]}" || failed=1
 
 run_bench registers registers_tb "" eco/saturated/registers_tb.sv "$rtl_dir/sfb_registers.sv" || failed=1
+
+# Plan requests at dwell switches, on the stream input, dwell sequencer and plan table of any release
+plan_switch_files=(verification/plan_switch_tb.sv tb/models/sg13g2_slgcp_1.sv
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  "$rtl_dir/sfb_clock_gate.sv" "$rtl_dir/sfb_advance.sv" "$rtl_dir/sfb_stream_in.sv"
+  "$rtl_dir/sfb_dwell_sequencer.sv" "$rtl_dir/sfb_secded_encode.sv" "$rtl_dir/sfb_secded_decode.sv"
+  "$rtl_dir/sfb_sram_1p_256x64.sv" "$rtl_dir/sfb_plan_table.sv")
+run_bench plan_switch plan_switch_tb "-nospecify" "${plan_switch_files[@]}" || failed=1
 
 if [ $failed -ne 0 ]; then
   echo "unit_bench: FAIL"
