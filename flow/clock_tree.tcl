@@ -75,7 +75,99 @@ foreach iterm [loads_of $tap_net] {
     if {$gated ne "NULL"} { lappend gated_nets [$gated getName] }
 }
 puts "clock: trees below [llength $gated_nets] clock gates"
-build_clock_tree $gated_nets $clock_cluster_size $clock_max_skew_ns
+
+# Regions of the delay-line stack that a tree wire can enter only from its ends: each tap band, and the output
+# region above the stack
+proc stack_regions {} {
+    set lines {}
+    foreach inst [$::block getInsts] {
+        if {[string match g_line* [$inst getName]] && [[$inst getMaster] isBlock]} { lappend lines [$inst getBBox] }
+    }
+    set lines [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $lines]
+    set regions {}
+    for {set index 0} {$index + 1 < [llength $lines]} {incr index} {
+        set low [[lindex $lines $index] yMax]
+        set high [[lindex $lines [expr {$index + 1}]] yMin]
+        if {$high - $low > 10 * [um_dbu $::halo_um]} { lappend regions [list $low $high] }
+    }
+    set top [[lindex $lines end] yMax]
+    set plan [[$::block findInst u_plan_table.u_ram.u_macro] getBBox]
+    lappend regions [list $top [$plan yMin]]
+    return [list [expr {[[lindex $lines 0] xMin] - [um_dbu $::halo_um]}] $regions]
+}
+proc um_dbu {value} { expr {round($value * $::dbu)} }
+
+# Region of a load, -1 outside the stack
+proc region_of {iterm stack_x regions} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $stack_x} { return -1 }
+    set index 0
+    foreach region $regions {
+        if {$y >= [lindex $region 0] && $y <= [lindex $region 1]} { return $index }
+        incr index
+    }
+    return -1
+}
+
+# Move a net's loads in each stack region to a buffer at the region's west mouth, unless every load lies in one
+# region, and return the new nets
+proc split_by_region {net stack_x regions} {
+    set groups [dict create]
+    foreach iterm [loads_of $net] {
+        dict lappend groups [region_of $iterm $stack_x $regions] $iterm
+    }
+    if {[dict size $groups] < 2} { return {} }
+    set new_nets {}
+    dict for {index iterms} $groups {
+        if {$index < 0} continue
+        lassign [lindex $regions $index] low high
+        set name clock_band_[llength $::band_buffers]
+        set buffer [odb::dbInst_create $::block [$::db findMaster $::clock_band_buffer] $name]
+        [$buffer findITerm A] connect $net
+        set band_net [odb::dbNet_create $::block ${name}_net]
+        $band_net setSigType CLOCK
+        [$buffer findITerm X] connect $band_net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $band_net
+        }
+        set x [expr {$stack_x - [um_dbu 5.0] - [[$buffer getMaster] getWidth]}]
+        set y [expr {$index == [llength $regions] - 1 ? $low + [um_dbu 20.0] : ($low + $high) / 2}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend ::band_buffers $buffer
+        lappend new_nets [$band_net getName]
+        puts [format "clock: %s at %.1f %.1f takes %d loads of %s in region %d" $name [um $x] [um $y] \
+            [llength $iterms] [$net getName] $index]
+    }
+    return $new_nets
+}
+
+# Build the trees from the leaves up, so that each parent sees the insertion delay below it
+set band_buffers {}
+if {$clock_band_buffers} {
+    lassign [stack_regions] stack_x regions
+    set gated_band_nets {}
+    foreach name $gated_nets {
+        lappend gated_band_nets {*}[split_by_region [$block findNet $name] $stack_x $regions]
+    }
+    set tap_band_nets [split_by_region $tap_net $stack_x $regions]
+    detailed_placement
+    foreach buffer $band_buffers { $buffer setPlacementStatus FIRM }
+    set_dont_touch [get_cells clock_band_*]
+    puts "clock: [llength $band_buffers] buffers at the mouths of the stack's regions"
+    if {[llength $gated_band_nets]} {
+        build_clock_tree $gated_band_nets $clock_cluster_size $clock_max_skew_ns
+    }
+    build_clock_tree $gated_nets $clock_cluster_size $clock_max_skew_ns
+    if {[llength $tap_band_nets]} {
+        build_clock_tree $tap_band_nets $clock_cluster_size $clock_max_skew_ns
+    }
+} else {
+    build_clock_tree $gated_nets $clock_cluster_size $clock_max_skew_ns
+}
 
 # Then the tree below the tap and the ring clock's tree; the kit's fanout limit of 8 binds the leaves as well
 build_clock_tree [list [$tap_net getName] [[[$block findBTerm ring_clk] getNet] getName]] $clock_cluster_size \
@@ -94,7 +186,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin_ns
 detailed_placement
 check_placement -verbose
-foreach buffer $trunk_cells { $buffer setPlacementStatus PLACED }
+foreach buffer [concat $trunk_cells $band_buffers] { $buffer setPlacementStatus PLACED }
 
 # Stop on a gap in the constraints, a macro off its grid or an open supply pin
 global_connect

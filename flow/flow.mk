@@ -207,3 +207,12 @@ power-sources: $(FLOW_BUILD)/13_final.odb
 	STRAP_PITCH_UM=$(STRAP_PITCH_UM) STRAP_WIDTH_UM=$(STRAP_WIDTH_UM) \
 	$(RUN_CHECK) scripts/power_sources.tcl > $(FLOW_BUILD)/power_sources.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/power_sources.log; exit 1; }
 	@grep '^power:' $(FLOW_BUILD)/power_sources.log
+
+# Worst setup path of each class at a stage, on placement wires or on the SPEF of each corner
+CLASSES_STAGE ?= 8_detail_place
+CLASSES_SPEF ?=
+.PHONY: path-classes
+path-classes: $(FLOW_BUILD)/$(CLASSES_STAGE).odb
+	@$(FLOW_ENV) CLASSES_STAGE=$(CLASSES_STAGE) CLASSES_SPEF=$(CLASSES_SPEF) \
+	$(RUN_CHECK) scripts/path_classes.tcl > $(FLOW_BUILD)/path_classes_$(CLASSES_STAGE).log 2>&1; status=$$?; \
+	grep '^classes:' $(FLOW_BUILD)/path_classes_$(CLASSES_STAGE).log || tail -n 20 $(FLOW_BUILD)/path_classes_$(CLASSES_STAGE).log; exit $$status

@@ -111,6 +111,54 @@ foreach inst [$block getInsts] {
 }
 puts [format "place: %d capture registers tiled at the SRAM pins, %.1f um from their pins on average" $tiled [expr {$tiled ? $moved_um / $tiled : 0}]]
 
+# Tile each pair sum's registers at the east end of the band of its two lines, the last one in the region above
+# the stack, so that each pair's single add and the tap slices that feed it stay in their own band
+if {$pair_sums_in_bands} {
+    set lines {}
+    foreach inst [$block getInsts] {
+        if {[string match g_line* [$inst getName]] && [[$inst getMaster] isBlock]} { lappend lines [$inst getBBox] }
+    }
+    set lines [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $lines]
+    set bands {}
+    for {set index 0} {$index + 1 < [llength $lines]} {incr index 2} {
+        lappend bands [list [[lindex $lines $index] yMax] [[lindex $lines [expr {$index + 1}]] yMin]]
+    }
+    set top [[lindex $lines end] yMax]
+    lappend bands [list $top [expr {$top + 2 * round($pin_halo_um * $dbu) + 20 * $row_height}]]
+    set span [expr {round($pair_sum_span_um * $dbu)}]
+    set x_start [expr {[$core xMin] + (([[lindex $lines 0] xMax] - $span - [$core xMin]) / $site_width) * $site_width}]
+    set index 0
+    foreach band $bands {
+        lassign $band low high
+        set flops {}
+        foreach inst [$block getInsts] {
+            if {[regexp "^u_sum\\.band_\[iq\]\\\\\\\[$index\\\\\\\]" [$inst getName]]} { lappend flops $inst }
+        }
+        set y [expr {[$core yMin] + (($low + $high) / 2 - [$core yMin]) / $row_height * $row_height}]
+        set x $x_start
+        set taken {}
+        foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
+            set width [[$flop getMaster] getWidth]
+            while {![span_free $y $x [expr {$x + $width}] [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]]} {
+                set x [expr {$x + $site_width}]
+                if {$x + $width > $x_start + $span} {
+                    set x $x_start
+                    set y [expr {$y + $row_height}]
+                    if {$y + $row_height > $high} { error "place: no room for the pair sum of band $index" }
+                }
+            }
+            $flop setOrient [dict get $row_orient $y]
+            $flop setLocation $x $y
+            $flop setPlacementStatus FIRM
+            dict lappend taken $y [list $x [expr {$x + $width}]]
+            set x [expr {$x + $width}]
+        }
+        puts [format "place: %d pair sum registers of band %d tiled from %.1f um up" [llength $flops] $index \
+            [expr {double(($low + $high) / 2) / $dbu}]]
+        incr index
+    }
+}
+
 # Global placement around them
 global_placement -density 0.62 -timing_driven
 

@@ -82,6 +82,17 @@ set stack_top [expr {$plan_y - [um $halo_um] - [um $output_region_um]}]
 set band [expr {($stack_top - $core_y0 - $count * $line_height - $backs * [um $back_to_back_um]) / $bands}]
 if {$band < 10 * $row_height} { error "macros: the tap bands are only [expr {double($band) / $dbu}] um high" }
 
+# Heights of the bands from the bottom, in whole rows, as shares of their sum where the settings give shares
+set band_heights [lrepeat $bands $band]
+if {[llength $tap_band_shares]} {
+    if {[llength $tap_band_shares] != $bands} { error "macros: [llength $tap_band_shares] band shares for $bands bands" }
+    set total [tcl::mathop::+ {*}$tap_band_shares]
+    set band_heights [lmap share $tap_band_shares { expr {int($bands * $band * $share / $total / $row_height) * $row_height} }]
+    foreach height $band_heights {
+        if {$height < 10 * $row_height} { error "macros: a tap band is only [expr {double($height) / $dbu}] um high" }
+    }
+}
+
 # Move a macro by whole rows until its pin edge lies just inside a gcell of the global router that the macro
 # barely enters: a bottom pin edge less than a micron below a line of the router's grid, a top pin edge less than a
 # micron above one. With the pin edge across the middle of a gcell the router saw too few Metal2 tracks into the
@@ -107,7 +118,7 @@ for {set index 0} {$index < $count} {incr index} {
         set y [snap_y $y]
         if {$index > 0} { set y [gcell_aligned $y $line_height 1 $upward] }
         put $inst $stack_x $y MX
-        set y [expr {$y + $line_height + $band}]
+        set y [expr {$y + $line_height + [lindex $band_heights [expr {$index / 2}]]}]
     } else {
         set y [gcell_aligned [snap_y $y 1] 0 0 $either]
         put $inst $stack_x $y R0
@@ -116,7 +127,7 @@ for {set index 0} {$index < $count} {incr index} {
 }
 set output_region [expr {double($plan_y - [um $halo_um] - [[[lindex $lines end] getBBox] yMax]) / $dbu}]
 puts [format "macros: output region %.2f um high" $output_region]
-puts [format "macros: tap bands %.2f um high" [expr {double($band) / $dbu}]]
+puts "macros: tap bands [lmap height $band_heights { format %.2f [expr {double($height) / $dbu}] }] um high"
 
 # Cut the rows under the macros and the row that touches each edge, or their Metal1 rails short to the macros
 cut_rows -halo_width_x $halo_um -halo_width_y 1.0

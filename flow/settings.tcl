@@ -46,6 +46,14 @@ set gcell_um 7.2
 
 # Keep the placer out of the corridor at the east end of the stack (1 for a soft blockage there)
 set stack_end_soft_blockage 0
+# Heights of the tap bands from the bottom as shares of their sum, the last band being the one under the output
+# region. Empty gives every band the same height.
+set tap_band_shares {}
+
+# Global placement
+# Tile the registers of each line pair's sum at the east end of its own band, across this span, before placement
+set pair_sums_in_bands 0
+set pair_sum_span_um 240.0
 
 # Pins
 set pin_corner_span_um 300.0
@@ -68,6 +76,12 @@ set clock_max_skew_ns 0.25
 # too slow against the routed wires, and the tree builder balanced them against the short ones with that error.
 # {Metal4 Metal5} prices them as routed. Wires that the router takes round an SRAM stack are still estimated straight.
 set clock_wire_layers {}
+# Give the loads of each clock net that lie in a tap band, or above the stack, a buffer of their own at the
+# region's west mouth, and build each region's tree on its own. The SRAMs block Metal1 to Metal4 north and south,
+# so a tree wire that the builder draws across a delay line is routed round the end of the stack, which made the
+# first band's sinks of release 2.0 about 0.16 ns later than estimated. Off for releases 1.x and 2.0.
+set clock_band_buffers 0
+set clock_band_buffer sg13g2_buf_8
 
 # Timing repair
 set hold_margin_ns 0.1
