@@ -4,6 +4,8 @@ include tools/tools.mk
 include flow/flow.mk
 include eco/saturated/saturated.mk
 include derivative/four_taps/four_taps.mk
+include derivative/four_taps_156/four_taps_156.mk
+include verification/verification.mk
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -40,15 +42,16 @@ function:
 early: $(FLOW_BUILD)/7_scan_stitch.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/7_scan_stitch.def --out $(SIGNOFF_OUT)/early
 
-# What CI runs on every landing, the source checks of releases 1.1 and 2.0 included
-ci: check-tools check-model function flow-ci early saturated-function four-taps-function
+# What CI runs on every landing, the source checks of releases 1.1, 2.0 and 2.1 included
+ci: check-tools check-model function flow-ci early saturated-function four-taps-function four-taps-156-function
 
 # Four-state run: no control output unknown after reset
 FOUR_STATE_OUT ?= build/four_state
 FOUR_STATE_RTL ?= rtl
+FOUR_STATE_PERIOD_NS ?= 7.2727
 .PHONY: four-state
 four-state:
-	$(RUN_FOUR_STATE) $(FOUR_STATE_OUT) $(FOUR_STATE_RTL)
+	$(RUN_FOUR_STATE) $(FOUR_STATE_OUT) $(FOUR_STATE_RTL) $(FOUR_STATE_PERIOD_NS)
 
 # Scan shift through every chain of the placed netlist
 SCAN_STAGE ?= 8_detail_place
@@ -61,6 +64,8 @@ scan-shift: $(FLOW_BUILD)/$(SCAN_STAGE).odb
 # Hand-off views from the routed database and the final stage's parasitics of each corner: the constraints of each
 # mode, then one session for each corner, the abstract's antenna figures, and each timing view against the block
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
+HANDOFF_FUNC_SDC ?= constraints/$(DESIGN)_func.sdc
+HANDOFF_SHIFT_SDC ?= constraints/$(DESIGN)_shift.sdc
 FINAL_SPEFS = $(FINAL_DIR)/$(DESIGN)_slow.spef $(FINAL_DIR)/$(DESIGN)_fast.spef
 $(FINAL_SPEFS): $(FLOW_BUILD)/13_final.odb ;
 HANDOFF_ENV = $(FLOW_ENV) FLOW_FROM=$(FLOW_BUILD)/13_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
@@ -69,7 +74,8 @@ HANDOFF_ENV = $(FLOW_ENV) FLOW_FROM=$(FLOW_BUILD)/13_final.odb HANDOFF_DIR=$(HAN
 handoff: $(FINAL_GDS) $(FINAL_SPEFS) flow/handoff.tcl flow/handoff_constraints.tcl flow/handoff_antenna.tcl scripts/compare_arcs.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	@for mode in func shift; do \
-	  $(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	  sdc=$(HANDOFF_SHIFT_SDC); if [ $$mode = func ]; then sdc=$(HANDOFF_FUNC_SDC); fi; \
+	  $(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_SDC=$$sdc \
 	    $(RUN_LAYOUT) flow/handoff_constraints.tcl > $(FLOW_BUILD)/handoff_$$mode.log 2>&1 \
 	    || { tail -n 20 $(FLOW_BUILD)/handoff_$$mode.log; exit 1; }; \
 	  grep '^handoff:' $(FLOW_BUILD)/handoff_$$mode.log; \
@@ -103,6 +109,8 @@ handoff-check:
 	$(MAKE) --no-print-directory saturated-handoff-check || status=1; \
 	echo "handoff: release 2.0 in $(FOUR_TAPS_BUILD)/handoff"; \
 	$(MAKE) --no-print-directory four-taps-handoff-check || status=1; \
+	echo "handoff: release 2.1 in $(GRADE_BUILD)/handoff"; \
+	$(MAKE) --no-print-directory four-taps-156-handoff-check || status=1; \
 	exit $$status
 handoff-check-release:
 	@status=0; \
@@ -140,11 +148,11 @@ release-checksums:
 	@sha256sum -c eco/saturated/release_1.0.sha256 eco/saturated/release_1.1.sha256
 
 # The whole flow from a clean checkout, the hand-off views, the full sign-off run and the own checks: 1.0 and then
-# 1.1, and 2.0 beside them (make -j2 signoff runs the two in parallel). SIGNOFF_FLAGS=--record writes each run's
-# figures into runs/signoff.csv.
+# 1.1, 2.0 and 2.1 beside them (make -j3 signoff runs the three in parallel), and the unit bench and proofs.
+# SIGNOFF_FLAGS=--record writes each run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.x
-signoff: signoff-1.x four-taps-signoff
+signoff: signoff-1.x four-taps-signoff four-taps-156-signoff verify-units
 signoff-1.x: handoff power-sources saturated-handoff
 	@status=0; \
 	$(MAKE) --no-print-directory release-checksums || status=1; \

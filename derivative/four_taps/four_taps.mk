@@ -90,6 +90,7 @@ four-taps-function: four-taps-source
 four-taps-signoff: four-taps-handoff
 	@$(FOUR_TAPS_MAKE) power-sources
 	@status=0; \
+	$(MAKE) --no-print-directory four-taps-checksum || status=1; \
 	$(SIGNOFF) run $(FOUR_TAPS_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/four_taps || status=1; \
 	$(MAKE) --no-print-directory four-taps-own-checks || status=1; \
 	exit $$status
