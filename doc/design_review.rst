@@ -220,6 +220,85 @@ below has the run or check that covers it. The run records named are in
      - Global-route overflow and the congestion map of the first full pass
        (``024_four_tap_floorplan``), and sign-off's routing check
 
+Findings on the speed grade
+---------------------------
+
+The plan's section on the 156.25 MHz grade (release 2.1) was reviewed once,
+before any work on it, with the requirements, the whole plan and the run
+records of release 2.0. The first three rows are that review's findings, and the
+rest the grade's own risks. Each has the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Finding or risk
+     - Severity
+     - Fix or design
+     - Covered by
+   * - DR-S1
+     - The slack estimates at 6.4 ns rested on 2.0's clock arrivals, whose
+       first band came 0.16 ns late from tree wires routed round the stack.
+       The broadcast and ``in_valid`` paths end there, and the line-pair path
+       starts there.
+     - high
+     - The clock stage gives each stack region's loads a buffer at the
+       region's west mouth, so no tree wire crosses a delay line, and every
+       class was read again on the grade's own tree.
+     - Estimate against routed skew and insertion at both corners, and the
+       worst path of each class placed, at the clock stage and routed
+       (``030_grade_timing_plan``), and sign-off's slack
+   * - DR-S2
+     - The cases carry the 137.5 MHz ratio of ``ring_clk`` to ``clk``, so
+       ``reset_sample`` fails at 6.4 ns on correct RTL.
+     - high
+     - The grade's cases are generated at its own ratio, and the generator
+       refuses a case whose ring traffic could land after the switch that it
+       must precede with ``ring_clk`` 5% slow.
+     - The thirteen bench runs of 2.1 at 6.4 ns, the period sweep of every
+       set of cases, and the 2.0 cases with ``ring_clk`` from 45 to 55 ns
+       (``028_clock_ratio_cases``)
+   * - DR-S3
+     - The frozen die leaves about 3.5% of cell growth before the start leaves
+       54% by more than a point.
+     - medium
+     - RTL left as 2.0's. Two RTL trials that added 9,388 and 18,771 um2 were
+       dropped.
+     - The grade's first synthesis, 549,159 um2 and a start of 54.12%
+       (``030_grade_timing_plan``), and the floorplan check
+   * - DR-S4
+     - Five tap slices in three stack regions could leave a slice outside the
+       band of its line, with its read data through a corridor.
+     - high
+     - Tap bands in shares of 2, 2 and 1, and each pair sum tiled in its own
+       band before placement.
+     - Placement of each slice by region, global-route overflow and the
+       corridor count (``030_grade_timing_plan``), and sign-off's routing
+       check
+   * - DR-S5
+     - At 6.4 ns the SRAMs' read data leaves 0.24 to 0.79 ns for wire and skew
+       after the derate and the uncertainty.
+     - medium
+     - Capture registers tiled at the SRAM pins, as in 2.0.
+     - The SRAM budget table and the routed read-capture class
+       (``030_grade_timing_plan``), and sign-off's slack
+   * - DR-S6
+     - Hold at the fast corner could fall with the upsizing that a shorter
+       period needs.
+     - medium
+     - Hold repair in every stage with a 0.1 ns margin, as in 2.0.
+     - Sign-off hold at both corners in both modes
+   * - DR-S7
+     - ``ring_clk`` is asynchronous, so ring traffic can land at any ratio
+       near the nominal one.
+     - medium
+     - Cases placed with the 5% slow check, and the crossing's timing from
+       the interface.
+     - The 2.0 and 2.1 cases with ``ring_clk`` off 50 ns
+       (``028_clock_ratio_cases``), and the crossing proofs
+       (``029_open_verification_items``)
+
 Figures found within budget
 ---------------------------
 

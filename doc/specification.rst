@@ -4,7 +4,8 @@ Gannet-SFB specification
 Gannet-SFB is the beam-hopping synthesis and switching slice of a
 regenerative payload processor. The payload processor carries eight slices,
 one per beam port. Each slice is hardened as one flat block, ``gannet_sfb``,
-in IHP SG13G2 at 137.5 MHz (7.2727 ns). The ports, registers and protocols
+in IHP SG13G2 at 137.5 MHz (7.2727 ns), and as a faster grade at 156.25 MHz
+(6.4 ns). The ports, registers and protocols
 are in *Gannet-SFB interface*. This page gives the arithmetic, the pipeline, the
 sizes, the floorplan and the clocking.
 
@@ -121,6 +122,12 @@ the tap count: two pairs at three taps, two pairs and a single line at four.
 The latency is therefore 216 cycles in every release, and slices of release
 1.x and 2.0 switch on the same output sample.
 
+Release 2.1 runs the same pipeline at 6.4 ns, with the same cycles in every
+step of the table. Each step closes at the shorter period without a register
+added (``030_grade_timing_plan``), so no cycle moves between steps and the
+latency stays 216 cycles, 1,382.4 ns at 156.25 MHz against 1,570.9 ns at
+137.5 MHz. A grade slice and a 2.0 slice switch on the same output sample.
+
 When the input stops, the pipeline stops with it, because advance needs a
 word in the input skid. Samples already built stay in the pipeline until the
 input resumes.
@@ -236,6 +243,15 @@ stage prices clock wires on Metal4 and Metal5, where the router puts the
 trunk and the tree's upper levels, and the routed tree stays within the limits
 without that repair.
 
+Release 2.1 is the four-tap product at 156.25 MHz (6.4 ns), in 2.0's die with
+2.0's pins. Only the period of ``clk`` in the functional mode changes. At
+6.4 ns the SRAMs' read data, derated, leaves 0.24 to 0.79 ns for wire and
+skew, and the capture registers stay at the pins. The clock stage gives the
+loads of each clock net in a tap band, or in the region above the stack, a
+buffer of their own at the region's west mouth, so that no tree wire is drawn
+across a delay line. The routed tree then stays within about 0.06 ns of its
+skew estimate at both corners, against 0.16 ns in 2.0.
+
 Floorplan
 ---------
 
@@ -285,6 +301,15 @@ inside a gcell of the global router, and the gap that this opens between two
 back-to-back lines is kept free of cells, because a strip there can be reached
 only from its ends.
 
+In release 2.1 the tap bands take heights in shares of 2, 2 and 1: 242 um for
+each band with two tap slices, and 121 um plus the output region above line 4.
+Before global placement the flow tiles the registers of each line pair's sum
+at the east end of its own band, the last one above line 4. The products of
+each tap slice then pull it into the band of its line, and no slice's read
+data crosses a corridor. The west corridor keeps its 20 um: in the routed
+grade at most 67 nets run north and south through any 50 um of it (with its
+halo), against 75 usable tracks.
+
 Power grid
 ----------
 
@@ -304,6 +329,12 @@ Mode       ``clk``      ``ring_clk``           Case analysis
 func       7.2727 ns    50 ns, asynchronous    ``scan_en`` 0, ``test_mode`` 0
 shift      40 ns        40 ns                  ``scan_en`` 1, ``test_mode`` 1
 =========  ===========  =====================  ================================
+
+Release 2.1 runs ``clk`` at 6.4 ns in the functional mode
+(``constraints/gannet_sfb_func_156.sdc``), and bounds the resets and the
+crossing's bundles by that period. In the same mode its scan ports keep a
+quarter of each clock's period (1.6 ns on ``clk``). Every other figure below is
+the same in all releases.
 
 The uncertainty is 0.22 ns for setup and 0.05 ns for hold. Setup is checked at
 the slow corner (1.08 V, 125 C) and hold at the slow and fast corners, with 5%
