@@ -177,6 +177,9 @@ proc table_value {key at} {
 # Compare the model with the block, arc by arc
 set channel [open $report w]
 puts $channel [format "%-14s %-9s %-8s %-5s %10s %10s %8s  %s" port clock arc edge model_ns block_ns diff_pct note]
+# Arcs that differ by no more than this are taken to agree, however small their values
+set floor_ns 0.005
+set within_floor 0
 set within 0
 set explained 0
 set failures 0
@@ -214,7 +217,11 @@ foreach {kind ports} [list check $checked_ports delay $driven_ports] {
                     }
                     set diff [expr {100.0 * abs($model_value - $block_value) / max(abs($block_value), 1e-6)}]
                     set note ""
-                    if {$diff > 2.0} {
+                    if {$diff > 2.0 && abs($model_value - $block_value) <= $floor_ns} {
+                        # A setup or hold value near zero can differ by a few percent on a picosecond or two
+                        incr within_floor
+                        set note [format "within %.3f ns" $floor_ns]
+                    } elseif {$diff > 2.0} {
                         set nominal_diff ""
                         if {$kind eq "delay"} {
                             set nominal [dict get $block $name ${arc}_nominal $edge]
@@ -246,6 +253,9 @@ foreach {kind ports} [list check $checked_ports delay $driven_ports] {
 close $channel
 puts [format "handoff: %s written" $report]
 puts [format "handoff: %d arcs agree with the block within 2%% (worst %.2f%%)" $within $worst]
+if {$within_floor} {
+    puts [format "handoff: %d arcs near zero differ by more than 2%% but by %.3f ns or less" $within_floor $floor_ns]
+}
 if {$explained} {
     puts [format "handoff: %d arcs differ by up to %.2f%%, because %s (worst %.2f%% from the nominal block)" \
         $explained $worst_explained $derate_note $worst_nominal]

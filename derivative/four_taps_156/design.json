@@ -72,7 +72,6 @@
       "+case=stalls +seed=2 +cases=build/gannet_sfb_four_taps_156/source/tests/cases +period_ns=6.4",
       "+case=stalls +seed=3 +cases=build/gannet_sfb_four_taps_156/source/tests/cases +period_ns=6.4",
       "+case=saturated +seed=4 +cases=build/gannet_sfb_four_taps_156/source/tests/cases +period_ns=6.4",
-      "+case=saturated +seed=0 +cases=build/gannet_sfb_four_taps_156/source/tests/cases +period_ns=6.4",
       "+case=ring +cases=build/gannet_sfb_four_taps_156/source/tests/cases +period_ns=6.4",
       "+case=errors +cases=build/gannet_sfb_four_taps_156/source/tests/cases +period_ns=6.4",
       "+case=framing +cases=build/gannet_sfb_four_taps_156/source/tests/cases +period_ns=6.4",

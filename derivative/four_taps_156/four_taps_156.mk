@@ -86,6 +86,12 @@ four-taps-156-function: four-taps-156-source
 four-taps-156-signoff: four-taps-156-handoff four-taps
 	@$(GRADE_MAKE) power-sources
 	@status=0; \
+	$(MAKE) --no-print-directory four-taps-156-checksum || status=1; \
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/four_taps_156 || status=1; \
 	$(MAKE) --no-print-directory four-taps-156-own-checks || status=1; \
 	exit $$status
+
+# The rebuilt 2.1 layout against the final DEF of its release
+.PHONY: four-taps-156-checksum
+four-taps-156-checksum:
+	@sha256sum -c derivative/four_taps_156/release_2.1.sha256
