@@ -28,35 +28,63 @@ set dac_stream [ports {out_valid out_ready out_data*}]
 set corner_group [ports {clk rst_n ring_clk ring_rst_n dwell_strobe ring_in* ring_out*}]
 set scan_group [ports {scan_en test_mode scan_in* scan_out*}]
 
-# Switch stream on the west edge, just below the frame buffer
-set pin_west_gap_um 8.0
-set west_top [expr {[um [$frame_buffer yMin]] - $pin_west_gap_um}]
-set west_bottom [expr {$west_top - 3.0 * [llength $switch_stream]}]
-set_io_pin_constraint -pin_names $switch_stream -region [format "left:%.2f-%.2f" $west_bottom $west_top]
+# Pins of a released layout, where the settings name one: every signal pin on the same layer, at the same place
+# and with the same shape, so that the block drops into that release's slot
+if {$pins_from_def ne ""} {
+    set digest [lindex [exec sha256sum $pins_from_def] 0]
+    if {$digest ne $pins_from_def_sha256} { error "pins: $pins_from_def is not the released layout ($digest)" }
+    set channel [open $pins_from_def]
+    set text [read $channel]
+    close $channel
+    set pins_section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+    set units [expr {double([lindex [regexp -inline {UNITS DISTANCE MICRONS (\d+)} $text] 1])}]
+    set placed 0
+    foreach {entry name layer x0 y0 x1 y1 x y orient} [regexp -all -inline -- \
+            {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;} \
+            $pins_section] {
+        if {$orient ne "N"} { error "pins: $name is placed $orient in $pins_from_def" }
+        if {[$block findBTerm $name] eq "NULL"} { error "pins: $name of $pins_from_def is no port of the design" }
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x + ($x0 + $x1) / 2.0) / $units}] [expr {($y + ($y0 + $y1) / 2.0) / $units}]] \
+            -pin_size [list [expr {($x1 - $x0) / $units}] [expr {($y1 - $y0) / $units}]]
+        incr placed
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![llength [$bterm getBPins]]} { error "pins: [$bterm getName] has no pin in $pins_from_def" }
+    }
+    puts "pins: $placed pins placed as in $pins_from_def"
+} else {
+    # Switch stream on the west edge, just below the frame buffer
+    set pin_west_gap_um 8.0
+    set west_top [expr {[um [$frame_buffer yMin]] - $pin_west_gap_um}]
+    set west_bottom [expr {$west_top - 3.0 * [llength $switch_stream]}]
+    set_io_pin_constraint -pin_names $switch_stream -region [format "left:%.2f-%.2f" $west_bottom $west_top]
 
-# DAC stream on the east edge, level with the output region between the delay-line stack and the plan table
-set stack_top 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} { set stack_top [expr {max($stack_top, [[$inst getBBox] yMax])}] }
-}
-set east_top [expr {[um [$plan_table yMin]] - $halo_um}]
-set east_bottom [expr {max($east_top - $output_region_um, [um $stack_top] + $halo_um)}]
-set_io_pin_constraint -pin_names $dac_stream -region [format "right:%.2f-%.2f" $east_bottom $east_top]
+    # DAC stream on the east edge, level with the output region between the delay-line stack and the plan table
+    set stack_top 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} { set stack_top [expr {max($stack_top, [[$inst getBBox] yMax])}] }
+    }
+    set east_top [expr {[um [$plan_table yMin]] - $halo_um}]
+    set east_bottom [expr {max($east_top - $output_region_um, [um $stack_top] + $halo_um)}]
+    set_io_pin_constraint -pin_names $dac_stream -region [format "right:%.2f-%.2f" $east_bottom $east_top]
 
-# Clocks, resets, strobe and ring at the south-west corner
-set corner_left [um [$core xMin]]
-set corner_right [expr {$corner_left + $pin_corner_span_um / 2}]
-set_io_pin_constraint -pin_names $corner_group -region [format "bottom:%.2f-%.2f" $corner_left $corner_right]
+    # Clocks, resets, strobe and ring at the south-west corner
+    set corner_left [um [$core xMin]]
+    set corner_right [expr {$corner_left + $pin_corner_span_um / 2}]
+    set_io_pin_constraint -pin_names $corner_group -region [format "bottom:%.2f-%.2f" $corner_left $corner_right]
 
-# Scan ports on the south edge, west part
-set scan_left [expr {$corner_right + $pin_west_gap_um}]
-set scan_right [expr {$scan_left + $pin_corner_span_um}]
-set_io_pin_constraint -pin_names $scan_group -region [format "bottom:%.2f-%.2f" $scan_left $scan_right]
+    # Scan ports on the south edge, west part
+    set scan_left [expr {$corner_right + $pin_west_gap_um}]
+    set scan_right [expr {$scan_left + $pin_corner_span_um}]
+    set_io_pin_constraint -pin_names $scan_group -region [format "bottom:%.2f-%.2f" $scan_left $scan_right]
 
-# Place on Metal2 and Metal3 only
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
+    # Place on Metal2 and Metal3 only
+    place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2
 
-foreach {label names} [list switch_stream $switch_stream dac_stream $dac_stream corner $corner_group scan $scan_group] {
-    puts [format "pins: %-14s %3d pins" $label [llength $names]]
+    foreach {label names} [list switch_stream $switch_stream dac_stream $dac_stream corner $corner_group scan $scan_group] {
+        puts [format "pins: %-14s %3d pins" $label [llength $names]]
+    }
 }
 save_stage 3_pins

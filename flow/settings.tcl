@@ -56,6 +56,9 @@ set pair_sums_in_bands 0
 set pair_sum_span_um 240.0
 
 # Pins
+# A released DEF whose signal pins the layout takes as they are, and its sha256; empty places the pins afresh
+set pins_from_def ""
+set pins_from_def_sha256 ""
 set pin_corner_span_um 300.0
 
 # Power grid

@@ -39,16 +39,17 @@ $(GRADE_SOURCE)/patched: $(GRADE_BUILD)/source.hash
         four-taps-156-picture four-taps-156-signoff
 four-taps-156-source: $(GRADE_SOURCE)/patched
 
-# Synthesis, the placed trial, and the layout to GDS
+# Synthesis, the placed trial, and the layout to GDS. The pin stage takes 2.0's pins from its final DEF, so the
+# 2.0 layout comes first.
 four-taps-156-synth: four-taps-156-source
 	@$(GRADE_MAKE) synth
-four-taps-156-place: four-taps-156-source
+four-taps-156-place: four-taps-156-source four-taps
 	@$(GRADE_MAKE) detail_place picture
-four-taps-156: four-taps-156-source
+four-taps-156: four-taps-156-source four-taps
 	@$(GRADE_MAKE) gds
 
 # Any one stage or target of the flow in the grade's build, such as four-taps-156-stage-global_route
-four-taps-156-stage-%: four-taps-156-source
+four-taps-156-stage-%: four-taps-156-source four-taps
 	@$(GRADE_MAKE) $*
 
 # Hand-off views of 2.1, from the grade's functional SDC, and their read-back against the 2.1 sign-off run

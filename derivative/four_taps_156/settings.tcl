@@ -16,6 +16,11 @@ set stack_end_soft_blockage 1
 # Tap bands by the tap slices that each holds: two, two and one under the output region
 set tap_band_shares {2 2 1}
 
+# Pins
+# 2.0's signal pins, each on its layer, place and shape, so that the grade drops into a 2.0 slot
+set pins_from_def build/gannet_sfb_four_taps/final/gannet_sfb.def
+set pins_from_def_sha256 83df1018aae9f9f058df3dad5f7a6d8ff21439721f9a42cfbc6a3e2a5d03aafd
+
 # Global placement
 # Tile each pair sum in its own band. Left to the placer, the sums, the last line's tap slice and the filter
 # control filled the second band, and the slices of lines 2 and 3 were placed west of the stack, so that their
