@@ -256,7 +256,7 @@ rest the grade's own risks. Each has the run or check that covers it.
      - The grade's cases are generated at its own ratio, and the generator
        refuses a case whose ring traffic could land after the switch that it
        must precede with ``ring_clk`` 5% slow.
-     - The thirteen bench runs of 2.1 at 6.4 ns, the period sweep of every
+     - The twelve bench runs of 2.1 at 6.4 ns, the period sweep of every
        set of cases, and the 2.0 cases with ``ring_clk`` from 45 to 55 ns
        (``028_clock_ratio_cases``)
    * - DR-S3
