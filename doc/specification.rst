@@ -249,8 +249,8 @@ Release 2.1 is the four-tap product at 156.25 MHz (6.4 ns), in 2.0's die with
 skew, and the capture registers stay at the pins. The clock stage gives the
 loads of each clock net in a tap band, or in the region above the stack, a
 buffer of their own at the region's west mouth, so that no tree wire is drawn
-across a delay line. The routed tree then stays within about 0.06 ns of its
-skew estimate at both corners, against 0.16 ns in 2.0.
+across a delay line. The routed tree then stays within 0.05 ns of its skew
+estimate at both corners, against 0.16 ns in 2.0.
 
 Floorplan
 ---------
@@ -307,8 +307,9 @@ Before global placement the flow tiles the registers of each line pair's sum
 at the east end of its own band, the last one above line 4. The products of
 each tap slice then pull it into the band of its line, and no slice's read
 data crosses a corridor. The west corridor keeps its 20 um: in the routed
-grade at most 67 nets run north and south through any 50 um of it (with its
-halo), against 75 usable tracks.
+grade at most 72 nets run north and south through any 50 um of it (with its
+halo), against 75 usable tracks. The grade's signal pins are 2.0's, taken from
+2.0's final DEF on the same layers, places and shapes.
 
 Power grid
 ----------

@@ -8,7 +8,7 @@ and the scan ports of the functional mode at a quarter of it (1.6 ns). Every
 other budget is 2.0's, in nanoseconds. Each layout below was built with the
 flow's 8 threads in ``build/gannet_sfb_four_taps_156`` (two in scratch
 folders), and judged at placement and at global routing before any detailed
-routing.
+routing. Layout 8 below is release 2.1.
 
 First synthesis
 ---------------
@@ -32,15 +32,15 @@ skew is:
 Macro                              Clock to read     Input setup  Left for read wire  Worst read capture,
                                    data (ns)         (ns, most)   and skew (ns)       routed 2.1 (ns)
 =================================  ================  ===========  ==================  =====================
-Frame buffer, 256 x 32, 2P         5.145 to 5.567    0.974        0.24 to 0.68        see below
-Plan table, 256 x 64, 1P           5.041 to 5.460    0.974        0.35 to 0.79        see below
-Delay line, 64 x 64, 1P            5.043 to 5.464    0.974        0.35 to 0.79        +0.222
+Frame buffer, 256 x 32, 2P         5.145 to 5.567    0.974        0.24 to 0.68        +0.406
+Plan table, 256 x 64, 1P           5.041 to 5.460    0.974        0.35 to 0.79        +0.234
+Delay line, 64 x 64, 1P            5.043 to 5.464    0.974        0.35 to 0.79        +0.037
 =================================  ================  ===========  ==================  =====================
 
 The setup figure is the largest of the enables (``A_MEN``); address and data
-need at most -0.073 ns. The delay lines' read capture is the closest SRAM
-class of the routed layout (+0.222 ns at ``g_line[1]``); the capture
-registers stay tiled at the pins as in 2.0.
+need at most -0.073 ns. The delay lines' read capture is the block's
+worst path in the routed layout (+0.037 ns at ``g_line[3]``), as the plan's
+review expected. The capture registers stay tiled at the pins as in 2.0.
 
 Worst path of each class
 ------------------------
@@ -50,31 +50,34 @@ uncertainty in, from ``make path-classes`` (``scripts/path_classes.tcl``). The
 first column is the starting point that the plan derived from 2.0's first
 sign-off by taking 0.873 ns off every slack. The placed and clock-stage columns
 are the first layout, 2.0's floorplan and clock tree at 6.4 ns, after the
-flow's repair at each stage. The last column is the routed layout of 2.1 on
-the flow's extraction, with the clock tree of this grade.
+flow's repair at each stage. The last column is the routed layout of 2.1
+(layout 8) on the flow's extraction, with the clock tree of this grade.
 
 ===============================================  ========  ========  ===========  ===========
 Class                                            Plan      Placed    Clock stage  Routed 2.1
 ===============================================  ========  ========  ===========  ===========
-Branch and rotation index to the tap ROMs        -0.35     +1.047    +0.766       +0.032
-Sum, across the pair sums                        -0.14     +0.486    +0.303       +0.539
-Sum, line pairs                                  -0.04     +0.349    +0.204       +0.398
-Inverse FFT                                      -0.02     +0.357    +0.232       +0.329
-Tap multiply                                     +0.01     +0.348    +0.244       +0.319
-Advance replicas                                 +0.13     +1.047    +0.697       +0.518
-Gain stage                                       +0.13     +0.593    +0.514       +0.720
-Output register                                  +0.19     +1.553    +1.257       +0.837
-Delay-line read capture                          +0.33     +0.293    +0.274       +0.222
-SRAM inputs                                      +0.43     +1.434    +0.922       +1.155
-DAC outputs                                      n/a       +2.319    +2.228       +2.410
+Branch and rotation index to the tap ROMs        -0.35     +1.047    +0.766       +0.257
+Sum, across the pair sums                        -0.14     +0.486    +0.303       +0.540
+Sum, line pairs                                  -0.04     +0.349    +0.204       +0.338
+Inverse FFT                                      -0.02     +0.357    +0.232       +0.060
+Tap multiply                                     +0.01     +0.348    +0.244       +0.103
+Advance replicas                                 +0.13     +1.047    +0.697       +0.649
+Gain stage                                       +0.13     +0.593    +0.514       +0.725
+Output register                                  +0.19     +1.553    +1.257       +0.706
+Delay-line read capture                          +0.33     +0.293    +0.274       +0.037
+SRAM inputs                                      +0.43     +1.434    +0.922       +1.771
+DAC outputs                                      n/a       +2.319    +2.228       +2.383
 ===============================================  ========  ========  ===========  ===========
 
 Synthesis at the new period and the flow's repair at each stage closed every
 class that the plan expected to fail, with no RTL change and 549,159 um2 of
 cells. No class failed at placement, so no class was fixed in the RTL. The
-routed limit is the broadcast of the branch and rotation index from
-``u_filter_control`` to the coefficient ROMs of all five tap slices, which
-now span three regions of the stack.
+routed limit is the read capture of delay line 3 (``A_DOUT[30]`` to its
+capture register, +0.037 ns), then the inverse FFT's twiddle multiply
+(+0.060 ns) and line 3's tap multiply (+0.103 ns). On layout 7, with the pins
+placed afresh, the limit was the broadcast of the branch and rotation index to
+the five slices' ROMs (+0.032 ns), and the read capture had +0.222 ns, so
+these classes trade a few tens of picoseconds between layouts.
 
 Layouts
 -------
@@ -90,12 +93,13 @@ Layout                                                 Start       Placed    Clo
 5. 2, tap bands in shares of 2, 2 and 1                54.12%      +0.250    +0.119    +0.013      3
 6. 5, RTL: branch and rotation registered per band     54.64%      +0.266    +0.151    -0.090      8
 7. 5, pair sums tiled in their bands                   54.12%      +0.265    +0.255    +0.284      0
+8. 7, with 2.0's signal pins                           54.12%      +0.244    +0.072    -0.072      0
 =====================================================  ==========  ========  ========  ==========  ========
 
 Setup is the flow's worst functional slack at the slow corner in ns, and the
 overflow that of the detailed-route stage's own global route after the repair
 (layouts 1, 3 and 4 stopped at global routing, layout 3 with 6,039 congested
-gcells in its first global route). Layout 7 is 2.1.
+gcells in its first global route). Layout 8 is 2.1.
 
 The second layout added the clock fix (below) and overflowed by 6 tracks at
 the west end of the second tap band, at x = 670 um, y = 417 to 439 um, where
@@ -143,9 +147,17 @@ Line 4        band 2           above the stack, 136   above the stack
 ============  ===============  =====================  ========================
 
 With equal bands and the pair sums tiled, global routing had no overflow
-either, but setup read -0.038 ns there, so the shares stay. The layout routed
-with no overflow and no marker from the router, and the ECO stage found
-nothing to repair::
+either, but setup read -0.038 ns there, so the shares stay. Layout 7 routed
+with no overflow and no marker from the router, met setup by 0.032 ns, and
+sign-off's slack agreed to the picosecond. Sign-off's frozen check then failed
+on it: the pin stage had placed the grade's pins afresh, and 52 pins stood
+elsewhere than in the 2.0 final DEF, 45 of them in another order. The pin stage
+now takes every signal pin from a released DEF that the settings name, with
+its sha256 (``pins_from_def``), on the same layer, place and shape, and stops
+if the DEF is not the released one. Layout 8 is layout 7 with 2.0's pins. Its
+setup read -0.072 ns on global-route wires after the repair there, and
++0.037 ns once routed and extracted. It routed with no overflow and no
+marker, and the ECO stage found nothing to repair::
 
    route: global route overflow 0
    route: 0 markers left by the router
@@ -177,17 +189,18 @@ Tree                            Skew, slow      Insertion,      Skew, fast      
 ==============================  ==============  ==============  ==============  ==============
 2.0, clock stage                0.208           1.890           0.122           0.873
 2.0, routed                     0.370           2.106           0.247           1.017
-2.1, clock stage                0.403           2.064           0.217           0.961
-2.1, routed                     0.449           2.145           0.279           1.017
+2.1, clock stage                0.397           2.288           0.220           1.064
+2.1, routed                     0.428           2.321           0.263           1.075
 ==============================  ==============  ==============  ==============  ==============
 
-The routed skew now exceeds its estimate by 0.046 ns at the slow corner and
-0.062 ns at the fast one, against 0.162 and 0.125 ns in 2.0, and insertion by
-0.081 and 0.056 ns. The skew itself is larger than 2.0's, because each band's
+The routed skew now exceeds its estimate by 0.031 ns at the slow corner and
+0.043 ns at the fast one, against 0.162 and 0.125 ns in 2.0, and insertion by
+0.033 and 0.011 ns. The skew itself is larger than 2.0's, because each band's
 sinks hang one buffer and a band's length of wire below the tree: the latest
-sinks are the sum's registers at the east end of the second band (2.145 ns)
-and the earliest the frame buffer's clock (1.696 ns). Both corners keep the
-specification's 0.6 ns and 2.7 ns.
+sinks are the sum's registers at the east end of the second band (2.321 ns)
+and the earliest the frame buffer's clock (1.893 ns). Both corners keep the
+specification's 0.6 ns and 2.7 ns. Layout 7 gave the same picture (estimate
+0.403 and 0.217 ns, routed 0.449 and 0.279 ns).
 
 West corridor
 -------------
@@ -197,37 +210,47 @@ height, the nets that run north and south through the 30 um strip west of the
 delay lines (20 um of corridor and 10 um of halo), and the nets that cross
 into the stack there::
 
-   corridor: x 648.2 to 678.2 um, 42437 routed nets read
+   corridor: x 648.2 to 678.2 um, 42609 routed nets read
    corridor: 62 tracks on each of Metal2 and Metal4 across the strip, 75 after the global router's adjustments
-   corridor: at most 67 nets run through a 50 um slice, against 75 usable vertical tracks
+   corridor: at most 72 nets run through a 50 um slice, against 75 usable vertical tracks
 
-The most nets run beside lines 1 and 2, at y = 300 to 450 um (65 to 67). The
-2.0 layout gives at most 65. The corridor stays 20 um wide. The script fails
+The most nets run beside lines 1 and 2, at y = 300 to 450 um (70 to 72), and
+beside lines 3 and 4, at 700 to 850 um (60 to 66). Layout 7 gave at most 67,
+and the 2.0 layout 65. The corridor stays 20 um wide, with 4% of its usable
+tracks to spare at its busiest, and routes with no overflow. The script fails
 when the count exceeds the tracks, which it does on a 2 um corridor (37 nets
 against 30 tracks).
 
 Sign-off of the timing
 ----------------------
 
-``signoff run signoff/gannet_sfb_four_taps_156.toml --only slack,electrical,clocks,corners``
-on the routed layout::
+On layout 7, ``signoff run signoff/gannet_sfb_four_taps_156.toml --only
+slack,electrical,clocks,corners`` gave setup +0.0329 ns and hold +0.0339 ns,
+the flow's +0.032 and +0.034 ns. On layout 8, with the frozen check and the
+layout checks added (``--only frozen,slack,electrical,clocks,corners,placement,macros,routing,antenna``)::
 
-   PASS  electrical   19 of 19 items passed, 150 s
-   PASS  slack        39 of 39 items passed, 151 s
-   PASS  corners      12 of 12 items passed, 151 s
-   PASS  clocks       16 of 16 items passed, 217 s
-   figures: period_ns=6.4 setup_slack_ns=0.032851 hold_slack_ns=0.033931
+   PASS  placement    3 of 3 items passed, 23 s
+   PASS  antenna      1 of 1 items passed, 58 s
+   PASS  frozen       4 of 4 items passed, 100 s
+   PASS  electrical   19 of 19 items passed, 249 s
+   PASS  slack        39 of 39 items passed, 252 s
+   PASS  corners      12 of 12 items passed, 252 s
+   PASS  routing      6 of 6 items passed, 328 s
+   PASS  macros       15 of 15 items passed, 333 s
+   PASS  clocks       16 of 16 items passed, 425 s
+   figures: ... cell_area_um2=7.1819e+05 wire_length_um=1.8752e+06 period_ns=6.4 setup_slack_ns=0.037792 hold_slack_ns=0.09603
 
-The flow's own figures were +0.032 ns of setup and +0.034 ns of hold (fast
-corner), so the two agree to the picosecond. The grade meets 6.4 ns with no
-ECO, on a margin of 33 ps, which the broadcast of the coefficient index sets.
+The flow's own figures were +0.037 ns of setup and +0.087 ns of hold at the
+fast corner. The grade meets 6.4 ns with no ECO, on a setup margin of 38 ps.
 
 Not done
 --------
 
 The broadcast index was not replicated, because both RTL trials added area
-beyond what any class needed, and the one that helped the routed path most is
-not known: neither trial was routed. The band buffers were not tried without
+beyond what any class needed, and neither trial was routed. The margin of
+38 ps is thin: the read capture, the twiddle multiply and the tap multiply all
+lie within 0.11 ns of the period, and no layout was tried that widens it, such
+as an ECO with a setup margin above zero. The band buffers were not tried without
 the shares and the pair sums on a routed layout, so the skew figures of 2.1 do
 not separate the three changes. The corridor count uses the global router's
 layer adjustments as the capacity; the detailed router was not asked for its

@@ -36,6 +36,8 @@ set classes [list \
     "Gain stage"                                {} [get_pins u_gain.*/D] \
     "Output register"                           [get_cells u_sum.total_*] [get_pins u_sum.filter_sample*/D] \
     "Delay-line read capture"                   $line_macros {} \
+    "Frame buffer read capture"                 [get_cells u_frame_buffer.*u_macro] {} \
+    "Plan table read capture"                   [get_cells u_plan_table.*u_macro] {} \
     "SRAM inputs"                               {} $macro_inputs \
     "DAC outputs"                               {} [get_ports out_*] \
 ]
