@@ -169,3 +169,14 @@ land after a switch, and the parity writes of ``errors`` must land between fills
 generator's bounds and on the sweep above. The bound on each clear in ``errors`` leaves only about 8 words after
 the fill, and with a relatively faster ring the clear lands inside it, which sets the long end of each range.
 The twelve runs of 2.1 run ``saturated`` only with stalls (``+seed=4``), which hid its fault on the 2.0 cases.
+
+Later commit
+------------
+
+The wrapper top is now committed as ``verification/ring_period_top.sv``, with
+``verification/ring_period.sh``, which builds the bench of a ``design.json``
+under it and runs all of its runs at each ring period given, failing unless
+every run passes and the bench's own line reports that period. ``make
+verify-ring-period`` runs the 2.0 and the 2.1 runs at 48.5 and 51.5 ns, and all
+48 passed in the working tree. At 54 ns the 2.1 runs fail ``reset_sample``, as
+above.

@@ -2,7 +2,7 @@
 
 VERIFY_BUILD = build/verify_units
 
-.PHONY: verify-units verify-units-bench verify-units-proofs
+.PHONY: verify-units verify-units-bench verify-units-proofs verify-ring-period
 verify-units: verify-units-bench verify-units-proofs
 
 # Plan switch bench on 1.0, 1.1 and 2.0, and on the mutant of each
@@ -12,3 +12,10 @@ verify-units-bench:
 # Crossing proofs and their bad inputs
 verify-units-proofs:
 	@verification/run_proofs.sh $(VERIFY_BUILD)/proofs
+
+# The 2.0 and 2.1 bench runs with ring_clk 3% fast and slow
+verify-ring-period: four-taps-source four-taps-156-source
+	@status=0; \
+	verification/ring_period.sh $(VERIFY_BUILD)/ring_2.0 $(FOUR_TAPS_DESIGN) 48.5 51.5 || status=1; \
+	verification/ring_period.sh $(VERIFY_BUILD)/ring_2.1 $(GRADE_DESIGN) 48.5 51.5 || status=1; \
+	exit $$status
