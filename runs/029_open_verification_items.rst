@@ -193,3 +193,99 @@ What remains argued or open
 - ``verification/verification.mk`` (target ``verify-units``) is not yet included by the ``Makefile``. Until it
   is, ``make -f verification/verification.mk verify-units`` runs it, and ``make saturated-unit`` runs the new
   bench on 1.1 only.
+
+Later commit: the start-of-frame window
+---------------------------------------
+
+Release 2.1 has the RTL of 2.0, and sign-off's default mutant draw on it leaves one control survivor that the
+2.0 draw caught::
+
+   survivor 92 (control): rtl/sfb_dwell_sequencer.sv:141: u_dwell.start_take stuck at 1 as the condition of
+     'if (start_take) begin', in the logic of u_dwell.write_dwell
+
+Under this mutant the write frame record takes the dwell of the last accepted switch (``tag_dwell``) at every frame
+start that enters the write register, and not only at the start of the switching frame. For a flagged marker at
+position 0 this changes nothing, because the next frame start to reach the write register is that marker's own.
+The mutant acts only when the frame cut short by a realignment at position 1 still waits in the input skid while
+the flagged marker that completes the realignment is accepted. The cut-short frame then starts with the new dwell,
+so ``STATUS`` shows it through the whole hold of 63 advance cycles, and at the switch the dwell being left is
+recorded as the new one. The ramp then starts from the wrong dwell, and the old dwell is no longer in progress
+during the ramp. The 2.0 draw caught it in exactly this case (``case=stalls``, seed 1), with output errors after
+the realignment::
+
+   [bench] realigned frame 77 latency 377 cycles, 63 of them the realignment hold
+   ERROR at 121726.0 ns: sample 5313 is 04910179, expected 0491017a
+
+The 2.1 cases were generated again for the new clock ratio, and their stalls no longer fall on that realignment,
+so the top-level bench does not see the mutant.
+
+``verification/plan_switch_tb.sv`` now ends with 32 held switches, one into each dwell at a frame boundary and one
+into each dwell after a realignment. The output stream is held full (``out_ready`` and ``out_space`` low) from
+the cycle that drives the first word of the hold, for 12 cycles, so the flagged marker is accepted and waits in
+the skid. For a realigned switch the stream repeats one word a frame ahead, so a misplaced marker at position 1
+arms the realignment, and the word at position 0 of the switching frame (no marker) is held in the skid ahead of
+the flagged marker that realigns. The bench counts advance edges from the registered next state of the advance
+enable and checks the following against the interface's rules.
+
+=====================================  ===========================================================================
+Time                                   Expected
+=====================================  ===========================================================================
+during the hold                        ``STATUS`` dwell is the old dwell, a plan write to the old dwell is
+                                       refused and counted in ``REFUSED_WRITE``
+after the release, before the frame    ``STATUS`` dwell is the old dwell until advance edge 1 (boundary) or 64
+start can be reached                   (realignment at position 1, which waits 64 - *p* = 63 edges)
+one edge later at the latest           ``STATUS`` shows the new dwell and ramp step 1
+ramp step 1                            a plan write to the old dwell is refused, since the dwell being left is
+                                       in progress until the end of ramp step 4
+end of the round                       one switch, one ``REALIGN`` event for a realigned switch, no
+                                       ``UNREADY_SWITCH``, frame record of the new dwell, not muted, ready bits
+                                       as the reference
+=====================================  ===========================================================================
+
+The bench's two new processes are declared after the main sequence, because a process declared ahead of it changes
+its random draws. The sweep therefore runs exactly as before (the same cycles, and the same six errors on the
+``ready_next`` mutant). ``verification/check_units.sh`` now applies each mutant of a list
+(``ready_next_bit_6.patch`` and ``start_take_write_dwell.patch``) to each release and requires the bench to pass
+on the release and to end in ``BENCH FAIL`` with that mutant's own error. The 2.0 copy differs from
+``build/gannet_sfb_four_taps_156/source/rtl`` only in the generated ``sfb_prototype_rom.sv``, which the bench
+does not read, so 2.0's results stand for 2.1.
+
+Commands::
+
+   verification/check_units.sh OUT/units
+   verification/check_units.sh OUT/units_seed2 2
+   verification/check_units.sh OUT/units_seed3 3
+   tools/unit_bench.sh OUT/units/source_1.1/rtl OUT/unit_all_1.1
+
+=======  ==============================  ============================  ================================
+Release  Bench on the release            ``ready_next_bit_6``          ``start_take_write_dwell``
+=======  ==============================  ============================  ================================
+1.0      BENCH PASS, 368 switches        BENCH FAIL, 6 errors          BENCH FAIL, 32 errors
+1.1      BENCH PASS, 368 switches        BENCH FAIL, 6 errors          BENCH FAIL, 32 errors
+2.0      BENCH PASS, 368 switches        BENCH FAIL, 6 errors          BENCH FAIL, 32 errors
+2.1      as 2.0 (same RTL)               as 2.0                        as 2.0
+=======  ==============================  ============================  ================================
+
+Each run ended with ``check_units: PASS`` in about 10 s, and every release run met all 48 kind and dwell pairs on
+the switch edge. The first errors on the new mutant are the same on all three releases::
+
+   ERROR at cycle 92487: held switch into dwell 1 by realignment: status dwell 1 after 1 advance cycles,
+     expected 0 until the frame start
+   ERROR at cycle 92554: held switch into dwell 1 by realignment, old dwell written in the ramp: plan write to
+     dwell 0 accepted, expected refused
+
+The 32 errors are these two checks in each of the 16 realigned rounds. The 16 held switches at a frame boundary
+pass on the mutant, as the cause above predicts. Seeds 2 and 3 gave the same pass on every release and the same
+32 errors on the new mutant. The ``ready_next`` mutant gave 4 and 2 errors there, because the passes with pipeline
+reads draw their offsets at random. All four unit benches passed on the 1.1 copy.
+
+Seen failing. Before the bench was extended, the new ``check_units.sh`` ended with
+``check_units: release 1.0, start_take_write_dwell FAIL (the mutant passes the bench)``, the same for 1.1 and 2.0,
+and ``check_units: FAIL``. A trial copy of the bench without the repeated word took no realignment and reported
+``held switch into dwell 1 by realignment: 0 realignments, expected 1``, so a slip that does not realign cannot
+pass unnoticed.
+
+Not done. Sign-off was not run for this record, and its default draw of 2.1 will still list mutant 92, because
+its mutant check runs only the top-level bench. The top-level cases were not changed. The mutant here is the
+source patch, not sign-off's mutated netlist. Only a realignment at position 1 and one hold length were tried, and
+no hold was placed inside the realignment hold itself.

@@ -13,6 +13,7 @@ module plan_switch_tb;
   localparam int RECORD_LIMIT = 12;
   localparam int NEAREST = -3;
   localparam int FARTHEST = 3;
+  localparam int HOLD_CYCLES = 12;
   localparam logic [3:0] PLAN_WRITE = 4'h3;
   localparam logic [3:0] COMMIT = 4'h5;
 
@@ -31,6 +32,7 @@ module plan_switch_tb;
   logic [3:0]  plan_command = '0;
   logic [7:0]  plan_address = '0;
   logic [63:0] plan_word = '0;
+  logic        output_hold = 1'b0;
 
   logic        in_ready;
   logic        in_open;
@@ -80,13 +82,13 @@ module plan_switch_tb;
   logic [15:0] ready_next;
   logic        event_refused_write;
 
-  // Front end as wired in gannet_sfb, with the output stream always ready
+  // Front end as wired in gannet_sfb, where output_hold stands for a full output stream
   sfb_advance u_advance (
     .in_open      (in_open),
     .in_valid     (in_valid),
     .in_stock     (in_stock),
-    .out_ready    (1'b1),
-    .out_space    (1'b1),
+    .out_ready    (~output_hold),
+    .out_space    (~output_hold),
     .advance_next (advance_next)
   );
 
@@ -179,6 +181,10 @@ module plan_switch_tb;
 
   always #(PERIOD / 2.0) clk = ~clk;
 
+  // Advance enable as registered, and the count of edges at which the pipeline advanced
+  logic        advance_seen = 1'b0;
+  int unsigned advance_edges = 0;
+
   // Error reporting
   int unsigned cycle = 0;
   int unsigned error_count = 0;
@@ -189,10 +195,13 @@ module plan_switch_tb;
       $display("ERROR at cycle %0d: %s", cycle, message);
   endtask
 
-  // Stream state. The word driven in this cycle is word_index, and a marker opens every frame.
+  // Stream state. The word driven in this cycle is word_index, and a marker opens every frame. Frames start at
+  // word phase, and from shift_word on at phase + 1, where the word before shift_word is sent twice.
   bit          streaming = 1'b0;
   bit          taking = 1'b0;
   int unsigned word_index = 0;
+  int unsigned phase = 0;
+  int unsigned shift_word = '1;
   int          flag_frame = -1;
   bit          random_reads = 1'b0;
 
@@ -206,15 +215,29 @@ module plan_switch_tb;
   int unsigned unready_count = 0;
   int unsigned refused_write_edge = 0;
   int unsigned refused_write_count = 0;
+  int unsigned realign_count = 0;
   int unsigned record_count = 0;
   logic [3:0]  record_dwell = 4'd0;
   logic        record_mute = 1'b0;
   logic [2:0]  last_step = 3'd0;
 
+  // Status watch around a held switch. While holding, and until the frame start may have been reached, STATUS
+  // must show the old dwell.
+  typedef enum int {WATCH_OFF, WATCH_HOLDING, WATCH_RELEASED} watch_t;
+
+  watch_t      watch = WATCH_OFF;
+  int          watch_old = 0;
+  int unsigned watch_base = 0;
+  int unsigned watch_earliest = 0;
+  int unsigned early_count = 0;
+  string       watch_label = "";
+
   // Advance to the next falling edge, note what the last rising edge registered, and drive this cycle
   task automatic tick();
+    int unsigned stream_word;
     int unsigned frame;
     int unsigned position;
+    int unsigned edges;
     @(negedge clk);
     cycle++;
     if (taking)
@@ -233,6 +256,8 @@ module plan_switch_tb;
       refused_write_edge = cycle;
       refused_write_count++;
     end
+    if (event_realign === 1'b1)
+      realign_count++;
     if (write_step === 3'd1 && last_step !== 3'd1) begin
       record_dwell = write_dwell;
       record_mute = write_mute;
@@ -240,8 +265,19 @@ module plan_switch_tb;
     end
     last_step = write_step;
 
-    frame = word_index / FRAME;
-    position = word_index % FRAME;
+    // Check STATUS against the held switch
+    edges = advance_edges - watch_base;
+    if (watch != WATCH_OFF && status_dwell !== 4'(watch_old)
+        && (watch == WATCH_HOLDING || edges < watch_earliest)) begin
+      early_count++;
+      if (early_count == 1)
+        fail($sformatf("%s: status dwell %0d after %0d advance cycles, expected %0d until the frame start",
+                       watch_label, status_dwell, edges, watch_old));
+    end
+
+    stream_word = word_index - phase - int'(word_index >= shift_word);
+    frame = stream_word / FRAME;
+    position = stream_word % FRAME;
     in_valid = streaming;
     in_data = {position == 0, position == 0 && int'(frame) == flag_frame, 6'(position), 12'(word_index),
                12'(frame)};
@@ -370,7 +406,7 @@ module plan_switch_tb;
     frame = (word_index + 40) / FRAME + 1;
     if (frame < last_switch_frame + 4)
       frame = last_switch_frame + 4;
-    marker = frame * FRAME;
+    marker = frame * FRAME + phase;
     flag_frame = frame;
     done_before = done_count;
     switches_before = switch_count;
@@ -436,6 +472,121 @@ module plan_switch_tb;
     last_switch_frame = frame;
   endtask
 
+  // Plan write to a dwell in progress, which must be refused
+  task automatic refused_request(input int dwell, input string label);
+    int unsigned count_before = done_count;
+    int unsigned refused_before = refused_write_count;
+    int          word = $urandom_range(0, WORDS - 1);
+    bit          seen;
+    issue(PLAN_WRITE, dwell, word);
+    await_done(count_before, label, seen);
+    if (!seen)
+      return;
+    tick();
+    if (done_refused !== 1'b1 || refused_write_count != refused_before + 1)
+      fail($sformatf("%s: plan write to dwell %0d accepted, expected refused", label, dwell));
+    apply(PLAN_WRITE, dwell, word, done_refused === 1'b1);
+  endtask
+
+  // One switch into the next dwell with the pipeline held between the acceptance of the flagged marker and the
+  // start of its frame. With realign set the stream slips by one word a frame earlier, so the flagged marker
+  // completes a realignment at position 1 while the frame it cuts short still waits in the input skid.
+  task automatic held_round(input bit realign);
+    int          old = current_dwell;
+    int          dwell = (current_dwell + 1) % DWELLS;
+    string       label = $sformatf("held switch into dwell %0d%s", dwell, realign ? " by realignment" : "");
+    int unsigned frame;
+    int unsigned marker;
+    int unsigned first;
+    int unsigned hold_cycle;
+    int unsigned latest;
+    int unsigned switches_before = switch_count;
+    int unsigned unready_before = unready_count;
+    int unsigned records_before = record_count;
+    int unsigned realigns_before = realign_count;
+    int          waited;
+
+    if (!ready_reference[dwell])
+      prepare(dwell, label);
+
+    // Flag a frame with room for the slip ahead of it and for the last ramp behind it
+    frame = (word_index - phase + 40) / FRAME + 2;
+    if (frame < last_switch_frame + 5)
+      frame = last_switch_frame + 5;
+    marker = frame * FRAME + phase + int'(realign);
+    if (realign)
+      shift_word = (frame - 1) * FRAME + phase;
+    first = realign ? marker - 1 : marker;
+    flag_frame = frame;
+    wait_word(marker - 16, label);
+    dwell_strobe = 1'b1;
+    wait_word(marker - 12, label);
+    dwell_strobe = 1'b0;
+
+    // Hold the pipeline from the cycle that drives the first word of the hold, so that the skid keeps it
+    wait_word(first, label);
+    output_hold = 1'b1;
+    hold_cycle = cycle;
+    watch_label = label;
+    watch_old = old;
+    watch_base = advance_edges;
+    early_count = 0;
+    watch = WATCH_HOLDING;
+    idle(2);
+    if (switch_count != switches_before + 1)
+      fail($sformatf("%s: flagged marker not accepted at the start of the hold", label));
+    refused_request(old, {label, ", old dwell written in the hold"});
+    while (cycle - hold_cycle < HOLD_CYCLES)
+      tick();
+
+    // Release and wait for the frame start. The marker is written at the first or second advance edge, as the
+    // skid holds two words, and a marker that realigns at position 1 also waits the 63 edges of the hold.
+    output_hold = 1'b0;
+    watch_base = advance_edges;
+    watch_earliest = realign ? 64 : 1;
+    watch = WATCH_RELEASED;
+    latest = watch_earliest + 1;
+    waited = 0;
+    while ((status_dwell !== 4'(dwell) || status_ramp_step !== 3'd1) && advance_edges - watch_base < latest
+           && waited < 2 * FRAME) begin
+      tick();
+      waited++;
+    end
+    watch = WATCH_OFF;
+    if (status_dwell !== 4'(dwell) || status_ramp_step !== 3'd1)
+      fail($sformatf("%s: status dwell %0d ramp step %0d after %0d advance cycles, expected dwell %0d ramp step 1",
+                     label, status_dwell, status_ramp_step, advance_edges - watch_base, dwell));
+
+    // The dwell being left stays in progress through the ramp
+    refused_request(old, {label, ", old dwell written in the ramp"});
+
+    waited = 0;
+    while (record_count == records_before && waited < 2 * FRAME) begin
+      tick();
+      waited++;
+    end
+    if (switch_count != switches_before + 1)
+      fail($sformatf("%s: %0d switches taken, expected 1", label, switch_count - switches_before));
+    if (realign_count != realigns_before + int'(realign))
+      fail($sformatf("%s: %0d realignments, expected %0d", label, realign_count - realigns_before, realign));
+    if (unready_count != unready_before)
+      fail($sformatf("%s: %0d unready-switch events, expected 0", label, unready_count - unready_before));
+    if (record_count == records_before)
+      fail($sformatf("%s: the flagged frame never reached the write register", label));
+    else if (record_dwell !== 4'(dwell) || record_mute !== 1'b0)
+      fail($sformatf("%s: frame record dwell %0d mute %b, expected dwell %0d mute 0", label, record_dwell,
+                     record_mute, dwell));
+    if (ready_bits !== ready_reference)
+      fail($sformatf("%s: ready bits %h, expected %h", label, ready_bits, ready_reference));
+
+    if (realign) begin
+      phase++;
+      shift_word = '1;
+    end
+    current_dwell = dwell;
+    last_switch_frame = frame;
+  endtask
+
   // Main sequence
   initial begin
     int unsigned errors_before;
@@ -486,6 +637,15 @@ module plan_switch_tb;
     end
     random_reads = 1'b0;
 
+    // Hold the pipeline at the switch into every dwell, at a frame boundary and after a realignment
+    for (int realign = 0; realign < 2; realign++) begin
+      errors_before = error_count;
+      for (int index = 0; index < DWELLS; index++)
+        held_round(realign);
+      $display("[plan_switch_tb] cycle %0d: held switches%s, 16 switches, %0d errors", cycle,
+               realign ? " after a realignment" : " at a frame boundary", error_count - errors_before);
+    end
+
     // Every dwell must have met a request of each kind on its switch edge
     missing = 0;
     for (int kind = OTHER_WRITE; kind <= OWN_COMMIT; kind++)
@@ -504,6 +664,19 @@ module plan_switch_tb;
       $error("plan_switch_tb failed");
     end
     $finish;
+  end
+
+  // Place these processes after the main sequence, because a process declared ahead of it changes its random draws
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      advance_seen <= 1'b0;
+    else
+      advance_seen <= advance_next;
+  end
+
+  always @(posedge clk) begin
+    if (advance_seen === 1'b1)
+      advance_edges++;
   end
 
 endmodule
