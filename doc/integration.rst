@@ -7,10 +7,12 @@ six SRAMs of the kit. This page tells you what the chip must provide around
 each copy and what it may rely on. The ports and their protocols are specified
 in *Gannet-SFB interface*, and the floorplan and clocking in *Gannet-SFB
 specification*. Unless a figure names another source, it comes from the
-release run of version 1.0 (``runs/017_release.rst``). The last two sections
+release run of version 1.0 (``runs/017_release.rst``). The last three sections
 give what release 1.1 changes, from its release run
-(``runs/021_release_1_1.rst``), and what differs in release 2.0, the four-tap
-derivative, from its release run (``runs/027_release_2_0.rst``).
+(``runs/021_release_1_1.rst``), what differs in release 2.0, the four-tap
+derivative, from its release run (``runs/027_release_2_0.rst``), and what
+differs in release 2.1, 2.0's 156.25 MHz grade, from its release run
+(``runs/031_release_2_1.rst``).
 
 Views
 -----
@@ -337,3 +339,45 @@ from one reference register, so its port slacks differ from sign-off's by up to
 are equal. The clock tree of 2.0 was balanced on clock wires priced on Metal4
 and Metal5 and needed no repair after routing (``runs/025_four_tap_clock_tree.rst``).
 
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 closed at 156.25 MHz, a faster grade that drops
+into a 2.0 slot. The die, the signal pins and their order, the supply stripes,
+the ports, the modes, the register map (``IDENT`` reads 0x5FB10004, as in
+2.0) and the latency of 216 cycles are 2.0's, and the function is the same.
+What changes for the chip is the period of ``clk`` in the functional mode,
+6.4 ns, and the views. The build writes the same set of views into
+``build/gannet_sfb_four_taps_156/handoff``, from the grade's functional SDC
+(``constraints/gannet_sfb_func_156.sdc``), and ``make handoff-check`` reads
+them back with those of the other releases.
+
+The block inside the outline is laid out again, so its timing views, SPEF,
+netlist, GDS and LEF obstructions differ from 2.0's, while the LEF's pins are
+2.0's. Take the 2.1 Liberty and SDC for a slot that runs at 156.25 MHz: the 2.0
+views say nothing about 6.4 ns. The scan ports of the functional SDC keep a
+quarter of each clock's period, 1.6 ns on ``clk``. At 137.5 MHz a 2.1 slice
+also works, since every path that meets 6.4 ns meets 7.2727 ns, but the
+sign-off run covers only 6.4 ns.
+
+========================================  ==================  ==================
+Figure                                    2.0                 2.1
+========================================  ==================  ==================
+``clk`` period, functional mode           7.2727 ns           6.4 ns
+Placed cells                              42,115              42,311
+``clk`` mean arrival, slow and fast       1.923, 0.896 ns     2.143, 0.962 ns
+``clk`` insertion delay, slow and fast    2.106, 1.017 ns     2.321, 1.075 ns
+``clk`` skew, slow and fast               0.370, 0.247 ns     0.428, 0.263 ns
+``ring_clk`` mean arrival, slow and fast  0.790, 0.390 ns     0.738, 0.358 ns
+Sample scan chains 0 to 7                 640 or 641 flops    640 or 641 flops
+Worst setup, func slow (sign-off)         +0.521 ns           +0.038 ns
+Worst hold, fast (sign-off)               +0.076 ns           +0.096 ns
+Power on the workload (typical)           28.3 mW             31.9 mW
+Static drop, worst rail                   0.15%               0.17%
+========================================  ==================  ==================
+
+The ``clk`` arrivals are later than 2.0's by about 0.2 ns at the slow corner,
+because the loads of each stack region hang on a buffer of their own at the
+region's west mouth (``runs/030_grade_timing_plan.rst``). A chip that balances
+its own clock against the block's mean arrival must take 2.1's figures.

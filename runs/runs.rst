@@ -41,4 +41,10 @@ Run                                    Stage reached    WNS (ns)   TNS      Hold
 ``025_four_tap_clock_tree``            2.0 13_final     +0.520     0        +0.098, +0.071   0         0        708,256 (62.81%)
 ``026_four_tap_signoff``               2.0 sign-off     +0.521     0        +0.098, +0.076   0         0        708,256 (62.81%)
 ``027_release_2_0``, clean clone       2.0 sign-off     +0.521     0        +0.098, +0.076   0         0        708,256 (62.81%)
+``028_clock_ratio_cases``              bench, periods   n/a        n/a      n/a              n/a       n/a      n/a
+``029_open_verification_items``        unit, proofs     n/a        n/a      n/a              n/a       n/a      n/a
+``030_grade_timing_plan``, first       2.1 global rt.   +0.122     0        +0.106, +0.100   n/a       n/a      712,141 (63.02%)
+``030_grade_timing_plan``, 7           2.1 13_final     +0.032     0        +0.069, +0.034   0         0        720,618 (63.49%)
+``030_grade_timing_plan``, 8           2.1 13_final     +0.037     0        +0.132, +0.087   0         0        718,194 (63.36%)
+``030_grade_timing_plan``, 8           2.1 timing       +0.038     0        +0.096 (worst)   n/a       n/a      718,194 (63.36%)
 =====================================  ===============  =========  =======  ===============  ========  =======  ======================
