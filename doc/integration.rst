@@ -380,4 +380,7 @@ Static drop, worst rail                   0.15%               0.17%
 The ``clk`` arrivals are later than 2.0's by about 0.2 ns at the slow corner,
 because the loads of each stack region hang on a buffer of their own at the
 region's west mouth (``runs/030_grade_timing_plan.rst``). A chip that balances
-its own clock against the block's mean arrival must take 2.1's figures.
+its own clock against the block's mean arrival must take 2.1's figures. The
+sample chains hold the same counts as 2.0's, in the same order. The SDC of each
+mode puts each port's slack within 0.9 ps (0.34%) of sign-off's as written,
+and equal to it with sign-off's registers named.

@@ -47,4 +47,5 @@ Run                                    Stage reached    WNS (ns)   TNS      Hold
 ``030_grade_timing_plan``, 7           2.1 13_final     +0.032     0        +0.069, +0.034   0         0        720,618 (63.49%)
 ``030_grade_timing_plan``, 8           2.1 13_final     +0.037     0        +0.132, +0.087   0         0        718,194 (63.36%)
 ``030_grade_timing_plan``, 8           2.1 timing       +0.038     0        +0.096 (worst)   n/a       n/a      718,194 (63.36%)
+``031_release_2_1``, clean clone       2.1 sign-off     +0.038     0        +0.132, +0.096   0         0        718,194 (63.36%)
 =====================================  ===============  =========  =======  ===============  ========  =======  ======================

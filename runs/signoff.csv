@@ -37,6 +37,25 @@ gannet_sfb_four_taps,setup_slack_ns,0.520748
 gannet_sfb_four_taps,synth_cells,34655
 gannet_sfb_four_taps,timed_endpoints,24338
 gannet_sfb_four_taps,wire_length_um,1.90431e+06
+gannet_sfb_four_taps_156,bench_cycles,13200
+gannet_sfb_four_taps_156,bench_first_delivery_ns,67142.4
+gannet_sfb_four_taps_156,bench_last_delivery_ns,82560
+gannet_sfb_four_taps_156,bench_latency_cycles,216
+gannet_sfb_four_taps_156,bench_output_samples_per_cycle,1
+gannet_sfb_four_taps_156,bench_switch_sample_index,640
+gannet_sfb_four_taps_156,cell_area_um2,718194
+gannet_sfb_four_taps_156,core_area_um2,1.83109e+06
+gannet_sfb_four_taps_156,die_area_um2,1.89046e+06
+gannet_sfb_four_taps_156,excepted_endpoints,2647
+gannet_sfb_four_taps_156,exceptions,13
+gannet_sfb_four_taps_156,hold_slack_ns,0.09603
+gannet_sfb_four_taps_156,max_delays_ns,13.6727
+gannet_sfb_four_taps_156,period_ns,6.4
+gannet_sfb_four_taps_156,power_mw,31.9342
+gannet_sfb_four_taps_156,setup_slack_ns,0.037792
+gannet_sfb_four_taps_156,synth_cells,34975
+gannet_sfb_four_taps_156,timed_endpoints,24338
+gannet_sfb_four_taps_156,wire_length_um,1.87519e+06
 gannet_sfb_saturated,bench_cycles,11972
 gannet_sfb_saturated,bench_first_delivery_ns,67360.5
 gannet_sfb_saturated,bench_last_delivery_ns,84878.8

@@ -11,7 +11,9 @@ inverse FFT and a polyphase synthesis filter of three taps (four in release
 the counters. The payload processor carries eight slices, one per beam port. Release 1.1 adds
 the counter `SATURATED`, built as an ECO on the routed 1.0 layout. Release 2.0
 is the derivative at four taps, with five delay lines and seven SRAMs in all,
-synthesized and laid out from its RTL in its own outline.
+synthesized and laid out from its RTL in its own outline. Release 2.1 is 2.0
+closed at 156.25 MHz, a faster grade in 2.0's die with 2.0's pins, ports,
+register map and latency.
 
 ![Routed layout](doc/images/gannet_sfb_routed.png)
 
@@ -19,38 +21,75 @@ The routed 1.x block is 1491 x 1157 um: the frame buffer in the north-west, the
 plan table at the top of the delay-line column in the east, the four delay
 lines below it, crossed by Metal5 wires, and the TopMetal1 supply stripes
 running north and south. The pocket east of the frame buffer is kept free of
-cells, because it opens only onto narrow corridors. The 2.0 layout is shown
-under Releases.
+cells, because it opens only onto narrow corridors. The 2.0 and 2.1 layouts
+are shown under Releases.
 
 ## Targets and results
 
 The 1.1 figures are those of the layout that release 1.1 hands off, from its
 release run (`runs/021_release_1_1.rst`, a fresh clone of commit 9409d84).
 The 2.0 figures come from the release run of 2.0 (`runs/027_release_2_0.rst`,
-a fresh clone of commit 26ba194), built from the RTL with `make signoff`.
-Release 1.0's own figures are in `runs/017_release.rst`.
+a fresh clone of commit 26ba194), and the 2.1 figures from the release run of
+2.1 (`runs/031_release_2_1.rst`, a fresh clone of commit ba1c433), each built
+from the RTL with `make signoff`. Release 1.0's own figures are in
+`runs/017_release.rst`.
 
-| Target | Specification | 1.1 | 2.0 |
-|---|---|---|---|
-| Sample clock, setup at 1.08 V 125 C, 5% OCV, 0.22 ns uncertainty | 137.5 MHz (7.2727 ns) | +0.504 ns (func), +1.480 ns (shift) | +0.521 ns (func), +2.811 ns (shift) |
-| Hold, 50 ps uncertainty, slow and fast corners | met | +0.201 ns slow, +0.083 ns fast | +0.098 ns slow, +0.076 ns fast |
-| Ring clock, scan shift | 20 MHz, 25 MHz (both 40 ns in shift) | met | met |
-| Port delays: switch 3.3 ns, DAC 2.9 ns, strobe 3.6 ns, ring 20 ns | met against the mean clock arrival | met | met |
-| Sample-clock insertion delay | at most 2.7 ns | 2.328 ns slow, 1.051 ns fast | 2.106 ns slow, 1.017 ns fast |
-| Sample-clock skew | at most 0.6 ns | 0.498 ns slow, 0.276 ns fast | 0.370 ns slow, 0.247 ns fast, with no repair after routing |
-| Outline | rectangle 1.3:1, 54% starting utilization | die 1491.36 x 1156.68 um, core 1471.20 x 1134.00 um (1.297:1), 53.86% | die 1562.88 x 1209.60 um, core 1542.72 x 1186.92 um (1.300:1), 53.97% |
-| Static IR drop | at most 3% per rail | 0.12% (TopMetal2 straps 100 um apart) | 0.15% (the same straps) |
-| Latency, marker to first sample | fixed, at most 220 cycles | 216 | 216 |
-| Throughput | one sample per cycle | 1.0 | 1.0 |
-| Bit-exact under random stalls, same switching sample | every run | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL, 96 gate-level runs |
-| Size | about 33,000 cells | 31,906 synthesized (three taps), 38,985 placed | 34,655 synthesized (four taps), 42,115 placed |
-| Signals on Metal1 to Metal5 | met | met | met |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| Target | Specification | 1.1 | 2.0 | 2.1 |
+|---|---|---|---|---|
+| Sample clock, setup at 1.08 V 125 C, 5% OCV, 0.22 ns uncertainty | 137.5 MHz (7.2727 ns); 2.1: 156.25 MHz (6.4 ns) | +0.504 ns (func), +1.480 ns (shift) | +0.521 ns (func), +2.811 ns (shift) | +0.038 ns (func), +3.486 ns (shift) |
+| Hold, 50 ps uncertainty, slow and fast corners | met | +0.201 ns slow, +0.083 ns fast | +0.098 ns slow, +0.076 ns fast | +0.132 ns slow, +0.096 ns fast |
+| Ring clock, scan shift | 20 MHz, 25 MHz (both 40 ns in shift) | met | met | met |
+| Port delays: switch 3.3 ns, DAC 2.9 ns, strobe 3.6 ns, ring 20 ns | met against the mean clock arrival | met | met | met |
+| Sample-clock insertion delay | at most 2.7 ns | 2.328 ns slow, 1.051 ns fast | 2.106 ns slow, 1.017 ns fast | 2.321 ns slow, 1.075 ns fast |
+| Sample-clock skew | at most 0.6 ns | 0.498 ns slow, 0.276 ns fast | 0.370 ns slow, 0.247 ns fast, with no repair after routing | 0.428 ns slow, 0.263 ns fast, with no repair, within 0.05 ns of the estimate |
+| Outline | rectangle 1.3:1, 54% starting utilization; 2.1: 2.0's die | die 1491.36 x 1156.68 um, core 1471.20 x 1134.00 um (1.297:1), 53.86% | die 1562.88 x 1209.60 um, core 1542.72 x 1186.92 um (1.300:1), 53.97% | 2.0's die, core and pins, 54.12% |
+| Static IR drop | at most 3% per rail | 0.12% (TopMetal2 straps 100 um apart) | 0.15% (the same straps) | 0.17% VDD, 0.16% VSS (the same straps) |
+| Latency, marker to first sample | fixed, at most 220 cycles | 216 | 216 | 216 |
+| Throughput | one sample per cycle | 1.0 | 1.0 | 1.0 |
+| Bit-exact under random stalls, same switching sample | every run | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL at 6.4 ns, 96 gate-level runs |
+| Size | about 33,000 cells | 31,906 synthesized (three taps), 38,985 placed | 34,655 synthesized (four taps), 42,115 placed | 34,975 synthesized (four taps, 6.4 ns), 42,311 placed |
+| Power on the workload | not specified | 24.8 mW | 28.3 mW | 31.9 mW |
+| Signals on Metal1 to Metal5 | met | met | met | met |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
 
 1.1 was an ECO on the 1.0 layout: 148 cells added, none of 1.0 moved or
 removed, and 362 nets of 1.0 rerouted.
 
 ## Releases
+
+**2.1**, commit ba1c433, run `runs/031_release_2_1.rst`. The four-tap product
+closed at 156.25 MHz (6.4 ns) as a drop-in replacement for a 2.0 slice: 2.0's
+die, signal pins and pin order, ports, modes, register map and latency, with
+2.0's RTL unchanged. The configuration `signoff/gannet_sfb_four_taps_156.toml`
+includes the grade's locked limits unchanged and freezes ports, pins, pin order
+and outline against the 2.0 final DEF. Its functional SDC
+(`constraints/gannet_sfb_func_156.sdc`) sets the period and the one-clock
+bounds at 6.4 ns, and the bench's cases are generated at the grade's clock
+ratio (`runs/028_clock_ratio_cases.rst`). The layout settings in
+`derivative/four_taps_156/` take 2.0's pins from its released DEF, give the tap
+bands heights in shares of 2, 2 and 1, tile each line pair's sum in its own
+band before placement, and give each stack region's clock loads a buffer at
+the region's west mouth, so that no tree wire crosses a delay line. With these
+every tap slice stands in the band of its line, global routing has no
+overflow, and the routed skew stays within 0.05 ns of its estimate
+(`runs/030_grade_timing_plan.rst`). Releases 1.0, 1.1 and 2.0 still rebuild
+to the final DEFs of their releases.
+
+On the release run `make -j3 signoff SIGNOFF_FLAGS=--record` gave **SIGNOFF
+PASS** for all four configurations (2.1 with 30 checks, frozen included, none
+pending), the rebuilt final DEFs of 1.0, 1.1, 2.0 and 2.1 matched their
+checksums, every own check passed, as did the unit bench and the crossing
+proofs, `make handoff-check` passed for all four, and `signoff run
+signoff/gannet_sfb_four_taps_156.toml --release` gave **SIGNOFF PASS** (31
+checks). The figures of all four are in `runs/signoff.csv`. Later commits
+change documents, `runs/` and `verification/` (the held switches of the plan
+switch bench, and the bench with `ring_clk` off 50 ns).
+
+![Routed layout of 2.1](doc/images/gannet_sfb_four_taps_156_routed.png)
+
+The 2.1 block has 2.0's outline and pins. The delay lines stand higher than in
+2.0, because the two lower tap bands are 242 um high, and the region above the
+fifth line holds its tap slice, the sum's third pair and the output stream.
 
 **2.0**, commit 26ba194, run `runs/027_release_2_0.rst`. The four-tap
 derivative: the sources of 1.1 with `TAPS` = 4, five delay lines and a
@@ -132,45 +171,63 @@ database: the flow's tool commands moved behind hooks
 
 None of these fails a check.
 
-- `SATURATED` cannot count in either product. The gain stage bounds every bin
-  to 12 bits, so the output stays within 11,246 at three taps and 13,042 at
-  four, and the output rounding never clips. At the ports the register always
-  reads 0, so its counting, stop, clear and stall rules are checked only by
-  the unit benches on the 1.1 RTL (`make saturated-unit`), which the sign-off
-  command does not run.
-- Of the twelve survivors of the mutant draws with seeds 2 and 3, six are now
-  caught by better tests and five are shown unable to change a port, one by
-  a formal proof and four by argument from the RTL and the interface, with no
-  proof run. Bit 6 of `ready_next` stays a
-  survivor, because it shows only when a plan write meets the switch into
-  dwell 6 in one cycle, which the bench cannot aim at through the ring
-  (`runs/022_surviving_mutants.rst`). Sign-off's own draw leaves four
-  survivors in each product, for the reasons in
-  `runs/014_surviving_mutants.rst`.
+- 2.1 meets 6.4 ns with 38 ps of setup slack. Delay line 3's read capture, the
+  inverse FFT's twiddle multiply and line 3's tap multiply all lie within
+  0.11 ns of the period. No layout with a wider margin was tried, and the two
+  RTL trials that replicated the broadcast index added area and were not
+  routed (`runs/030_grade_timing_plan.rst`).
+- `SATURATED` cannot count in any product. The gain stage bounds every bin to
+  12 bits, so the output stays within 11,246 at three taps and 13,042 at four,
+  and the output rounding never clips. At the ports the register always reads
+  0, so its counting, stop, clear and stall rules are checked only by the unit
+  benches on the 1.1 RTL (`make saturated-unit`), which the sign-off command
+  does not run.
+- Bit 6 of `ready_next` (seed 3) is now killed by the plan switch bench on
+  1.0, 1.1 and 2.0, and the two `busy` mutants of the crossing (seed 2) are
+  proved unable to change a port under the interface's reset and issue rules
+  (`runs/029_open_verification_items.rst`, `make verify-units`). The sign-off
+  command's own draws run only the top-level bench, so they still list all
+  three as survivors. The `busy` proof also assumes an executor that answers
+  within 10 cycles when requests come back to back (40 with the interface's
+  packet spacing); the executor's real latency, 2 to 7 cycles, rests on a
+  reading of the RTL. Two more seed-2 survivors rest on argument from the RTL
+  (`runs/022_surviving_mutants.rst`), and sign-off's default draw leaves four
+  survivors in each product (`runs/014_surviving_mutants.rst`). On 2.1 the
+  default draw leaves a fifth, `start_take` stuck at 1 for `write_dwell`,
+  which the 2.0 cases killed through a realignment under stalls and the 2.1
+  cases no longer reach. The plan switch bench now kills it on every RTL
+  (`runs/029_open_verification_items.rst`), but sign-off's draw still lists it.
+- Sign-off takes twelve bench runs at most, so 2.1 keeps 2.0's list. The
+  `saturated` case without stalls (seed 0), which fails with the 137.5 MHz
+  cases at 6.4 ns, was run only in `runs/028_clock_ratio_cases.rst`.
+- The bench's `ring_clk` is fixed at 50 ns. A wrapper top outside `tb/` sets it
+  (`make verify-ring-period`, 2.0 and 2.1 at 48.5 and 51.5 ns), and the sweep
+  from 45 to 55 ns is in `runs/028_clock_ratio_cases.rst`. The sign-off
+  command's bench does not run it.
 - Metal density is not checked, because the blocks are not filled. Fill and
   the density rules are the chip's. The SRAMs are black boxes in DRC and LVS.
 - The static drop rests on TopMetal2 straps 100 um apart for each net, which
   the chip must provide (`doc/integration.rst`).
 - Each mode's hand-off SDC counts its port budgets from one register for both
-  corners, so its port slacks differ from sign-off's at the fast corner, by up
-  to 2.7 ps (2.19%) in 1.0, 3.3 ps (2.66%) in 1.1 and 1.5 ps (1.08%) in 2.0.
-  With sign-off's registers named they are equal.
+  corners, so its port slacks differ from sign-off's at the fast corner, by
+  up to 2.7 ps (2.19%) in 1.0, 3.3 ps (2.66%) in 1.1 and 1.5 ps (1.08%) in 2.0.
+  In 2.1 they are within 0.9 ps (0.34%). With sign-off's registers named they
+  are equal.
+- The hand-off arc comparison takes arcs within 5 ps as agreeing, since
+  2.1's setup arcs near zero differ by a few percent on 2 to 4 ps.
 - The flow's functional setup slack at the fast corner in 1.x reads about
   70 ps under sign-off's, on an input-port path with 2.7 ns of slack, because
   the flow resolves the port budgets before it reads the routed parasitics
   (`runs/018_budget_reread.rst`).
 - The routed clock skew of 2.0 is still 0.16 ns above the clock stage's
-  estimate, because tree wires that the estimate draws across the delay-line
-  stack are routed round its ends (`runs/025_four_tap_clock_tree.rst`).
-  Release 1.0 keeps the platform's clock wire values and the repair of its
-  routed tree, so that it rebuilds byte for byte.
-- In 2.0 the advance replicas and the broadcast of the branch and rotation
-  index are left to the timing-driven placer. Two tap replicas sit across
-  their macros, with their clock gates, 170 um and 257 um from the pin edges,
-  and the broadcast is the block's worst path at +0.520 ns
-  (`runs/024_four_tap_floorplan.rst`). No stage places them by script.
-- The west corridor of 2.0 keeps the 20 um of 1.x. The nets that cross it were
-  not counted.
+  estimate, because tree wires are routed round the delay-line stack
+  (`runs/025_four_tap_clock_tree.rst`). 2.1's band buffers bring the gap to
+  0.03 to 0.04 ns, but 2.0 keeps its tree so that it rebuilds byte for byte,
+  as 1.0 keeps the platform's clock wire values and its routed-tree repair.
+- In 2.0 two tap replicas sit across their macros and the west corridor's nets
+  were not counted (`runs/024_four_tap_floorplan.rst`). In 2.1 every tap slice
+  stands in its own band, and the corridor carries at most 72 nets through
+  any 50 um against 75 usable tracks.
 - No chip-level antenna check has been run with the abstracts' antenna areas.
 - The power figures leave out glitches (activity from a zero-delay run).
 
@@ -182,10 +239,12 @@ The test command that CI runs is
 
 It checks the locked limits, the model and its cases, runs the testbench,
 coverage and the mutants through the sign-off command for 1.0, 1.1 and 2.0,
-runs the 1.0 layout flow through scan stitching with the floorplan and scan
-check, proves the stitched netlist equal to the RTL, and runs the sign-off
-command's early checks on the stitched layout. On a fresh clone of commit
-19b1c2a it took about nine minutes (530 s) on this machine's 15 cores.
+and the testbench at 6.4 ns for 2.1, runs the 1.0 layout flow through scan
+stitching with the floorplan and scan check, proves the stitched netlist equal
+to the RTL, and runs the sign-off command's early checks on the stitched
+layout. On a fresh clone of commit 8e25bc1 it took about ten minutes (622 s)
+on this machine's 15 cores, beside a release run; alone, on commit 4fe43ca,
+560 s.
 
 | Target | What it does |
 |---|---|
@@ -200,15 +259,21 @@ command's early checks on the stitched layout. On a fresh clone of commit
 | `make four-taps-function` | the 2.0 sign-off groups that need only the sources |
 | `make four-taps-picture` | the picture of the routed 2.0 layout |
 | `make four-taps-stage-STAGE` | one stage or target of the flow in the 2.0 build, such as `four-taps-stage-global_route` |
-| `make handoff`, `make saturated-handoff`, `make four-taps-handoff` | the hand-off views of 1.0, 1.1 and 2.0, each timing view compared with its block |
-| `make handoff-check` | every hand-off view of the three releases read back, after a full sign-off run |
-| `make own-checks`, `make saturated-own-checks`, `make four-taps-own-checks` | the own checks of each release's routed block |
-| `make release-checksums` | the rebuilt 1.0 and 1.1 final DEFs against their released checksums |
-| `make signoff` | the whole flow, the hand-off views, the full sign-off run and the own checks, for 1.0 and then 1.1, and for 2.0 (`make -j2` runs the two in parallel, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make four-taps-156` | 2.1: the grade's sources, with cases at 6.4 ns, their synthesis and the layout flow to the final GDS in `build/gannet_sfb_four_taps_156`, after 2.0's layout |
+| `make four-taps-156-function`, `make four-taps-156-picture`, `make four-taps-156-stage-STAGE` | as for 2.0, in the 2.1 build |
+| `make path-classes` | the worst setup path of each path class at a stage (`CLASSES_STAGE`, `CLASSES_SPEF`) |
+| `make verify-units` | the plan switch bench on 1.0, 1.1 and 2.0 and on the mutant of each, and the crossing's property checks |
+| `make verify-ring-period` | the 2.0 and 2.1 bench runs with `ring_clk` at 48.5 and 51.5 ns |
+| `make handoff`, `make saturated-handoff`, `make four-taps-handoff`, `make four-taps-156-handoff` | the hand-off views of 1.0, 1.1, 2.0 and 2.1, each timing view compared with its block |
+| `make handoff-check` | every hand-off view of the four releases read back, after a full sign-off run |
+| `make own-checks`, `make saturated-own-checks`, `make four-taps-own-checks`, `make four-taps-156-own-checks` | the own checks of each release's routed block |
+| `make release-checksums`, `make four-taps-checksum`, `make four-taps-156-checksum` | the rebuilt final DEFs of 1.0 and 1.1, 2.0, and 2.1 against their released checksums |
+| `make signoff` | the whole flow, the hand-off views, the full sign-off run and the own checks, for 1.0 and then 1.1, for 2.0, and for 2.1 after 2.0's layout, and `make verify-units` (`make -j3` runs the three chains in parallel, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 `build/` is where every result goes. It may be a link to a folder elsewhere.
-The 1.1 build lives in `build/gannet_sfb_saturated` and the 2.0 build in
-`build/gannet_sfb_four_taps`. Call their layout steps through the targets
+The 1.1 build lives in `build/gannet_sfb_saturated`, the 2.0 build in
+`build/gannet_sfb_four_taps` and the 2.1 build in
+`build/gannet_sfb_four_taps_156`. Call their layout steps through the targets
 above, which pass them their own RTL, settings and starts.
 
 ## Documents
@@ -220,6 +285,8 @@ above, which pass them their own RTL, settings and starts.
 - `runs/`: the run table and a record of each run that decided something.
 - `eco/saturated/`: the patches, patch logic, connections and unit benches of release 1.1.
 - `derivative/four_taps/`: the patches, layout settings and make include of release 2.0.
+- `derivative/four_taps_156/`: the design file, layout settings, make include and DEF checksum of release 2.1.
+- `verification/`: the plan switch bench, the crossing's property checks and the bench with `ring_clk` off 50 ns.
 - `tools/README.rst`: the installed tools that the flow names, their versions and which step each runs.
 
 ## Tools you need
@@ -228,5 +295,6 @@ The installed sign-off command `signoff` judges the block, and only its
 verdict SIGNOFF PASS signs the block off. Synthesis, place and route, the
 four-state simulator and the equivalence checker are the installed tools that
 `tools/README.rst` lists. OpenROAD (extraction of routed layouts, pictures),
-OpenSTA, Verilator, KLayout, Python 3.11 with NumPy, GNU make, `patch` and the
-IHP SG13G2 PDK under `$PDK_ROOT` are needed too.
+OpenSTA, Verilator, KLayout, SymbiYosys with Yosys and Yices (the crossing's
+property checks), Python 3.11 with NumPy, GNU make, `patch` and the IHP SG13G2
+PDK under `$PDK_ROOT` are needed too.
