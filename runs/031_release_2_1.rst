@@ -12,7 +12,8 @@ limits beside it and an empty build folder, on 8 threads for each layout:
    crossing proofs (1 h 26 min in all, 01:46 to 03:12).
 2. ``signoff run signoff/gannet_sfb_four_taps_156.toml --release`` from the
    same clone, once the 2.1 part of step 1 had recorded its figures, while the
-   1.1 sign-off was still running (03:00 to 03:20).
+   1.1 sign-off was still running (03:00 to 03:20), and again after step 1
+   (03:12 to 03:30).
 3. ``make handoff-check``: every view of the four releases read back.
 
 ::
@@ -46,8 +47,8 @@ Own checks of 2.1                          four-state at 6.4 ns, scan shift (cha
 Own checks of 1.0, 1.1 and 2.0             as in ``027_release_2_0``: pass
 Unit bench and proofs                      ``check_units: PASS``, ``run_proofs: PASS``
 ``make handoff-check``                     pass for all four releases
-2.1 ``--release``                          SIGNOFF PASS, 31 checks passed (frozen and the recorded
-                                           figures included), nothing open
+2.1 ``--release``, twice                   SIGNOFF PASS, 31 checks passed (frozen and the recorded
+                                           figures included), nothing open, both times
 =========================================  ==========================================================
 
 The last lines of the 2.1 sign-off in step 1::
@@ -128,6 +129,14 @@ Sign-off's mutant draw on 2.1 leaves five survivors: the four of every product
 and the 2.1 cases do not reach. The plan switch bench kills it on every RTL
 (``029_open_verification_items``, later commit), but sign-off's draw runs only
 the top-level bench.
+
+Later commits
+-------------
+
+A later commit corrects a comment in ``derivative/four_taps_156/settings.tcl``
+(the west corridor's count, 72 nets). The grade's stages ran again in the
+working tree after it, and ``make four-taps-156-checksum`` and ``make
+four-taps-checksum`` passed on the result.
 
 Not run
 -------

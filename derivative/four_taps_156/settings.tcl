@@ -9,7 +9,7 @@ set core_height_um 1186.92
 
 # Macros
 # 2.0's east corridor, kept free of placed logic. The west corridor keeps its 20 um: the most nets that run
-# through any 50 um of it in the routed 2.1 layout are 67, against 75 usable vertical tracks (run 030).
+# through any 50 um of it in the routed 2.1 layout are 72, against 75 usable vertical tracks (run 030).
 set stack_end_corridor_um 90.0
 set stack_end_soft_blockage 1
 

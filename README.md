@@ -81,9 +81,11 @@ pending), the rebuilt final DEFs of 1.0, 1.1, 2.0 and 2.1 matched their
 checksums, every own check passed, as did the unit bench and the crossing
 proofs, `make handoff-check` passed for all four, and `signoff run
 signoff/gannet_sfb_four_taps_156.toml --release` gave **SIGNOFF PASS** (31
-checks). The figures of all four are in `runs/signoff.csv`. Later commits
-change documents, `runs/` and `verification/` (the held switches of the plan
-switch bench, and the bench with `ring_clk` off 50 ns).
+checks, and again 31 on a second run). The figures of all four are in
+`runs/signoff.csv`. Later commits change documents, `runs/` and
+`verification/` (the held switches of the plan switch bench, and the bench with
+`ring_clk` off 50 ns), and a comment in the 2.1 settings, after which a rebuild
+gave the same 2.1 final DEF (`make four-taps-156-checksum`).
 
 ![Routed layout of 2.1](doc/images/gannet_sfb_four_taps_156_routed.png)
 
