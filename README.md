@@ -244,9 +244,8 @@ coverage and the mutants through the sign-off command for 1.0, 1.1 and 2.0,
 and the testbench at 6.4 ns for 2.1, runs the 1.0 layout flow through scan
 stitching with the floorplan and scan check, proves the stitched netlist equal
 to the RTL, and runs the sign-off command's early checks on the stitched
-layout. On a fresh clone of commit 8e25bc1 it took about ten minutes (622 s)
-on this machine's 15 cores, beside a release run; alone, on commit 4fe43ca,
-560 s.
+layout. On a fresh clone of commit 794f143 it took about ten minutes (591 s)
+on this machine's 15 cores.
 
 | Target | What it does |
 |---|---|
