@@ -70,6 +70,13 @@ plan_switch_files=(verification/plan_switch_tb.sv tb/models/sg13g2_slgcp_1.sv
   "$rtl_dir/sfb_sram_1p_256x64.sv" "$rtl_dir/sfb_plan_table.sv")
 run_bench plan_switch plan_switch_tb "-nospecify" "${plan_switch_files[@]}" || failed=1
 
+# Release 2.3's clip count, from the gain stage into the register file, also from random unreset contents
+gain_clip_files=(eco/gain_clip/gain_clip_tb.sv tb/models/sg13g2_slgcp_1.sv
+  "$rtl_dir/sfb_clock_gate.sv" "$rtl_dir/sfb_gain.sv" "$rtl_dir/sfb_registers.sv")
+run_bench gain_clip gain_clip_tb "" "${gain_clip_files[@]}" || failed=1
+run_bench gain_clip_random_start gain_clip_tb "--two-state=random:$seed --two-state-module sfb_gain" \
+  "${gain_clip_files[@]}" || failed=1
+
 if [ $failed -ne 0 ]; then
   echo "unit_bench: FAIL"
   exit 1
