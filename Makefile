@@ -5,6 +5,7 @@ include flow/flow.mk
 include eco/saturated/saturated.mk
 include derivative/four_taps/four_taps.mk
 include derivative/four_taps_156/four_taps_156.mk
+include eco/spares/spares.mk
 include verification/verification.mk
 
 PYTHON ?= python3
@@ -111,6 +112,8 @@ handoff-check:
 	$(MAKE) --no-print-directory four-taps-handoff-check || status=1; \
 	echo "handoff: release 2.1 in $(GRADE_BUILD)/handoff"; \
 	$(MAKE) --no-print-directory four-taps-156-handoff-check || status=1; \
+	echo "handoff: release 2.2 in $(SPARES_BUILD)/handoff"; \
+	$(MAKE) --no-print-directory spares-handoff-check || status=1; \
 	exit $$status
 handoff-check-release:
 	@status=0; \
@@ -148,11 +151,11 @@ release-checksums:
 	@sha256sum -c eco/saturated/release_1.0.sha256 eco/saturated/release_1.1.sha256
 
 # The whole flow from a clean checkout, the hand-off views, the full sign-off run and the own checks: 1.0 and then
-# 1.1, 2.0 and 2.1 beside them (make -j3 signoff runs the three in parallel), and the unit bench and proofs.
+# 1.1, 2.0, 2.1 and 2.2 beside them (make -j3 signoff runs three at a time), and the unit bench and proofs.
 # SIGNOFF_FLAGS=--record writes each run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.x
-signoff: signoff-1.x four-taps-signoff four-taps-156-signoff verify-units
+signoff: signoff-1.x four-taps-signoff four-taps-156-signoff spares-signoff verify-units
 signoff-1.x: handoff power-sources saturated-handoff
 	@status=0; \
 	$(MAKE) --no-print-directory release-checksums || status=1; \

@@ -45,7 +45,7 @@ endef
 define stage
 	@echo "stage $(2) from $(3)"
 	@$(FLOW_ENV) FLOW_FROM=$(3) $(RUN_LAYOUT) flow/$(1).tcl > $(FLOW_BUILD)/$(2).log 2>&1; status=$$?; \
-	grep -E '^(floorplan|macros|pins|scan|grid|place|clock|timing|constraints|supply|route|antenna|eco|extract|final|stage)[: ]' $(FLOW_BUILD)/$(2).log | tail -n 40; \
+	grep -E '^(floorplan|macros|pins|scan|grid|place|clock|timing|constraints|supply|route|antenna|eco|extract|final|stage|spares)[: ]' $(FLOW_BUILD)/$(2).log | tail -n 40; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(FLOW_BUILD)/$(2).log; echo "stage $(2) failed"; fi; exit $$status
 endef
 
