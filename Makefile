@@ -6,6 +6,7 @@ include eco/saturated/saturated.mk
 include derivative/four_taps/four_taps.mk
 include derivative/four_taps_156/four_taps_156.mk
 include eco/spares/spares.mk
+include eco/gain_clip/gain_clip.mk
 include verification/verification.mk
 
 PYTHON ?= python3
@@ -43,8 +44,9 @@ function:
 early: $(FLOW_BUILD)/7_scan_stitch.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/7_scan_stitch.def --out $(SIGNOFF_OUT)/early
 
-# What CI runs on every landing, the source checks of releases 1.1, 2.0 and 2.1 included
-ci: check-tools check-model function flow-ci early saturated-function four-taps-function four-taps-156-function
+# What CI runs on every landing, the source checks of releases 1.1, 2.0, 2.1 and 2.3 included
+ci: check-tools check-model function flow-ci early saturated-function four-taps-function four-taps-156-function \
+    gain-clip-function
 
 # Four-state run: no control output unknown after reset
 FOUR_STATE_OUT ?= build/four_state
@@ -114,6 +116,8 @@ handoff-check:
 	$(MAKE) --no-print-directory four-taps-156-handoff-check || status=1; \
 	echo "handoff: release 2.2 in $(SPARES_BUILD)/handoff"; \
 	$(MAKE) --no-print-directory spares-handoff-check || status=1; \
+	echo "handoff: release 2.3 in $(GAIN_CLIP_BUILD)/handoff"; \
+	$(MAKE) --no-print-directory gain-clip-handoff-check || status=1; \
 	exit $$status
 handoff-check-release:
 	@status=0; \
@@ -151,11 +155,11 @@ release-checksums:
 	@sha256sum -c eco/saturated/release_1.0.sha256 eco/saturated/release_1.1.sha256
 
 # The whole flow from a clean checkout, the hand-off views, the full sign-off run and the own checks: 1.0 and then
-# 1.1, 2.0, 2.1 and 2.2 beside them (make -j3 signoff runs three at a time), and the unit bench and proofs.
+# 1.1, 2.0, 2.1, 2.2 and 2.3 beside them (make -j3 signoff runs three at a time), and the unit bench and proofs.
 # SIGNOFF_FLAGS=--record writes each run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.x
-signoff: signoff-1.x four-taps-signoff four-taps-156-signoff spares-signoff verify-units
+signoff: signoff-1.x four-taps-signoff four-taps-156-signoff spares-signoff gain-clip-signoff verify-units
 signoff-1.x: handoff power-sources saturated-handoff
 	@status=0; \
 	$(MAKE) --no-print-directory release-checksums || status=1; \

@@ -1,0 +1,55 @@
+# Release 2.3 metal-only change: the gain stage's clip event on 2.2's spare cells
+
+# Nets that the change taps, each found from a register of the 2.2 netlist. The gain stage's saturation forms the
+# rounded value's sign (the D of gain_i[11] and gain_q[11]) and, from it and the next bit, the two selects that
+# force the output to its positive or negative bound. I takes them as a NAND2 (low on a negative clip) and an OR2
+# (low on a positive clip), Q as an AND2 (high on a negative clip) and an OR2.
+proc tap_sign {lane} {
+    register_pin "u_gain.gain_${lane}\\\[11\\\]*" D
+}
+proc tap_select {lane master} {
+    set sign [tap_sign $lane]
+    set found {}
+    foreach iterm [$sign getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getName] ne $master} continue
+        lappend found [output_of [$iterm getInst]]
+    }
+    if {![llength $found]} { error "eco: no $master on the sign of gain_$lane" }
+    return $found
+}
+set eco_taps {
+    negative_i_low  {tap_select i sg13g2_nand2_1}
+    positive_i_low  {tap_select i sg13g2_or2_1}
+    negative_q_high {tap_select q sg13g2_and2_1}
+    positive_q_low  {tap_select q sg13g2_or2_1}
+    advance         {register_pin u_gain.advance* Q}
+    valid           {register_pin u_gain.e_valid* Q}
+    empty           {register_pin u_gain.e_empty* Q}
+}
+
+# Patch logic, in order, each gate on the nearest free spare of its kind to the cells that it connects to. A pin
+# takes a tap, another gate's output, or the high or low tie of the spare's own cluster.
+#   clip_i   = ~(negative_i_low & positive_i_low)
+#   clip_q   = positive_q_low ? negative_q_high : 1
+#   no_clip  = ~(clip_i | clip_q)
+#   gate_n   = ~(advance & valid)
+#   transmit = ~(gate_n | empty)
+#   hold     = ~transmit
+#   event    = ~((hold & hold) | no_clip)
+set eco_gates {
+    clip_i   sg13g2_nand2_1 {A negative_i_low B positive_i_low}
+    clip_q   sg13g2_mux2_1  {S positive_q_low A0 high A1 negative_q_high}
+    no_clip  sg13g2_nor2_1  {A clip_i B clip_q}
+    gate_n   sg13g2_nand2_1 {A advance B valid}
+    transmit sg13g2_nor2_1  {A gate_n B empty}
+    hold     sg13g2_inv_1   {A transmit}
+    event    sg13g2_a21oi_1 {A1 hold A2 hold B1 no_clip}
+}
+
+# The event register, a spare scan flip-flop of the nearest cluster, and the register file's event input that its
+# output takes from the sum's output-clip register
+set eco_register {saturated event}
+set eco_loads {
+    {u_registers.event_bits\[8\]*} D saturated
+}
