@@ -149,7 +149,7 @@ foreach {name master pins} $eco_gates {
 
 # The event register: the nearest free spare flip-flop takes the event at D, and its output, which already
 # carries its scan link, takes the loads
-lassign $eco_register name source
+lassign $eco_register name source output_name
 set aim [center_of [dict get $placed $source]]
 set best ""
 foreach inst [free_spares sg13g2_sdfrbpq_1] {
@@ -163,6 +163,7 @@ dict set touched [[$iterm getNet] getName] [$iterm getNet]
 $iterm disconnect
 $iterm connect [output_of [dict get $placed $source]]
 set register_net [[$best findITerm Q] getNet]
+$register_net rename $output_name
 dict set touched [$register_net getName] $register_net
 dict set placed $name $best
 puts $channel "$name [$best getName] sg13g2_sdfrbpq_1 [cluster_of $best] D [[$iterm getNet] getName]"

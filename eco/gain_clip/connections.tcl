@@ -25,8 +25,11 @@ set eco_taps {
     positive_q_low  {tap_select q sg13g2_or2_1}
     advance         {register_pin u_gain.advance* Q}
     valid           {register_pin u_gain.e_valid* Q}
-    empty           {register_pin u_gain.e_empty* Q}
+    not_empty       {register_pin u_gain.e_empty* Q}
 }
+
+# e_empty resets to 1 and the kit's scan flip-flop resets to 0, so synthesis stores it inverted: the register
+# named e_empty gives not-empty at Q, as its loads in the gain stage show (gain_transmit takes it through an AND2).
 
 # Patch logic, in order, each gate on the nearest free spare of its kind to the cells that it connects to. A pin
 # takes a tap, another gate's output, or the high or low tie of the spare's own cluster.
@@ -34,22 +37,22 @@ set eco_taps {
 #   clip_q   = positive_q_low ? negative_q_high : 1
 #   no_clip  = ~(clip_i | clip_q)
 #   gate_n   = ~(advance & valid)
-#   transmit = ~(gate_n | empty)
-#   hold     = ~transmit
+#   hold     = not_empty ? gate_n : 1, the inverse of gain_transmit's next state
 #   event    = ~((hold & hold) | no_clip)
 set eco_gates {
     clip_i   sg13g2_nand2_1 {A negative_i_low B positive_i_low}
     clip_q   sg13g2_mux2_1  {S positive_q_low A0 high A1 negative_q_high}
     no_clip  sg13g2_nor2_1  {A clip_i B clip_q}
     gate_n   sg13g2_nand2_1 {A advance B valid}
-    transmit sg13g2_nor2_1  {A gate_n B empty}
-    hold     sg13g2_inv_1   {A transmit}
+    hold     sg13g2_mux2_1  {S not_empty A0 high A1 gate_n}
     event    sg13g2_a21oi_1 {A1 hold A2 hold B1 no_clip}
 }
 
-# The event register, a spare scan flip-flop of the nearest cluster, and the register file's event input that its
-# output takes from the sum's output-clip register
-set eco_register {saturated event}
+# The event register, a spare scan flip-flop of the nearest cluster, with its output net named as the patched
+# RTL's synthesis names the register's output, so that the equivalence check pairs the two. Its output, which
+# already carries the spare's scan link, then takes the register file's event input from the sum's output-clip
+# register.
+set eco_register {saturated event u_gain.gain_saturated}
 set eco_loads {
     {u_registers.event_bits\[8\]*} D saturated
 }

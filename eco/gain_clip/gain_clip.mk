@@ -68,8 +68,8 @@ gain-clip-handoff-check:
 	@$(GAIN_CLIP_MAKE) handoff-check-release HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/gain_clip
 
 # Own checks of 2.3: the four-state run on the patched RTL, scan shift through every chain, the clock at both
-# corners, the floorplan and scan, the unit bench of the new count, and the routed netlist's equivalence to the
-# patched RTL
+# corners, the floorplan and scan, the unit bench of the new count, the routed netlist's equivalence to the
+# patched RTL, the slack through the changed nets and the GDS comparison with 2.2
 gain-clip-own-checks: gain-clip
 	@status=0; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_OUT=$(GAIN_CLIP_BUILD)/four_state \
@@ -81,6 +81,7 @@ gain-clip-own-checks: gain-clip
 	$(MAKE) --no-print-directory gain-clip-unit || status=1; \
 	$(MAKE) --no-print-directory gain-clip-equivalence || status=1; \
 	$(MAKE) --no-print-directory gain-clip-paths || status=1; \
+	$(MAKE) --no-print-directory gain-clip-gds-compare || status=1; \
 	exit $$status
 
 gain-clip-equivalence: gain-clip
@@ -94,6 +95,13 @@ eco-paths:
 	@$(FLOW_ENV) ECO_NETS=$(FLOW_BUILD)/reports/11_gain_clip_nets.txt ECO_PATHS=$(FLOW_BUILD)/reports/13_gain_clip_paths.txt \
 	$(RUN_CHECK) scripts/eco_paths.tcl > $(FLOW_BUILD)/eco_paths.log 2>&1; status=$$?; \
 	grep '^paths: worst' $(FLOW_BUILD)/eco_paths.log || tail -n 20 $(FLOW_BUILD)/eco_paths.log; exit $$status
+
+# GDS of 2.3 against 2.2's, layer by layer: the layers that the chip's metal-only revision changes, with every
+# cell, SRAM and fill in its place
+.PHONY: gain-clip-gds-compare
+gain-clip-gds-compare: gain-clip
+	@$(PYTHON_EXE) scripts/gds_compare.py $(SPARES_BUILD)/final/$(DESIGN).gds $(GAIN_CLIP_BUILD)/final/$(DESIGN).gds \
+	  --out $(GAIN_CLIP_BUILD)/gds_layers.txt
 
 # Unit bench of the new count on the patched RTL
 gain-clip-unit: gain-clip-source

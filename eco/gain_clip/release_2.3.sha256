@@ -1,1 +1,1 @@
-89a4e793d5f9b85c3a102cb1658b091f0b96606cff6072cd669a3a3dc90122f4  build/gannet_sfb_gain_clip/final/gannet_sfb.def
+5134181c25dfee470c6992062a36fc26538ea2cbeb66f7b8a8397e2d5ec3ac64  build/gannet_sfb_gain_clip/final/gannet_sfb.def
