@@ -6,9 +6,9 @@
 set spare_pitch_um 140.0
 set spare_min_registers 8
 
-# Cells of one cluster, kind and count. The mix in the proportions of 2.1's logic (three more NAND2, NOR2 and
-# inverters) would take 79 clusters to 55.05% starting utilization, over the floorplan check's bound of 55%, so
-# each cluster holds one of each kind.
+# Cells of one cluster, kind and count. Fifteen cells in the proportions of 2.1's synthesized logic
+# (scripts/spare_mix.py) would take 79 clusters to 55.41% starting utilization, over the floorplan check's bound
+# of 55%, so each cluster holds one of each kind.
 set spare_mix {
     sg13g2_nand2_1 1
     sg13g2_nor2_1 1
