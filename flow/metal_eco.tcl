@@ -112,7 +112,7 @@ foreach {name master pins} $eco_gates {
         [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
     set best ""
     foreach inst [free_spares $master] {
-        if {$inst in $used} continue
+        if {$inst in $used || [$inst getName] in $metal_eco_skip} continue
         set gap [distance $aim [center_of $inst]]
         if {$best eq "" || $gap < $best_gap} { set best $inst; set best_gap $gap }
     }
@@ -153,6 +153,7 @@ lassign $eco_register name source output_name
 set aim [center_of [dict get $placed $source]]
 set best ""
 foreach inst [free_spares sg13g2_sdfrbpq_1] {
+    if {[$inst getName] in $metal_eco_skip} continue
     set gap [distance $aim [center_of $inst]]
     if {$best eq "" || $gap < $best_gap} { set best $inst; set best_gap $gap }
 }
@@ -191,6 +192,51 @@ foreach net [$block getNets] {
     if {$wire ne "NULL" && $wire ne ""} { dict set wiring [$net getName] [list [$wire getLength] [$wire length]] }
 }
 
+# Hold the wiring of every other net near the change. The detailed router moves neighbouring wires to make room
+# for new ones, and takes special wiring as fixed, so each such net lends its shapes to special wires for the
+# route and takes its own wire back afterwards.
+set window [expr {round($metal_eco_hold_um * $dbu)}]
+set area {}
+dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        set area [expr {$area eq "" ? [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] :
+            [list [expr {min([lindex $area 0], [$box xMin])}] [expr {min([lindex $area 1], [$box yMin])}] \
+                  [expr {max([lindex $area 2], [$box xMax])}] [expr {max([lindex $area 3], [$box yMax])}]]}]
+    }
+}
+lassign $area area_x0 area_y0 area_x1 area_y1
+set held [dict create]
+set shape [odb::dbShape]
+set shapes [odb::new_dbWireShapeItr]
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || $wire eq ""} continue
+    set box [$wire getBBox]
+    if {[$box xMax] < $area_x0 - $window || [$box xMin] > $area_x1 + $window ||
+        [$box yMax] < $area_y0 - $window || [$box yMin] > $area_y1 + $window} continue
+    set special [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            if {[$shape getTechVia] ne "NULL"} {
+                odb::dbSBox_create $special [$shape getTechVia] $x $y NONE
+            } else {
+                odb::dbSBox_create $special [$shape getVia] $x $y NONE
+            }
+        } else {
+            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    $wire detach
+    $net setSpecial
+    dict set held [$net getName] [list $net $wire]
+}
+odb::delete_dbWireShapeItr $shapes
+puts "route: [dict size $held] other nets within $metal_eco_hold_um um of the change held as special wiring"
+
 # Reroute the changed nets alone, on the signal layers, with the rows and the fill as they are
 set_routing_layers -signal $routing_layers -clock $routing_layers
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
@@ -219,6 +265,14 @@ if {[file exists $reports/11_gain_clip_drc.rpt]} {
 }
 puts "route: $markers markers left by the router"
 if {$markers} { error "route: the metal change left $markers markers" }
+
+# Give the held nets their own wiring back
+dict for {name entry} $held {
+    lassign $entry net wire
+    odb::dbNet_destroySWires $net
+    $net clearSpecial
+    $wire attach $net
+}
 set antennas [check_antennas -report_file $reports/11_gain_clip_antenna.txt]
 puts "antenna: $antennas nets break the antenna rules"
 if {$antennas} { error "antenna: $antennas nets break the antenna rules after the metal change" }

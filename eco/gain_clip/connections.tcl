@@ -56,3 +56,13 @@ set eco_register {saturated event u_gain.gain_saturated}
 set eco_loads {
     {u_registers.event_bits\[8\]*} D saturated
 }
+
+# Other nets whose wiring the route holds, within this distance of the changed nets' cells
+set metal_eco_hold_um 40.0
+
+# Spares that the map passes over. The MUX2 of cluster 13 drives nothing in 2.2, and 2.2's wires run over its
+# output pin, so with the neighbouring wiring held the router finds no access point to it (DRT-0073); left free,
+# the router reached it only by moving a neighbouring net.
+set metal_eco_skip {
+    spare_13_mux2_1_0
+}
