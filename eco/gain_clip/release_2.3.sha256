@@ -1,1 +1,1 @@
-5134181c25dfee470c6992062a36fc26538ea2cbeb66f7b8a8397e2d5ec3ac64  build/gannet_sfb_gain_clip/final/gannet_sfb.def
+edc2f69cdc72b3aa0139403999cee76182bae455190d1515336d2bf0e1f5e08d  build/gannet_sfb_gain_clip/final/gannet_sfb.def
