@@ -299,6 +299,85 @@ rest the grade's own risks. Each has the run or check that covers it.
        (``028_clock_ratio_cases``), and the crossing proofs
        (``029_open_verification_items``)
 
+Findings on the spare plan and the metal-only change
+----------------------------------------------------
+
+The plan's section on spare cells and the first metal-only change (releases
+2.2 and 2.3) was reviewed once, before any work on it, with the requirements,
+the whole plan and the run records of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-M1
+     - If the 2.1 netlist held no clip net, rebuilding the clip from
+       ``e_low``, ``e_high`` and ``e_negative`` would take about 100 cells
+       with 15 MUX2 in series, about 6.5 ns against 6.4 ns, where the
+       clusters near the gain stage hold 5 to 10 MUX2.
+     - high
+     - The change taps the saturation selects that the netlist forms from
+       the rounded sign and its next bit. The nets were located in 2.1's
+       netlist before 2.2 was frozen and the nearest clusters checked to
+       hold the change. The rebuild is dropped.
+     - The nets found and the spares used (``032_spare_plan``,
+       ``033_gain_clip_eco``), each new net's length, and 2.3's routed
+       slack through every changed net and its sign-off
+   * - DR-M2
+     - Counting each bin that enters the gain-stage output register counts
+       stale contents after a sample reset: with every bin clipping and
+       ``rst_n`` asserted alone in mid-frame, ``SATURATED`` reads 3 where
+       the model reads 0.
+     - medium
+     - The event is ``advance & e_valid & ~e_empty & (clip_i | clip_q)``,
+       the next state of ``gain_transmit`` with the clip.
+     - The 2.3 ``saturated`` run, whose plan clips and which asserts
+       ``rst_n`` in mid-traffic, on the RTL and on both netlists, and the
+       unit bench ``gain_clip`` with its mutants (``033_gain_clip_eco``)
+   * - DR-M3
+     - About 19 tied inputs per cluster on one tie cell break the kit's
+       fan-out of 8, and a tied scan enable makes a spare flop load D in
+       shift mode and cuts its chain.
+     - medium
+     - At most eight pins to a tie cell, three ties a cluster. Scan enable
+       from the ``scan_en`` tree and the spare flops stitched into the
+       chains. Clock, scan and reset pins are never tied.
+     - 2.2 sign-off (fan-out in ``electrical``) and the scan shift through
+       every chain of 2.2 and 2.3 with the spares in it
+   * - DR-M4
+     - Spare flip-flops on existing clock leaves spend the 38 ps margin: a
+       clock pin and 60 um of wire delay a leaf by 9 to 36 ps, and a full
+       leaf pushes a spare across a delay line.
+     - medium
+     - One new buffer for each region on the region's mouth buffer or the
+       trunk, with its own leaves, so no existing leaf gains a load. Delay
+       buffers bring each region's spare clock to its registers' median
+       arrival. Clusters kept 10 um from cells of 2.1 paths with under
+       0.1 ns of slack.
+     - 2.2's clock check at both corners beside 2.1's, and its sign-off
+       timing (+0.046 ns against +0.038 ns, ``032_spare_plan``)
+   * - DR-M5
+     - About 700 cells cannot cover the 100 um rule with every kind in each
+       cluster.
+     - low
+     - About 70 clusters of about 15 cells, within the floorplan check's
+       bound. At 79 clusters, 15 cells in 2.1's proportions would cross the
+       bound (55.41%), so each cluster holds one of each kind with three
+       ties: 1,027 cells, 15,337 um2.
+     - 2.2's record of clusters by region and kind, placement and
+       utilization (``032_spare_plan``), and the floorplan check
+
+Noted without a fault: the event is registered at the gain stage in a spare
+flip-flop, because the register file is 500 to 900 um away. The spare
+flip-flop's reset is the sample reset, since the equivalence check compares
+each register's reset. The sum's output-clip logic, which no longer feeds the
+counter, stays in the layout with only its scan link reading it.
+
 Figures found within budget
 ---------------------------
 

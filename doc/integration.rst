@@ -10,9 +10,11 @@ specification*. Unless a figure names another source, it comes from the
 release run of version 1.0 (``runs/017_release.rst``). The last three sections
 give what release 1.1 changes, from its release run
 (``runs/021_release_1_1.rst``), what differs in release 2.0, the four-tap
-derivative, from its release run (``runs/027_release_2_0.rst``), and what
+derivative, from its release run (``runs/027_release_2_0.rst``), what
 differs in release 2.1, 2.0's 156.25 MHz grade, from its release run
-(``runs/031_release_2_1.rst``).
+(``runs/031_release_2_1.rst``), and what releases 2.2 (2.1 with spare cells)
+and 2.3 (the first metal-only change) differ in, from their release run
+(``runs/034_release_2_2_2_3.rst``).
 
 Views
 -----
@@ -384,3 +386,77 @@ its own clock against the block's mean arrival must take 2.1's figures. The
 sample chains hold the same counts as 2.0's, in the same order. The SDC of each
 mode puts each port's slack within 0.9 ps (0.34%) of sign-off's as written,
 and equal to it with sign-off's registers named.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with spare cells, the version that goes to the
+base-layer tapeout. Its RTL, function, ports, register map, latency, die,
+pins, pin order, modes and clock period are 2.1's, and every 2.1 cell stands
+where it stood. The spare stage adds 79 clusters in free sites, each with one
+NAND2, NOR2, inverter, XOR2, XNOR2, ``a21oi``, MUX2, ``buf_2``, ``buf_8`` and
+scan flip-flop with reset, and three tie cells (*Gannet-SFB specification*,
+Spare plan). A spare's inputs are tied and its output drives nothing. The
+build writes the same set of views into ``build/gannet_sfb_spares/handoff``.
+
+Three things change for the chip:
+
+- The scan chains hold the spare flip-flops, so their lengths change, and a
+  test program written for 2.1 does not fit 2.2. The sample chains hold 648
+  to 654 flip-flops (``build/gannet_sfb_spares/scan_chains.txt``) and the
+  ring chain 302. A spare flip-flop shifts like any other and captures 0.
+- The spare clocks hang on the trunk and on the mouth buffers, so the
+  sample clock reaches the block's registers about 0.09 ns later at the slow
+  corner and 0.04 ns later at the fast one. Take 2.2's Liberty and SDC.
+- The cell count and area rise by 1,164 cells (1,027 spares and ties, 61
+  buffers for the spares' clock and reset, and 76 from the timing ECO's
+  repair).
+
+A later change in metal alone keeps every base layer of 2.2. 2.2's final DEF
+has the checksum in ``eco/spares/release_2.2.sha256``, and a metal-only
+release starts only from a rebuilt 2.2 with that checksum.
+
+Release 2.3
+-----------
+
+Release 2.3 changes the meaning of ``SATURATED`` (0x19). It counts the bins
+that the gain stage transmits with the I or the Q result clipped to 12 bits,
+once a bin, and no longer the output samples clipped at the output rounding,
+which could never clip (*Gannet-SFB interface*, Registers). Everything else
+at the ports is 2.2's, including the latency of 216 cycles and ``IDENT``
+(0x5FB10004). Firmware that reads ``SATURATED`` on 2.3 sees nonzero counts
+whenever a hop plan drives a gain above 128 with large inputs.
+
+The change is made in metal alone, on spare cells of 2.2
+(``runs/033_gain_clip_eco.rst``). For the chip's metal-only revision:
+
+- Every cell, SRAM and fill of 2.2 stays, in the same place and the same
+  orientation. The layer-by-layer comparison of the two GDS files
+  (``make gain-clip-gds-compare``) finds these layers changed:
+
+  =============  ==================================================
+  Layer          Change
+  =============  ==================================================
+  Metal1 (8/0)   enclosures of the Via1 vias that changed, only
+  Via1 (19/0)    22 vias added or removed
+  Metal2 (10/0)  wires, and the enclosures of changed vias
+  Via2 (29/0)    74 vias added or removed
+  Metal3 (30/0)  wires, and the enclosures of changed vias
+  Via3 (49/0)    46 vias added or removed
+  Metal4 (50/0)  wires, and the enclosures of changed vias
+  Via4 (66/0)    14 vias added or removed
+  Metal5 (67/0)  wires, and the enclosures of changed vias
+  =============  ==================================================
+
+  No base layer, no TopVia1 or TopMetal1 shape and no pin differs, so the
+  masks up to the contacts and the supply stripes are 2.2's.
+- Only the 23 changed nets are rerouted: the other nets keep 2.2's wiring
+  exactly, as the change's stage checks.
+- The scan chains keep 2.2's order and lengths. The spare flip-flop that now
+  holds the event is still in its chain.
+- Take 2.3's views from ``build/gannet_sfb_gain_clip/handoff``: the netlist,
+  Liberty, SPEF and SDC differ from 2.2's, the LEF's pins do not.
+
+783 logic spares are left for later changes, at least 33 of each kind in the
+west region and 6 to 14 of each in every other region.
+

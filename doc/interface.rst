@@ -350,7 +350,8 @@ Address    Name                  Type  Fields
 0x17       ``UNREADY_SWITCH``    RC    15:0 switches into a dwell that was not ready
 0x18       ``REALIGN``           RC    15:0 frame realignments
 0x19       ``SATURATED``         RC    15:0 output samples clipped at the output rounding
-                                       (release 1.1 and later; refused in release 1.0)
+                                       (releases 1.1 to 2.2), bins clipped at the gain
+                                       stage (release 2.3); refused in release 1.0
 =========  ====================  ====  ====================================================
 
 RC counters saturate at 0xFFFF. Any write clears them, and a read does not.
@@ -366,7 +367,23 @@ is not counted. Note
 that the gain stage limits every bin to 12 bits, so the inverse FFT output
 stays within 10,574 and the rounded filter output within 11,246 in magnitude
 (the bound that the reference model computes). The output rounding therefore
-cannot clip with any plan or input, and ``SATURATED`` reads 0. A register read
+cannot clip with any plan or input, and ``SATURATED`` reads 0 in releases 1.1
+to 2.2.
+
+From release 2.3, ``SATURATED`` counts the bins that the gain stage transmits
+with the I or the Q result clipped to 12 bits (step 4 of the pipeline). A bin
+clips when round(*x* *W* / 2\ :sup:`9`) lies outside -2048 to 2047, which
+needs a weight *W* above 512 (a gain above 128) and a large input. At a gain
+of 255 outside a ramp (*W* = 1020), an I or Q of 1028 or more, or of -1029 or
+less, clips. A bin that clips in both I and Q counts once. The event is taken
+in the advance cycle in which the bin enters the gain-stage output register,
+and only for a bin that the stage transmits, so a stalled cycle counts
+nothing and a held bin counts once. Muted bins, empty frames and the stage
+contents left after ``rst_n`` are never counted. The event is registered at
+the gain stage, reaches the register file one cycle later and is added in the
+cycle after that, so a bin shows in ``SATURATED`` two cycles after it enters
+the gain-stage output register. The stop at 0xFFFF and the clearing rules are
+those of every RC counter. A register read
 returns its value in data 31:0 with bits 63:32 zero, and unused bits read as
 0. Every register except ``INJECT_LOW`` and ``INJECT_HIGH`` is in the sample
 domain and is reset by ``rst_n``.

@@ -367,7 +367,9 @@ stops with an error if such a packet could act after its marker with
 ``ring_clk`` 5% slower than 50 ns. At a ratio where the check fails, these two
 cases move the marker later, by whole frames in ``reset_sample`` (9 at 6.4 ns)
 and by 64 filler words at a time in ``saturated`` (320 at 6.4 ns). At 7.2727 ns
-neither moves. In ``errors`` each parity write is placed by the arrival of its
+neither moves. The ``saturated`` case of release 2.3 rewrites dwell 0 with 19
+ring packets in place of 17, so its marker moves by 768 filler words at 6.4 ns
+and by 192 at 7.2727 ns. In ``errors`` each parity write is placed by the arrival of its
 last nibble, 21 ``ring_clk`` cycles after its trigger.
 
 The bench was run over a range of ``clk`` periods with ``ring_clk`` at 50 ns
@@ -384,3 +386,144 @@ Only the ratio matters. The 2.0 cases at 7.2727 ns pass with ``ring_clk`` from
 45 to 53 ns and fail ``reset_sample`` at 54 ns. Note that the cases of 1.0, 1.1
 and 2.0 must not be run at 6.4 ns, while the cases of 2.1 also pass at
 7.2727 ns.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 2.2 is release 2.1 with spare cells, so that a later change can be
+made in the metal masks alone. Release 2.3 is the first such change. Both keep
+2.1's RTL ports, register map, latency, die, pins and clock period. 2.2's RTL
+is 2.1's, and 2.3's differs only in the new meaning of ``SATURATED``.
+
+Spare plan (release 2.2)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage (``flow/spares.tcl``, settings in ``eco/spares/settings.tcl``)
+adds the spares to 2.1's routed database in free sites. No 2.1 cell moves or
+is removed, so 2.1's placement and tree stay, and only the nets that the stage
+rewires are routed again.
+
+The core is divided into squares of 140 um from its lower left corner, and
+each square that holds 8 registers or more gets one cluster, 79 in all. A
+cluster is aimed at its square's centre, pulled inside the extent of the
+square's registers, and then moved to the nearest point with three times the
+cluster's area of free sites within 30 um and no cell of a 2.1 path with
+under 0.1 ns of slack (any mode or corner) within 10 um. Every register then
+lies within 108 um of a cluster's centre. The clusters follow the logic of
+each region:
+
+==============================  ===========  ========
+Region                          Logic cells  Clusters
+==============================  ===========  ========
+West of the stack               18,794       35
+First tap band                  7,180        14
+Second tap band                 8,156        12
+Output region above the stack   4,170        6
+North row under the SRAMs       4,011        12
+==============================  ===========  ========
+
+The north row is the strip within 70 um of the lower edge of the two north
+SRAMs. Its long, narrow shape gives it more squares for its logic than the
+other regions.
+
+The kinds and their shares come from 2.1's synthesized netlist
+(``scripts/spare_mix.py``). A cluster of 15 cells in these shares, with at
+least one of each kind and the buffers in two strengths, would hold:
+
+=============================  ============  =====  ================  ========================
+Kind                           Cells in 2.1  Share  15 in proportion  Each cluster of 2.2
+=============================  ============  =====  ================  ========================
+NAND2 (``nand2``, ``nand2b``)  4,123         15.0%  2                 1
+NOR2 (``nor2``, ``nor2b``)     4,061         14.8%  2                 1
+Inverter                       2,939         10.7%  1                 1
+XOR2                           1,297         4.7%   1                 1
+XNOR2                          2,714         9.9%   1                 1
+AND-OR-invert                  6,113         22.3%  3                 1 (``a21oi``)
+MUX2                           5             0.0%   1                 1
+Buffer                         730           2.7%   2                 2 (``buf_2``, ``buf_8``)
+Scan flip-flop with reset      5,427         19.8%  2                 1
+=============================  ============  =====  ================  ========================
+
+The proportional cluster is 268 um2 and needs four ties for its 29 inputs,
+298 um2 in all. At 79 clusters that is 23,500 um2, which would raise the
+starting utilization from 54.12% to 55.41%, past the floorplan check's bound
+of 55% (the target of 54% and its tolerance of a point). Each cluster
+therefore holds one of each kind, 172 um2, with three ties for its 18 logic
+inputs (one tie-high and two tie-low, at most eight pins each, the kit's
+fan-out limit). The 79 clusters add 1,027 cells and 15,337 um2, and the start
+counted with them is 54.96%. The inputs of NAND2, XNOR2 and ``buf_8`` go to
+the tie-high and the rest to the tie-low, so both levels stand in every
+cluster. A spare's output drives nothing.
+
+Each spare flip-flop keeps its scan enable, reset and clock on the sample
+domain's trees, so that a change that takes one keeps the chains whole and the
+reset and clock right:
+
+- Scan enable: the nearest leaf of the ``scan_en`` tree with fewer than eight
+  loads, at most 112 um away.
+- Reset: a ``buf_2`` for each group of up to eight spare flip-flops, hung on
+  the nearest net of the sample reset tree with room, so no reset leaf gains
+  more than one load.
+- Clock: one ``buf_8`` for each region, hung on the region's ungated mouth
+  buffer in the stack (``clock_band_15``, ``clock_band_13`` and
+  ``clock_band_14``) or on the trunk's last net ``clock_trunk_6`` outside it,
+  with leaves of up to eight spare flip-flops. No existing leaf gains a load.
+  Hung that high, the spare flip-flops were clocked 1 ns early, so each
+  region's spare clock has ``buf_4`` delay buffers in series below its buffer
+  until the median arrival of its spare flip-flops reaches that of the
+  region's registers: 7 in the west, 3 and 5 in the tap bands, 5 above the
+  stack and 8 in the north row.
+- Scan: each spare is stitched in ahead of a chain flop of the sample domain,
+  on a link whose net carries no path with under 0.1 ns of slack and, where a
+  register drives it, with 0.3 ns plus 2 ns a millimetre of the added wire in
+  setup slack. The chains run in strips from west to east, and the stack's
+  column holds more clusters than its three chains can take, so the spares
+  are taken from east to west up to a common ceiling and the shortest chains
+  then take those that cost them least wire. The sample chains end at 648 to
+  654 flip-flops, within the floorplan check's 1%.
+
+The clock, reset and scan add 61 buffers. The timing ECO then adds 76 cells
+for hold and capacitance repair (run ``032_spare_plan``).
+
+Clip count (release 2.3)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.3, ``SATURATED`` counts clipping at step 4 in place of step
+11. The gain stage scales each bin by *W* / 2\ :sup:`9`, where *W* reaches
+1020, and saturates the rounded result to 12 bits, so a large input at a gain
+above 128 clips. The stage flags a transmitted bin whose rounded I or Q lies
+outside the 12-bit range, from the same rounded value that the saturation
+selects on. The event is ``advance & e_valid & ~e_empty & (clip_i | clip_q)``,
+so stalls, muted bins, empty frames and the unreset stage contents after
+``rst_n`` add nothing. It is registered beside the gain stage and carried to
+the register file in the next cycle, because the register file is 500 to
+900 um away. Step 11 still forms its own clip flag, which nothing reads. The
+latency stays at 216 cycles.
+
+The change is a metal-only ECO on 2.2 (``flow/metal_eco.tcl``, with the map
+in ``eco/gain_clip/connections.tcl``). It taps the selects that 2.1's
+netlist forms from the rounded value's sign (the D of ``gain_i[11]`` and
+``gain_q[11]``) and its next bit. For I these are a NAND2, low on a negative
+clip, and an OR2, low on a positive clip. For Q they are an AND2, high on a
+negative clip, and an OR2. The clip is not rebuilt from the product terms. The
+patch logic is:
+
+============  ==============  ============================================  =======
+Gate          Kind            Function                                      Cluster
+============  ==============  ============================================  =======
+``clip_i``    NAND2           ~(``negative_i_low`` & ``positive_i_low``)    13
+``clip_q``    MUX2            ``positive_q_low`` ? ``negative_q_high`` : 1  14
+``no_clip``   NOR2            ~(``clip_i`` | ``clip_q``)                    13
+``gate_n``    NAND2           ~(``advance`` & ``e_valid``)                  30
+``transmit``  NOR2            ~(``gate_n`` | ``e_empty``)                   30
+``hold``      inverter        ~``transmit``                                 30
+``event``     AND-OR-invert   ~(``hold`` | ``no_clip``)                     22
+register      scan flip-flop  ``event``, reset by the sample reset          22
+============  ==============  ============================================  =======
+
+The register's output, which already carries its scan link, drives the D of
+``u_registers.event_bits[8]`` in place of the sum's ``filter_saturated``. The
+sum's output-clip logic (``u_sum.filter_saturated`` and the ``clipped`` terms
+of ``u_sum.u_scale_i`` and ``u_sum.u_scale_q``) stays in the layout with
+nothing but its scan link reading it.
+
