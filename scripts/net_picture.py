@@ -97,8 +97,15 @@ def main():
         x0, y0 = x / units, y / units
         if x0 + width < left or x0 > right or y0 + height_um < bottom or y0 > top:
             continue
-        colour = USED if name in used else (MACRO if not master.startswith("sg13g2_") else CELL)
+        if name in used:
+            continue
+        colour = MACRO if not master.startswith("sg13g2_") else CELL
         fill(x0, y0, x0 + width, y0 + height_um, colour)
+    # Mark each spare that the change took with a square larger than the cell, so that it shows at this scale
+    for name, master, x, y, orient in components:
+        if name in used:
+            width, height_um = sizes[master]
+            fill(x / units - 4, y / units - 4, x / units + width + 4, y / units + height_um + 4, USED)
     for segments in wires.values():
         for (x0, y0), (x1, y1) in segments:
             fill(min(x0, x1) / units - 0.6, min(y0, y1) / units - 0.6, max(x0, x1) / units + 0.6,
