@@ -48,4 +48,11 @@ Run                                    Stage reached    WNS (ns)   TNS      Hold
 ``030_grade_timing_plan``, 8           2.1 13_final     +0.037     0        +0.132, +0.087   0         0        718,194 (63.36%)
 ``030_grade_timing_plan``, 8           2.1 timing       +0.038     0        +0.096 (worst)   n/a       n/a      718,194 (63.36%)
 ``031_release_2_1``, clean clone       2.1 sign-off     +0.038     0        +0.132, +0.096   0         0        718,194 (63.36%)
+``032_spare_plan``, first              2.2 12_eco       -0.473     n/a      -0.601, -0.358   0         0        n/a
+``032_spare_plan``, second             2.2 13_final     +0.046     0        +0.142, +0.086   0         0        735,217 (64.28%)
+``033_gain_clip_eco``, first           2.3 sign-off     +0.041     0        +0.142, +0.086   0         0        735,217 (64.28%)
+``033_gain_clip_eco``, second          2.3 13_final     +0.041     0        +0.142, +0.086   0         0        735,217 (64.28%)
+``033_gain_clip_eco``, third           2.3 13_final     +0.041     0        +0.142, +0.086   0         0        735,217 (64.28%)
+``034_release_2_2_2_3``, 2.2           2.2 sign-off     +0.046     0        +0.142, +0.086   0         0        735,217 (64.28%)
+``034_release_2_2_2_3``, 2.3           2.3 sign-off     +0.041     0        +0.142, +0.086   0         0        735,217 (64.28%)
 =====================================  ===============  =========  =======  ===============  ========  =======  ======================

@@ -56,6 +56,25 @@ gannet_sfb_four_taps_156,setup_slack_ns,0.037792
 gannet_sfb_four_taps_156,synth_cells,34975
 gannet_sfb_four_taps_156,timed_endpoints,24338
 gannet_sfb_four_taps_156,wire_length_um,1.87519e+06
+gannet_sfb_gain_clip,bench_cycles,13200
+gannet_sfb_gain_clip,bench_first_delivery_ns,67142.4
+gannet_sfb_gain_clip,bench_last_delivery_ns,82560
+gannet_sfb_gain_clip,bench_latency_cycles,216
+gannet_sfb_gain_clip,bench_output_samples_per_cycle,1
+gannet_sfb_gain_clip,bench_switch_sample_index,640
+gannet_sfb_gain_clip,cell_area_um2,735217
+gannet_sfb_gain_clip,core_area_um2,1.83109e+06
+gannet_sfb_gain_clip,die_area_um2,1.89046e+06
+gannet_sfb_gain_clip,excepted_endpoints,2805
+gannet_sfb_gain_clip,exceptions,13
+gannet_sfb_gain_clip,hold_slack_ns,0.08605
+gannet_sfb_gain_clip,max_delays_ns,13.6727
+gannet_sfb_gain_clip,period_ns,6.4
+gannet_sfb_gain_clip,power_mw,33.3595
+gannet_sfb_gain_clip,setup_slack_ns,0.041215
+gannet_sfb_gain_clip,synth_cells,34990
+gannet_sfb_gain_clip,timed_endpoints,24656
+gannet_sfb_gain_clip,wire_length_um,1.9177e+06
 gannet_sfb_saturated,bench_cycles,11972
 gannet_sfb_saturated,bench_first_delivery_ns,67360.5
 gannet_sfb_saturated,bench_last_delivery_ns,84878.8
@@ -75,3 +94,22 @@ gannet_sfb_saturated,setup_slack_ns,0.50365
 gannet_sfb_saturated,synth_cells,31906
 gannet_sfb_saturated,timed_endpoints,23112
 gannet_sfb_saturated,wire_length_um,1.71691e+06
+gannet_sfb_spares,bench_cycles,13200
+gannet_sfb_spares,bench_first_delivery_ns,67142.4
+gannet_sfb_spares,bench_last_delivery_ns,82560
+gannet_sfb_spares,bench_latency_cycles,216
+gannet_sfb_spares,bench_output_samples_per_cycle,1
+gannet_sfb_spares,bench_switch_sample_index,640
+gannet_sfb_spares,cell_area_um2,735217
+gannet_sfb_spares,core_area_um2,1.83109e+06
+gannet_sfb_spares,die_area_um2,1.89046e+06
+gannet_sfb_spares,excepted_endpoints,2805
+gannet_sfb_spares,exceptions,13
+gannet_sfb_spares,hold_slack_ns,0.086049
+gannet_sfb_spares,max_delays_ns,13.6727
+gannet_sfb_spares,period_ns,6.4
+gannet_sfb_spares,power_mw,33.3586
+gannet_sfb_spares,setup_slack_ns,0.046356
+gannet_sfb_spares,synth_cells,34975
+gannet_sfb_spares,timed_endpoints,24654
+gannet_sfb_spares,wire_length_um,1.91626e+06

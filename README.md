@@ -13,7 +13,10 @@ the counter `SATURATED`, built as an ECO on the routed 1.0 layout. Release 2.0
 is the derivative at four taps, with five delay lines and seven SRAMs in all,
 synthesized and laid out from its RTL in its own outline. Release 2.1 is 2.0
 closed at 156.25 MHz, a faster grade in 2.0's die with 2.0's pins, ports,
-register map and latency.
+register map and latency. Release 2.2 is 2.1 with 79 clusters of spare cells
+for its base-layer tapeout, and release 2.3 the first change made on them in
+the metal layers alone: `SATURATED` counts the bins that the gain stage
+clips.
 
 ![Routed layout](doc/images/gannet_sfb_routed.png)
 
@@ -22,40 +25,103 @@ plan table at the top of the delay-line column in the east, the four delay
 lines below it, crossed by Metal5 wires, and the TopMetal1 supply stripes
 running north and south. The pocket east of the frame buffer is kept free of
 cells, because it opens only onto narrow corridors. The 2.0 and 2.1 layouts
-are shown under Releases.
+are shown under Releases, with the spare clusters of 2.2 and the nets that
+2.3 changed.
 
 ## Targets and results
 
 The 1.1 figures are those of the layout that release 1.1 hands off, from its
 release run (`runs/021_release_1_1.rst`, a fresh clone of commit 9409d84).
 The 2.0 figures come from the release run of 2.0 (`runs/027_release_2_0.rst`,
-a fresh clone of commit 26ba194), and the 2.1 figures from the release run of
-2.1 (`runs/031_release_2_1.rst`, a fresh clone of commit ba1c433), each built
-from the RTL with `make signoff`. Release 1.0's own figures are in
-`runs/017_release.rst`.
+a fresh clone of commit 26ba194), the 2.1 figures from the release run of
+2.1 (`runs/031_release_2_1.rst`, a fresh clone of commit ba1c433), and the 2.2
+and 2.3 figures from their release run (`runs/034_release_2_2_2_3.rst`, a
+fresh clone of commit e2dabba), each built with `make signoff`. Release 1.0's
+own figures are in `runs/017_release.rst`.
 
-| Target | Specification | 1.1 | 2.0 | 2.1 |
-|---|---|---|---|---|
-| Sample clock, setup at 1.08 V 125 C, 5% OCV, 0.22 ns uncertainty | 137.5 MHz (7.2727 ns); 2.1: 156.25 MHz (6.4 ns) | +0.504 ns (func), +1.480 ns (shift) | +0.521 ns (func), +2.811 ns (shift) | +0.038 ns (func), +3.486 ns (shift) |
-| Hold, 50 ps uncertainty, slow and fast corners | met | +0.201 ns slow, +0.083 ns fast | +0.098 ns slow, +0.076 ns fast | +0.132 ns slow, +0.096 ns fast |
-| Ring clock, scan shift | 20 MHz, 25 MHz (both 40 ns in shift) | met | met | met |
-| Port delays: switch 3.3 ns, DAC 2.9 ns, strobe 3.6 ns, ring 20 ns | met against the mean clock arrival | met | met | met |
-| Sample-clock insertion delay | at most 2.7 ns | 2.328 ns slow, 1.051 ns fast | 2.106 ns slow, 1.017 ns fast | 2.321 ns slow, 1.075 ns fast |
-| Sample-clock skew | at most 0.6 ns | 0.498 ns slow, 0.276 ns fast | 0.370 ns slow, 0.247 ns fast, with no repair after routing | 0.428 ns slow, 0.263 ns fast, with no repair, within 0.05 ns of the estimate |
-| Outline | rectangle 1.3:1, 54% starting utilization; 2.1: 2.0's die | die 1491.36 x 1156.68 um, core 1471.20 x 1134.00 um (1.297:1), 53.86% | die 1562.88 x 1209.60 um, core 1542.72 x 1186.92 um (1.300:1), 53.97% | 2.0's die, core and pins, 54.12% |
-| Static IR drop | at most 3% per rail | 0.12% (TopMetal2 straps 100 um apart) | 0.15% (the same straps) | 0.17% VDD, 0.16% VSS (the same straps) |
-| Latency, marker to first sample | fixed, at most 220 cycles | 216 | 216 | 216 |
-| Throughput | one sample per cycle | 1.0 | 1.0 | 1.0 |
-| Bit-exact under random stalls, same switching sample | every run | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL at 6.4 ns, 96 gate-level runs |
-| Size | about 33,000 cells | 31,906 synthesized (three taps), 38,985 placed | 34,655 synthesized (four taps), 42,115 placed | 34,975 synthesized (four taps, 6.4 ns), 42,311 placed |
-| Power on the workload | not specified | 24.8 mW | 28.3 mW | 31.9 mW |
-| Signals on Metal1 to Metal5 | met | met | met | met |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| Target | Specification | 1.1 | 2.0 | 2.1 | 2.2 | 2.3 |
+|---|---|---|---|---|---|---|
+| Sample clock, setup at 1.08 V 125 C, 5% OCV, 0.22 ns uncertainty | 137.5 MHz (7.2727 ns); 2.1: 156.25 MHz (6.4 ns) | +0.504 ns (func), +1.480 ns (shift) | +0.521 ns (func), +2.811 ns (shift) | +0.038 ns (func), +3.486 ns (shift) | +0.046 ns (func), +2.766 ns (shift) | +0.041 ns (func), +2.766 ns (shift) |
+| Hold, 50 ps uncertainty, slow and fast corners | met | +0.201 ns slow, +0.083 ns fast | +0.098 ns slow, +0.076 ns fast | +0.132 ns slow, +0.096 ns fast | +0.142 ns slow, +0.086 ns fast | +0.142 ns slow, +0.086 ns fast |
+| Ring clock, scan shift | 20 MHz, 25 MHz (both 40 ns in shift) | met | met | met | met | met |
+| Port delays: switch 3.3 ns, DAC 2.9 ns, strobe 3.6 ns, ring 20 ns | met against the mean clock arrival | met | met | met | met | met |
+| Sample-clock insertion delay | at most 2.7 ns | 2.328 ns slow, 1.051 ns fast | 2.106 ns slow, 1.017 ns fast | 2.321 ns slow, 1.075 ns fast | 2.415 ns slow, 1.119 ns fast | the same |
+| Sample-clock skew | at most 0.6 ns | 0.498 ns slow, 0.276 ns fast | 0.370 ns slow, 0.247 ns fast, with no repair after routing | 0.428 ns slow, 0.263 ns fast, with no repair, within 0.05 ns of the estimate | 0.440 ns slow, 0.269 ns fast, spare clocks delayed to their regions' median | the same |
+| Outline | rectangle 1.3:1, 54% starting utilization; 2.1: 2.0's die | die 1491.36 x 1156.68 um, core 1471.20 x 1134.00 um (1.297:1), 53.86% | die 1562.88 x 1209.60 um, core 1542.72 x 1186.92 um (1.300:1), 53.97% | 2.0's die, core and pins, 54.12% | 2.1's, 54.96% with the spares and ties | 2.2's |
+| Static IR drop | at most 3% per rail | 0.12% (TopMetal2 straps 100 um apart) | 0.15% (the same straps) | 0.17% VDD, 0.16% VSS (the same straps) | 0.20% (the same straps) | 0.20% |
+| Latency, marker to first sample | fixed, at most 220 cycles | 216 | 216 | 216 | 216 | 216 |
+| Throughput | one sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| Bit-exact under random stalls, same switching sample | every run | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL at 6.4 ns, 96 gate-level runs | as 2.1 | 12 runs on the patched RTL at 6.4 ns, 96 gate-level runs |
+| Size | about 33,000 cells | 31,906 synthesized (three taps), 38,985 placed | 34,655 synthesized (four taps), 42,115 placed | 34,975 synthesized (four taps, 6.4 ns), 42,311 placed | 2.1's netlist with 1,027 spares and ties and 137 buffers, 43,475 placed | 43,475 placed, none added, moved or resized |
+| Power on the workload | not specified | 24.8 mW | 28.3 mW | 31.9 mW | 33.4 mW | 33.4 mW |
+| Signals on Metal1 to Metal5 | met | met | met | met | met | met, 23 nets rerouted |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
 
 1.1 was an ECO on the 1.0 layout: 148 cells added, none of 1.0 moved or
 removed, and 362 nets of 1.0 rerouted.
 
 ## Releases
+
+**2.3**, commit e2dabba, runs `runs/033_gain_clip_eco.rst` and
+`runs/034_release_2_2_2_3.rst`. The first metal-only change on 2.2:
+`SATURATED` (0x19) counts the bins that the gain stage transmits with I or Q
+clipped, once a bin, so that stalls, muted bins, empty frames and the stage
+contents after a sample reset never count (*Gannet-SFB interface*,
+Registers). The RTL, model and case changes are patches in `eco/gain_clip/`
+over a copy of 2.1's sources, and a unit bench there covers the counter's
+stop, clear and stall rules. The layout change (`flow/metal_eco.tcl` with
+`eco/gain_clip/connections.tcl`) taps the saturation selects that the
+netlist forms, maps six gates and the event register onto seven spares of
+four clusters near the gain stage, and reroutes the 23 changed nets on
+Metal2 to Metal5, with the wiring of every other net held. No cell is added,
+removed, moved or resized, and the fill stays. Each of the three layouts met
+6.4 ns in metal alone, the released one with 0.410 ns through the new paths.
+`signoff/gannet_sfb_gain_clip.toml` freezes base layers, ports, pins, pin order and outline against 2.2's final
+DEF, and proves the routed netlist equal to the patched RTL's synthesis. The
+GDS layers that differ from 2.2's are Metal1 (Via1 enclosures only) and Via1
+to Metal5 (`make gain-clip-gds-compare`, `doc/integration.rst`).
+
+![Nets changed by 2.3](doc/images/gannet_sfb_gain_clip.png)
+
+The picture (`make gain-clip-picture`) shows the west region around the gain
+stage: the changed nets in red and the seven spares that the change took in
+blue. The long wire to the east carries the event to the register file's
+`event_bits[8]`, and the short one at the right is the sum's
+`filter_saturated`, which lost that load.
+
+**2.2**, commit e2dabba, runs `runs/032_spare_plan.rst` and
+`runs/034_release_2_2_2_3.rst`. Release 2.1 with spare cells for its
+base-layer tapeout. The spare stage (`flow/spares.tcl`, settings in
+`eco/spares/`) adds 79 clusters to 2.1's routed database in free sites, one in
+each 140 um square with registers, away from 2.1's paths with under 0.1 ns of
+slack: one NAND2, NOR2, inverter, XOR2, XNOR2, `a21oi`, MUX2, `buf_2`,
+`buf_8` and scan flip-flop with reset each, with three ties of at most eight
+pins. Fifteen cells in 2.1's proportions would have crossed the floorplan
+check's bound of 55%, so the clusters hold one of each kind: 1,027 cells,
+15,337 um2, a start of 54.96%. The spare flip-flops take scan enable and reset
+from the sample domain's trees, sit in the scan chains, and take their clock
+from one buffer for each region on the region's mouth buffer or the trunk,
+delayed to the region's median arrival. No 2.1 cell moved, and 2.2 keeps
+2.1's setup margin (+0.046 ns against +0.038 ns). The configuration
+`signoff/gannet_sfb_spares.toml` freezes ports, pins, pin order, outline and
+placement against 2.1's final DEF and proves 2.2 equal to 2.1's synthesized
+netlist.
+
+![Spare clusters of 2.2](doc/images/gannet_sfb_spares.png)
+
+The picture (`make spares-picture`) shows 2.1's cells in grey, the SRAMs in
+blue-grey, the spare flip-flops in purple and the other added cells in red.
+
+On the release run of both, a fresh clone of commit e2dabba, `make -j3
+signoff SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** for all six
+configurations (2.2 and 2.3 with 30 checks each, frozen included, none
+pending), the rebuilt final DEFs of 1.0 to 2.3 matched their checksums, and
+every own check passed, with the unit benches and the crossing proofs, and
+`make handoff-check` passed for all six. `signoff run` with `--release` gave
+**SIGNOFF PASS** for both `signoff/gannet_sfb_spares.toml` and
+`signoff/gannet_sfb_gain_clip.toml` (31 checks each, nothing open). The
+figures of all six are in `runs/signoff.csv`. Later commits change documents,
+`runs/`, the two pictures and the 2.3 picture script.
 
 **2.1**, commit ba1c433, run `runs/031_release_2_1.rst`. The four-tap product
 closed at 156.25 MHz (6.4 ns) as a drop-in replacement for a 2.0 slice: 2.0's
@@ -178,12 +244,44 @@ None of these fails a check.
   0.11 ns of the period. No layout with a wider margin was tried, and the two
   RTL trials that replicated the broadcast index added area and were not
   routed (`runs/030_grade_timing_plan.rst`).
-- `SATURATED` cannot count in any product. The gain stage bounds every bin to
-  12 bits, so the output stays within 11,246 at three taps and 13,042 at four,
-  and the output rounding never clips. At the ports the register always reads
-  0, so its counting, stop, clear and stall rules are checked only by the unit
-  benches on the 1.1 RTL (`make saturated-unit`), which the sign-off command
-  does not run.
+- `SATURATED` cannot count in releases 1.1 to 2.2. The gain stage bounds every
+  bin to 12 bits, so the output stays within 11,246 at three taps and 13,042
+  at four, and the output rounding never clips. There the register always
+  reads 0, and its rules are checked only by the unit benches on the 1.1 RTL
+  (`make saturated-unit`). In 2.3 it counts the gain stage's clips, and the
+  cases reach its counting, clearing and the reset rule, but not the stop at
+  0xFFFF or an event in the clearing cycle, which only the unit bench
+  (`make gain-clip-unit`) checks. The sign-off command runs neither bench.
+- The 2.3 unit bench cannot see the `~e_empty` term dropped: a bin of an
+  empty frame is forced to zero and never clips, so that mutant is
+  equivalent. Sign-off's draw on the 2.3 RTL put no mutant in the new event
+  logic. The unit bench's hand-made mutants cover it
+  (`runs/033_gain_clip_eco.rst`).
+- 2.3 keeps the sum's output-clip logic (`u_sum.filter_saturated` and the
+  `clipped` terms of `u_sum.u_scale_i` and `u_scale_q`), which only its scan
+  link now reads.
+- The spare clusters of 2.2 are one of each kind, not 2.1's proportions, so a
+  change that needs several gates of one kind draws on several clusters, as
+  2.3's does. Every register lies within 108 um of a cluster's centre, against
+  about 100 um, at the edges of the logic. 2.3 passed over cluster 13's MUX2,
+  whose output pin 2.2's wiring covers, and other unused spares may have the
+  same fault; it shows only when a change routes to them.
+- 2.2's spare clocks hang on the trunk's last net and the mouth buffers, which
+  made the whole tree about 0.09 ns later at the slow corner and 0.04 ns at
+  the fast one, and raised the clock power by 0.9 mW (9.9 against 9.0 mW). A
+  buffer beside the trunk for the west and north regions would have kept most
+  of the insertion and was not tried. Some spare links and reset hangs are
+  long (up to 297 um and 390 um), on nets with setup slack for them. The
+  reset hangs set 2.2's worst shift-mode figure, 2.77 ns against 2.1's 3.49 ns.
+- The structure check does not see the spares as constant outputs, since
+  their outputs drive no net, and an `[[allow]]` entry that named them matched
+  nothing and failed. They are listed in the spare stage's report
+  (`reports/11_spares_cells.txt`) instead.
+- Of the nets that 2.2 rerouted, four carry 2.1 paths with under 0.1 ns of
+  slack: the trunk's last net and a mouth net, which the plan hangs spare
+  clocks on, and `out_data[16]` and `[18]`, which the timing ECO's hold repair
+  moved, raising their fast hold slack from 0.098 to 0.131 and 0.141 ns
+  (`runs/034_release_2_2_2_3.rst`).
 - Bit 6 of `ready_next` (seed 3) is now killed by the plan switch bench on
   1.0, 1.1 and 2.0, and the two `busy` mutants of the crossing (seed 2) are
   proved unable to change a port under the interface's reset and issue rules
@@ -213,8 +311,8 @@ None of these fails a check.
 - Each mode's hand-off SDC counts its port budgets from one register for both
   corners, so its port slacks differ from sign-off's at the fast corner, by
   up to 2.7 ps (2.19%) in 1.0, 3.3 ps (2.66%) in 1.1 and 1.5 ps (1.08%) in 2.0.
-  In 2.1 they are within 0.9 ps (0.34%). With sign-off's registers named they
-  are equal.
+  In 2.1 they are within 0.9 ps (0.34%), and in 2.2 and 2.3 within 2.6 ps
+  (2.32%). With sign-off's registers named they are equal.
 - The hand-off arc comparison takes arcs within 5 ps as agreeing, since
   2.1's setup arcs near zero differ by a few percent on 2 to 4 ps.
 - The flow's functional setup slack at the fast corner in 1.x reads about
@@ -241,7 +339,7 @@ The test command that CI runs is
 
 It checks the locked limits, the model and its cases, runs the testbench,
 coverage and the mutants through the sign-off command for 1.0, 1.1 and 2.0,
-and the testbench at 6.4 ns for 2.1, runs the 1.0 layout flow through scan
+and the testbench at 6.4 ns for 2.1 and 2.3, runs the 1.0 layout flow through scan
 stitching with the floorplan and scan check, proves the stitched netlist equal
 to the RTL, and runs the sign-off command's early checks on the stitched
 layout. On a fresh clone of commit 794f143 it took about ten minutes (591 s)
@@ -266,15 +364,20 @@ on this machine's 15 cores.
 | `make verify-units` | the plan switch bench on 1.0, 1.1 and 2.0 and on the mutant of each, and the crossing's property checks |
 | `make verify-ring-period` | the 2.0 and 2.1 bench runs with `ring_clk` at 48.5 and 51.5 ns |
 | `make handoff`, `make saturated-handoff`, `make four-taps-handoff`, `make four-taps-156-handoff` | the hand-off views of 1.0, 1.1, 2.0 and 2.1, each timing view compared with its block |
-| `make handoff-check` | every hand-off view of the four releases read back, after a full sign-off run |
-| `make own-checks`, `make saturated-own-checks`, `make four-taps-own-checks`, `make four-taps-156-own-checks` | the own checks of each release's routed block |
-| `make release-checksums`, `make four-taps-checksum`, `make four-taps-156-checksum` | the rebuilt final DEFs of 1.0 and 1.1, 2.0, and 2.1 against their released checksums |
-| `make signoff` | the whole flow, the hand-off views, the full sign-off run and the own checks, for 1.0 and then 1.1, for 2.0, and for 2.1 after 2.0's layout, and `make verify-units` (`make -j3` runs the three chains in parallel, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make spares` | 2.2: the spare stage on 2.1's routed database, the timing ECO and the final GDS in `build/gannet_sfb_spares`, after 2.1's layout |
+| `make spares-picture`, `make spares-stage-STAGE` | the picture of 2.2's clusters, and one stage or target of the flow in the 2.2 build |
+| `make gain-clip` | 2.3: the patched sources, their synthesis, the metal-only change on 2.2's database and the final GDS in `build/gannet_sfb_gain_clip` |
+| `make gain-clip-function`, `make gain-clip-unit`, `make gain-clip-paths`, `make gain-clip-gds-compare`, `make gain-clip-picture` | the 2.3 sign-off groups that need only the sources, the unit bench of the new count, the slack through the changed nets, the GDS comparison with 2.2 and the picture of the changed nets |
+| `make handoff-check` | every hand-off view of the six releases read back, after a full sign-off run |
+| `make own-checks`, `make saturated-own-checks`, `make four-taps-own-checks`, `make four-taps-156-own-checks`, `make spares-own-checks`, `make gain-clip-own-checks` | the own checks of each release's routed block |
+| `make release-checksums`, `make four-taps-checksum`, `make four-taps-156-checksum`, `make spares-checksum`, `make gain-clip-checksum` | the rebuilt final DEFs of 1.0 and 1.1, 2.0, 2.1, 2.2 and 2.3 against their released checksums |
+| `make signoff` | the whole flow, the hand-off views, the full sign-off run and the own checks, for 1.0 and then 1.1, for 2.0, for 2.1 after 2.0's layout, for 2.2 after 2.1's and for 2.3 after 2.2's, and `make verify-units` (`make -j3` runs three at a time, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 `build/` is where every result goes. It may be a link to a folder elsewhere.
 The 1.1 build lives in `build/gannet_sfb_saturated`, the 2.0 build in
-`build/gannet_sfb_four_taps` and the 2.1 build in
-`build/gannet_sfb_four_taps_156`. Call their layout steps through the targets
+`build/gannet_sfb_four_taps`, the 2.1 build in
+`build/gannet_sfb_four_taps_156`, the 2.2 build in `build/gannet_sfb_spares`
+and the 2.3 build in `build/gannet_sfb_gain_clip`. Call their layout steps through the targets
 above, which pass them their own RTL, settings and starts.
 
 ## Documents
@@ -287,6 +390,8 @@ above, which pass them their own RTL, settings and starts.
 - `eco/saturated/`: the patches, patch logic, connections and unit benches of release 1.1.
 - `derivative/four_taps/`: the patches, layout settings and make include of release 2.0.
 - `derivative/four_taps_156/`: the design file, layout settings, make include and DEF checksum of release 2.1.
+- `eco/spares/`: the spare plan's settings, make include and DEF checksum of release 2.2.
+- `eco/gain_clip/`: the patches, design file, connections, unit bench, make include and DEF checksum of release 2.3.
 - `verification/`: the plan switch bench, the crossing's property checks and the bench with `ring_clk` off 50 ns.
 - `tools/README.rst`: the installed tools that the flow names, their versions and which step each runs.
 
