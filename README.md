@@ -342,8 +342,8 @@ coverage and the mutants through the sign-off command for 1.0, 1.1 and 2.0,
 and the testbench at 6.4 ns for 2.1 and 2.3, runs the 1.0 layout flow through scan
 stitching with the floorplan and scan check, proves the stitched netlist equal
 to the RTL, and runs the sign-off command's early checks on the stitched
-layout. On a fresh clone of commit 794f143 it took about ten minutes (591 s)
-on this machine's 15 cores.
+layout. On a fresh clone of commit f43d9a8, with an empty HOME, `.ci/run`
+took about nine minutes (552 s) on this machine's 15 cores.
 
 | Target | What it does |
 |---|---|
@@ -363,7 +363,7 @@ on this machine's 15 cores.
 | `make path-classes` | the worst setup path of each path class at a stage (`CLASSES_STAGE`, `CLASSES_SPEF`) |
 | `make verify-units` | the plan switch bench on 1.0, 1.1 and 2.0 and on the mutant of each, and the crossing's property checks |
 | `make verify-ring-period` | the 2.0 and 2.1 bench runs with `ring_clk` at 48.5 and 51.5 ns |
-| `make handoff`, `make saturated-handoff`, `make four-taps-handoff`, `make four-taps-156-handoff` | the hand-off views of 1.0, 1.1, 2.0 and 2.1, each timing view compared with its block |
+| `make handoff`, `make saturated-handoff`, `make four-taps-handoff`, `make four-taps-156-handoff`, `make spares-handoff`, `make gain-clip-handoff` | the hand-off views of 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3, each timing view compared with its block |
 | `make spares` | 2.2: the spare stage on 2.1's routed database, the timing ECO and the final GDS in `build/gannet_sfb_spares`, after 2.1's layout |
 | `make spares-picture`, `make spares-stage-STAGE` | the picture of 2.2's clusters, and one stage or target of the flow in the 2.2 build |
 | `make gain-clip` | 2.3: the patched sources, their synthesis, the metal-only change on 2.2's database and the final GDS in `build/gannet_sfb_gain_clip` |
