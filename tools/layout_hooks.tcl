@@ -1,8 +1,8 @@
 # Layout hooks
 
-# Build clock trees on the given nets, with the skew bounded
-proc build_clock_tree {nets cluster_size max_skew_ns} {
-    clock_tree_synthesis -clk_nets $nets -sink_clustering_size $cluster_size -max_skew $max_skew_ns
+# Build clock trees on the given nets, with the skew bounded and any further options of the tree builder
+proc build_clock_tree {nets cluster_size max_skew_ns {options {}}} {
+    clock_tree_synthesis -clk_nets $nets -sink_clustering_size $cluster_size -max_skew $max_skew_ns {*}$options
 }
 
 # Even out a routed clock tree, judged on its extracted wires

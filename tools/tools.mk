@@ -61,3 +61,6 @@ RUN_SCAN_SHIFT = tools/scan_shift.sh
 
 # Unit benches of an ECO's new logic
 RUN_UNIT_BENCH = tools/unit_bench.sh
+
+# Lockstep runs of changed units against their earlier release
+RUN_LOCKSTEP = tools/lockstep.sh
