@@ -220,3 +220,36 @@ proc sample_clock_skew {} {
     if {![llength $arrivals]} { error "clock: no arrival at the sample clock's pins" }
     return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 }
+
+# Keep Metal2 clear over every spare output that drives no net, so that a metal-only change can still reach it
+proc keep_spare_outputs_open {} {
+    set block [ord::get_db_block]
+    set layer [[ord::get_db_tech] findLayer Metal2]
+    foreach obstruction [$block getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] eq "Metal2"} { error "route: a Metal2 obstruction is already in place" }
+    }
+    set margin [$layer getSpacing]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
+            set box [$iterm getBBox]
+            odb::dbObstruction_create $block $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+            incr count
+        }
+    }
+    puts "route: Metal2 kept clear over $count spare outputs"
+}
+
+# Take those obstructions off once the layout is routed
+proc release_spare_outputs {} {
+    set count 0
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] ne "Metal2"} continue
+        odb::dbObstruction_destroy $obstruction
+        incr count
+    }
+    puts "final: $count Metal2 obstructions over spare outputs taken off"
+}

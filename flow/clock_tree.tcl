@@ -159,21 +159,87 @@ if {$clock_band_buffers} {
     set_dont_touch [get_cells clock_band_*]
     puts "clock: [llength $band_buffers] buffers at the mouths of the stack's regions"
     if {[llength $gated_band_nets]} {
-        build_clock_tree $gated_band_nets $clock_cluster_size $clock_max_skew_ns
+        build_clock_tree $gated_band_nets $clock_cluster_size $clock_max_skew_ns $clock_tree_options
     }
-    build_clock_tree $gated_nets $clock_cluster_size $clock_max_skew_ns
+    build_clock_tree $gated_nets $clock_cluster_size $clock_max_skew_ns $clock_tree_options
     if {[llength $tap_band_nets]} {
-        build_clock_tree $tap_band_nets $clock_cluster_size $clock_max_skew_ns
+        build_clock_tree $tap_band_nets $clock_cluster_size $clock_max_skew_ns $clock_tree_options
     }
 } else {
-    build_clock_tree $gated_nets $clock_cluster_size $clock_max_skew_ns
+    build_clock_tree $gated_nets $clock_cluster_size $clock_max_skew_ns $clock_tree_options
 }
 
 # Then the tree below the tap and the ring clock's tree; the kit's fanout limit of 8 binds the leaves as well
 build_clock_tree [list [$tap_net getName] [[[$block findBTerm ring_clk] getNet] getName]] $clock_cluster_size \
-    $clock_max_skew_ns
+    $clock_max_skew_ns $clock_tree_options
 
 detailed_placement
+
+# Size every tree buffer down to the smallest of its kind whose slew at its loads stays within the aim, leaves
+# first, so that each parent sees its loads' final input capacitance. The tree builder drives eight register clock
+# pins with a buf_16 or an inv_16, about four times the drive that their slew needs.
+proc clock_buffer_depth {inst} {
+    set depth 0
+    while {$depth < 64} {
+        set net [[$inst findITerm [expr {[[$inst getMaster] findMTerm A] ne "NULL" ? "A" : "CLK"}]] getNet]
+        if {$net eq "NULL"} break
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} break
+        set inst $driver
+        incr depth
+    }
+    return $depth
+}
+proc size_clock_buffers {slew_aim_ns leaves_only} {
+    set ::clock_tree_built 1
+    read_modes
+    estimate_parasitics -placement
+    set buffers {}
+    foreach inst [$::block getInsts] {
+        if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size]} continue
+        if {[string match clock_trunk_buffer_* [$inst getName]]} continue
+        set output [$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {$leaves_only} {
+            set leaf 1
+            foreach iterm [loads_of $net] {
+                if {[[[$iterm getInst] getMaster] getType] ne "BLOCK" && ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+            }
+            if {!$leaf} continue
+        }
+        lappend buffers [list [clock_buffer_depth $inst] $inst $kind $size]
+    }
+    set changed 0
+    foreach entry [lsort -integer -decreasing -index 0 $buffers] {
+        lassign $entry depth inst kind size
+        if {$size ni {2 4 8 16}} continue
+        set name [$inst getName]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        set net [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        set pins {}
+        foreach iterm [loads_of $net] {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+        foreach smaller {2 4 8 16} {
+            if {$smaller > $size} break
+            replace_cell $name sg13g2_${kind}_$smaller
+            set slew 0.0
+            foreach pin $pins { set slew [expr {max($slew, [get_property $pin slew_max])}] }
+            if {$slew <= $slew_aim_ns} break
+        }
+        if {$slew > $slew_aim_ns} { replace_cell $name sg13g2_${kind}_$size }
+        if {[[$inst getMaster] getName] ne "sg13g2_${kind}_$size"} { incr changed }
+        $inst setDoNotTouch $kept
+    }
+    puts "clock: $changed of [llength $buffers] [expr {$leaves_only ? "leaf" : "tree"}] buffers sized down to a slew of $slew_aim_ns ns at their loads"
+}
+if {$clock_buffer_sizing} {
+    size_clock_buffers $clock_buffer_slew_ns $clock_buffer_leaves_only
+    detailed_placement
+}
 
 # Time with the built tree, then repair setup and hold
 set ::clock_tree_built 1

@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] open.tcl]
 set reports $build/reports
 file mkdir $reports
 
+# Keep the spare outputs reachable, for a release whose spares are placed before routing
+if {$spare_output_keepout} {
+    keep_spare_outputs_open
+}
+
 # Route the repaired design afresh for the guides, and stop on overflow. A route without overflow writes no report,
 # so an old one goes first.
 file delete -force $reports/11_congestion.rpt
@@ -11,7 +16,9 @@ set_routing_capacity
 global_route -allow_congestion -congestion_report_file $reports/11_congestion.rpt -verbose
 set overflow [report_overflow $reports/11_congestion.rpt]
 puts "route: global route overflow $overflow"
-if {$overflow} { error "route: global route overflows by $overflow tracks, see $reports/11_congestion.rpt" }
+if {$overflow > $route_overflow_limit} {
+    error "route: global route overflows by $overflow tracks, see $reports/11_congestion.rpt"
+}
 
 # Diodes where a net breaks the antenna rules on its guides
 repair_antennas $diode_cell -ratio_margin 10

@@ -5,7 +5,10 @@ set reports $build/reports
 set final $build/final
 file mkdir $reports $final
 
-# Write the layout and netlist
+# Write the layout and netlist, without the routing obstructions over the spare outputs
+if {$spare_output_keepout} {
+    release_spare_outputs
+}
 save_stage 13_final
 write_def $final/$design.def
 write_verilog $final/$design.v

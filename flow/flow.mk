@@ -87,9 +87,18 @@ $(FLOW_BUILD)/6_global_place.hash: $(FLOW_BUILD)/5_pdn.odb flow/global_place.tcl
 $(FLOW_BUILD)/6_global_place.odb: $(FLOW_BUILD)/6_global_place.hash
 	$(call stage,global_place,6_global_place,$(FLOW_BUILD)/5_pdn.odb)
 
-$(FLOW_BUILD)/7_scan_stitch.hash: $(FLOW_BUILD)/6_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+# Spare clusters on the globally placed block, for a release that stitches them into its chains
+SPARE_CELL_SETTINGS ?= eco/spares/settings.tcl
+$(FLOW_BUILD)/6_spares.hash: $(FLOW_BUILD)/6_global_place.odb flow/spare_cells.tcl $(SPARE_CELL_SETTINGS) $(FLOW_COMMON) FORCE ; $(stamp)
+$(FLOW_BUILD)/6_spares.odb: export SPARE_SETTINGS := $(SPARE_CELL_SETTINGS)
+$(FLOW_BUILD)/6_spares.odb: $(FLOW_BUILD)/6_spares.hash
+	$(call stage,spare_cells,6_spares,$(FLOW_BUILD)/6_global_place.odb)
+
+# A release with spares stitches from 6_spares.odb
+STITCH_FROM ?= $(FLOW_BUILD)/6_global_place.odb
+$(FLOW_BUILD)/7_scan_stitch.hash: $(STITCH_FROM) flow/scan_stitch.tcl $(FLOW_COMMON) FORCE ; $(stamp)
 $(FLOW_BUILD)/7_scan_stitch.odb: $(FLOW_BUILD)/7_scan_stitch.hash
-	$(call stage,scan_stitch,7_scan_stitch,$(FLOW_BUILD)/6_global_place.odb)
+	$(call stage,scan_stitch,7_scan_stitch,$(STITCH_FROM))
 
 $(FLOW_BUILD)/8_detail_place.hash: $(FLOW_BUILD)/7_scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE ; $(stamp)
 $(FLOW_BUILD)/8_detail_place.odb: $(FLOW_BUILD)/8_detail_place.hash
@@ -113,9 +122,11 @@ $(FLOW_BUILD)/12_eco.hash: $(ECO_FROM) flow/eco.tcl flow/extract.tcl $(FLOW_COMM
 $(FLOW_BUILD)/12_eco.odb: $(FLOW_BUILD)/12_eco.hash
 	$(call stage,eco,12_eco,$(ECO_FROM))
 
-$(FLOW_BUILD)/13_final.hash: $(FLOW_BUILD)/12_eco.odb flow/final.tcl flow/extract.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+# A release with a sizing stage after the timing ECO starts the final stage from it
+FINAL_FROM ?= $(FLOW_BUILD)/12_eco.odb
+$(FLOW_BUILD)/13_final.hash: $(FINAL_FROM) flow/final.tcl flow/extract.tcl $(FLOW_COMMON) FORCE ; $(stamp)
 $(FLOW_BUILD)/13_final.odb: $(FLOW_BUILD)/13_final.hash
-	$(call stage,final,13_final,$(FLOW_BUILD)/12_eco.odb)
+	$(call stage,final,13_final,$(FINAL_FROM))
 
 # Layout of the cells and SRAMs merged under the final DEF
 RUN_GDS ?= klayout -zz
@@ -182,6 +193,14 @@ check-floorplan: $(FLOW_BUILD)/$(CHECK_STAGE).odb
 flow-ci: scan_stitch
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-floorplan CHECK_STAGE=7_scan_stitch
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equivalence-flow EQUIVALENCE_STAGE=7_scan_stitch
+
+# Reach of every spare cell's pins in metal alone on a routed layout
+SPARE_ACCESS_LAYOUT ?= $(FINAL_DIR)/$(DESIGN).def
+.PHONY: check-spare-access
+check-spare-access:
+	@$(FLOW_ENV) CHECK_LAYOUT=$(SPARE_ACCESS_LAYOUT) $(RUN_CHECK) scripts/check_spare_access.tcl \
+	  > $(FLOW_BUILD)/check_spare_access.log 2>&1; status=$$?; \
+	grep '^spare access:' $(FLOW_BUILD)/check_spare_access.log || tail -n 20 $(FLOW_BUILD)/check_spare_access.log; exit $$status
 
 # Insertion delay and skew of the sample clock at both corners, on placement wires or on the SPEF of each corner
 # (CORNER in CLOCK_SPEF stands for the corner's name)

@@ -30,6 +30,16 @@ proc clock_port {iterm} {
     return ""
 }
 
+# Give spare flops, which come with SCE and Q open, the scan enable and an output net as the scan swap does
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [[$inst findITerm Q] getNet] ne "NULL"} continue
+    [$inst findITerm Q] connect [odb::dbNet_create $block [$inst getName]_scan_q]
+    if {[[$inst findITerm SCE] getNet] eq "NULL"} { [$inst findITerm SCE] connect [[$block findBTerm scan_en] getNet] }
+    incr spare_flops
+}
+if {$spare_flops} { puts "scan: $spare_flops spare flops given the scan enable and an output net" }
+
 # Scan flops by clock domain
 set domains [dict create clk {} ring_clk {}]
 foreach inst [$block getInsts] {

@@ -85,6 +85,13 @@ set clock_wire_layers {}
 # first band's sinks of release 2.0 about 0.16 ns later than estimated. Off for releases 1.x and 2.0.
 set clock_band_buffers 0
 set clock_band_buffer sg13g2_buf_8
+# Further options of the tree builder, such as the cells it may use; empty for releases 1.0 to 2.3
+set clock_tree_options {}
+# Size the tree's buffers down to what they drive, once every tree is built, within this slew at their loads
+set clock_buffer_sizing 0
+set clock_buffer_slew_ns 0.16
+# Size only the buffers that drive register and SRAM clock pins
+set clock_buffer_leaves_only 0
 
 # Timing repair
 set hold_margin_ns 0.1
@@ -108,8 +115,19 @@ set eco_hold_margin_ns 0.03
 # Hold under 20 ps counts as a miss, so that the routed block keeps some margin for what sign-off does not model
 set eco_hold_floor_ns 0.02
 
+# Sizing for power after the timing ECO, for a release with that stage: the share of paths with slack that may
+# give it up, the slack that sizing aims to leave, and the setup floor that the sized layout must keep
+set size_recover_power_pct 100
+set size_setup_margin_ns 0.10
+set size_setup_floor_ns 0.038
+
 # Routing
 set routing_layers Metal2-Metal5
+# Overflow of the guides that detailed routing may start from, in tracks
+set route_overflow_limit 0
+# Metal2 kept clear over spare outputs from global routing to the final stage (1 for a release whose spares are
+# placed before routing)
+set spare_output_keepout 0
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
