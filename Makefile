@@ -7,6 +7,7 @@ include derivative/four_taps/four_taps.mk
 include derivative/four_taps_156/four_taps_156.mk
 include eco/spares/spares.mk
 include eco/gain_clip/gain_clip.mk
+include derivative/low_power/low_power.mk
 include verification/verification.mk
 
 PYTHON ?= python3
