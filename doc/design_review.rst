@@ -378,6 +378,86 @@ flip-flop's reset is the sample reset, since the equivalence check compares
 each register's reset. The sum's output-clip logic, which no longer feeds the
 counter, stays in the layout with only its scan link reading it.
 
+Findings on the power recovery
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-P1
+     - Adding the advance enable to every new gate freezes control
+       registers that must load while the stream is stopped. The workload
+       loads three dwells over the ring with ``in_valid`` low, so gated plan
+       staging, masks, ready bits and the executor's data never load and
+       every bin stays muted. A strobe in a stalled cycle is lost
+       (``stalls``), a plan read under ``out_ready`` low is never answered
+       (``ring_stall``), and the first access after a sample reset is never
+       answered (``reset_sample``).
+     - high
+     - Each gate's enable is its registers' own load condition in 2.3's
+       RTL. Pipeline registers' conditions already hold the registered
+       advance enable, so the stall rule stands as the requirements word
+       it. Registers that load with the stream stopped keep their
+       conditions.
+     - The twelve bench runs on the RTL and both netlists of 2.4, the
+       lockstep runs of every changed unit against 2.3's, and the lockstep
+       mutant that adds ``advance`` to the plan table's request gate
+       (``036_power_recovery``)
+   * - DR-P2
+     - Gating the ring-side request bundle (``held_command``,
+       ``held_address``, ``held_data``, 76 flops on ``ring_clk``, loaded on
+       ``issue``) by the sample-clock advance register makes an
+       unsynchronized crossing into a latch enable, and advance is low
+       during every ring load.
+     - high
+     - A gate on ``ring_clk`` takes ring-domain terms only. The bundle's
+       gate is enabled by ``issue``.
+     - 2.4's sign-off crossings check, and the ``ring`` and ``reset_ring``
+       runs
+   * - DR-P3
+     - 2.2's spare stage cannot run before the clock tree: it reads the
+       final stage's parasitics, hangs spare clocks on the mouth buffers
+       and the trunk, and splices flops into existing chains. Run after the
+       tree, it rebuilds the 0.9 mW of spare clock branches. Cluster 13's
+       multiplexer, the known case of a covered spare pin, is not in 2.4.
+     - medium
+     - Only the siting and the cell set are reused. The spares are placed
+       after global placement and before scan stitching, so they are
+       chained and clocked as ordinary sinks. The access check is shown
+       failing on 2.2's routed layout, then run on 2.4's.
+     - 2.4's spare report, chain lengths and clock figures, and the access
+       check on both layouts (``036_power_recovery``)
+   * - DR-P4
+     - The setup floor and the 55% start bound leave no room. The only
+       build of this RTL from its own synthesis at 6.4 ns (2.1) reached
+       +0.038 ns, and 2.2's start of 54.96% leaves about 730 um2 of the
+       bound, about 24 clock-gate cells.
+     - medium
+     - The floor is 2.1's +0.038 ns. The first 2.4 build, 2.3's function
+       with no power change, is the baseline for timing, area and power.
+       Gates replace their groups' hold multiplexers, and sizing pays for
+       added area.
+     - The baseline's record (``035_power_baseline``), 2.4's floorplan
+       check and sign-off timing
+   * - DR-P5
+     - Memory enables and operand holding give almost nothing, and the
+       whole-run figure is mostly idle: advance is high for about 20% of
+       the workload, 2.3 enables each SRAM only for used accesses, and no
+       dwell of the workload is muted.
+     - medium
+     - The power is taken at full load, from the first output sample to
+       the last. The target is at most 90% of 2.3's figure in that window.
+       The tree, gating by activity and sizing are the budgeted sources,
+       with the first measurement split by group, unit and window.
+     - The baseline run of 2.3 in the window (``035_power_baseline``), and
+       2.4's sign-off power and record
+
 Figures found within budget
 ---------------------------
 

@@ -221,26 +221,117 @@ proc sample_clock_skew {} {
     return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 }
 
-# Keep Metal2 clear over every spare output that drives no net, so that a metal-only change can still reach it
+# A master's shape placed with its instance
+proc placed_shape {inst box} {
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    lassign [$inst getLocation] x y
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    switch [$inst getOrient] {
+        R0 { list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] }
+        MX { list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}] }
+        MY { list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}] }
+        R180 { list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}] }
+        default { error "route: [$inst getName] has orientation [$inst getOrient]" }
+    }
+}
+
+# Keep one via place free on every spare output that drives no net, so that a metal-only change can still reach
+# it. The place is a via on a Metal2 track over the pin, clear of the cell's own Metal1, at the pin's end away from
+# the cell's other pins, held by an obstruction of the via's Metal2 pad. A wider keep-out over the whole pin left
+# the router no room for the ties of the inputs beside it.
 proc keep_spare_outputs_open {} {
     set block [ord::get_db_block]
-    set layer [[ord::get_db_tech] findLayer Metal2]
+    set tech [ord::get_db_tech]
+    set metal1 [$tech findLayer Metal1]
+    set metal2 [$tech findLayer Metal2]
+    set gap [$metal1 getSpacing]
     foreach obstruction [$block getObstructions] {
         if {[[[$obstruction getBBox] getTechLayer] getName] eq "Metal2"} { error "route: a Metal2 obstruction is already in place" }
     }
-    set margin [$layer getSpacing]
+    set pads {}
+    foreach via [$tech getVias] {
+        if {![$via isDefault] || [[$via getBottomLayer] getName] ne "Metal1" || [[$via getTopLayer] getName] ne "Metal2"} continue
+        foreach box [$via getBoxes] {
+            dict set pads [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        if {[dict exists $pads Metal1] && [dict exists $pads Metal2]} break
+    }
+    if {![dict exists $pads Metal2]} { error "route: no default via from Metal1 to Metal2" }
+    lassign [dict get $pads Metal1] low_x0 low_y0 low_x1 low_y1
+    lassign [dict get $pads Metal2] pad_x0 pad_y0 pad_x1 pad_y1
+    set tracks_x [lsort -integer -unique [[$block findTrackGrid $metal2] getGridX]]
+    set tracks_y [lsort -integer -unique [[$block findTrackGrid $metal1] getGridY]]
     set count 0
+    set missed {}
     foreach inst [$block getInsts] {
         if {![string match spare_* [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
+
+            # The pin's Metal1 shapes, the cell's other Metal1 shapes, and the middle of its other signal pins
+            set own {}
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    if {[[$geometry getTechLayer] getName] eq "Metal1"} { lappend own [placed_shape $inst $geometry] }
+                }
+            }
+            set others {}
+            set heights {}
+            foreach other [$inst getITerms] {
+                if {$other eq $iterm} continue
+                foreach mpin [[$other getMTerm] getMPins] {
+                    foreach geometry [$mpin getGeometry] {
+                        if {[[$geometry getTechLayer] getName] eq "Metal1"} { lappend others [placed_shape $inst $geometry] }
+                    }
+                }
+                if {[[$other getMTerm] getSigType] ni {POWER GROUND}} {
+                    set other_box [$other getBBox]
+                    lappend heights [expr {([$other_box yMin] + [$other_box yMax]) / 2}]
+                }
+            }
+            foreach obstruction [[$inst getMaster] getObstructions] {
+                if {[$obstruction getTechLayer] ne "NULL" && [[$obstruction getTechLayer] getName] eq "Metal1"} {
+                    lappend others [placed_shape $inst $obstruction]
+                }
+            }
             set box [$iterm getBBox]
-            odb::dbObstruction_create $block $layer [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+            set middle [expr {[llength $heights] ? [tcl::mathop::+ {*}$heights] / [llength $heights] : [$box yMin]}]
+            set low_end [expr {$middle > ([$box yMin] + [$box yMax]) / 2}]
+
+            # Take the place farthest from the other pins whose via sits on the pin and clear of the cell's Metal1
+            set best ""
+            foreach shape $own {
+                lassign $shape sx0 sy0 sx1 sy1
+                foreach x $tracks_x {
+                    if {$x < $sx0 || $x > $sx1} continue
+                    foreach y $tracks_y {
+                        if {$y < $sy0 || $y > $sy1} continue
+                        set clear 1
+                        foreach other $others {
+                            lassign $other ox0 oy0 ox1 oy1
+                            if {$x + $low_x1 + $gap > $ox0 && $ox1 + $gap > $x + $low_x0 &&
+                                $y + $low_y1 + $gap > $oy0 && $oy1 + $gap > $y + $low_y0} { set clear 0; break }
+                        }
+                        if {!$clear} continue
+                        set score [expr {$low_end ? $y : -$y}]
+                        if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $x $y] }
+                    }
+                }
+            }
+            if {$best eq ""} { lappend missed [$inst getName]/[[$iterm getMTerm] getName]; continue }
+            lassign $best score x y
+            odb::dbObstruction_create $block $metal2 [expr {$x + $pad_x0}] [expr {$y + $pad_y0}] \
+                [expr {$x + $pad_x1}] [expr {$y + $pad_y1}]
             incr count
         }
     }
-    puts "route: Metal2 kept clear over $count spare outputs"
+    puts "route: one via place kept free on each of $count spare outputs"
+    if {[llength $missed]} { error "route: no via place clear of the cell on the spare outputs [lrange $missed 0 4]" }
 }
 
 # Take those obstructions off once the layout is routed

@@ -43,6 +43,7 @@ if {[file exists $reports/11_route_drc.rpt]} {
     close $channel
 }
 puts "route: $markers markers left by the router"
+if {$markers} { error "route: the router left $markers markers, see $reports/11_route_drc.rpt" }
 set antennas [check_antennas -report_file $reports/11_antenna.txt]
 puts "antenna: $antennas nets break the antenna rules"
 

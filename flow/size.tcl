@@ -16,6 +16,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Note every cell's master, and keep the clock network as it is
+remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -32,9 +33,9 @@ if {[llength $clock_cells]} { set_dont_touch [get_cells $clock_cells] }
 puts "size: [llength $clock_cells] clock tree cells kept as they are"
 
 # Give the slack above the floor to power, on the extracted wires
-remove_fillers
 global_route -start_incremental
 repair_timing -recover_power $size_recover_power_pct -setup_margin $size_setup_margin_ns -skip_buffering \
+    -skip_buffer_removal \
     -skip_gate_cloning -skip_pin_swap
 
 # Legalize the resized cells alone

@@ -34,5 +34,5 @@ set clock_band_buffers 1
 # Routing
 # With 2.1's settings the baseline netlist's guides overflow one Metal3 gcell edge by one track, at the north edge
 # of the third delay line, after the repairs at global route. The baseline is kept for its timing, area and power
-# figures, so detailed routing starts from those guides, and its markers are counted as usual.
+# figures, so detailed routing starts from those guides, and the stage stops on any marker that the router leaves.
 set route_overflow_limit 1

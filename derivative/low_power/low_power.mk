@@ -53,10 +53,10 @@ $(LOW_POWER_BASELINE_SOURCE)/patched: $(LOW_POWER_BASELINE_BUILD)/source.hash
 	$(call low_power_source,$(LOW_POWER_BASELINE_SOURCE),$(LOW_POWER_BASE_PATCHES))
 	@echo "2.4: baseline sources generated in $(LOW_POWER_BASELINE_SOURCE)"
 
-# Sizing for power on the routed layout, after the timing ECO
-$(LOW_POWER_BUILD)/12_size.hash: $(LOW_POWER_BUILD)/12_eco.odb flow/size.tcl flow/extract.tcl $(FLOW_COMMON) FORCE ; $(stamp)
-$(LOW_POWER_BUILD)/12_size.odb: $(LOW_POWER_BUILD)/12_size.hash
-	$(call stage,size,12_size,$(LOW_POWER_BUILD)/12_eco.odb)
+# Sizing for power on the routed layout, after the timing ECO, in the build that the sub-make names
+$(FLOW_BUILD)/12_size.hash: $(FLOW_BUILD)/12_eco.odb flow/size.tcl flow/extract.tcl $(FLOW_COMMON) FORCE ; $(stamp)
+$(FLOW_BUILD)/12_size.odb: $(FLOW_BUILD)/12_size.hash
+	$(call stage,size,12_size,$(FLOW_BUILD)/12_eco.odb)
 
 .PHONY: low-power-source low-power-synth low-power low-power-handoff low-power-handoff-check low-power-own-checks \
         low-power-function low-power-equivalence low-power-picture low-power-signoff low-power-checksum \

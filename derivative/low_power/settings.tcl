@@ -42,3 +42,9 @@ set clock_band_buffers 1
 set clock_buffer_sizing 1
 set clock_buffer_leaves_only 1
 set clock_buffer_slew_ns 0.12
+
+# Routing
+# A gcell edge or two at the west edge of the stack, where an SRAM leaves three vertical tracks, are overfull by a
+# track after the repairs at global route, as in the baseline. Detailed routing starts from those guides, and the
+# stage stops on any marker that the router leaves.
+set route_overflow_limit 4
