@@ -45,9 +45,9 @@ function:
 early: $(FLOW_BUILD)/7_scan_stitch.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/7_scan_stitch.def --out $(SIGNOFF_OUT)/early
 
-# What CI runs on every landing, the source checks of releases 1.1, 2.0, 2.1 and 2.3 included
+# What CI runs on every landing, the source checks of releases 1.1, 2.0, 2.1, 2.3 and 2.4 included
 ci: check-tools check-model function flow-ci early saturated-function four-taps-function four-taps-156-function \
-    gain-clip-function
+    gain-clip-function low-power-function
 
 # Four-state run: no control output unknown after reset
 FOUR_STATE_OUT ?= build/four_state
@@ -101,7 +101,7 @@ handoff: $(FINAL_GDS) $(FINAL_SPEFS) flow/handoff.tcl flow/handoff_constraints.t
 	done; exit $$status
 	@echo "handoff: views in $(HANDOFF_DIR)"
 
-# Every hand-off view of both releases read back, and the constraints timed against each release's sign-off run
+# Every hand-off view of every release read back, and the constraints timed against each release's sign-off run
 PYTHON_EXE ?= $(PYTHON)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/full
 .PHONY: handoff-check handoff-check-release
@@ -119,6 +119,8 @@ handoff-check:
 	$(MAKE) --no-print-directory spares-handoff-check || status=1; \
 	echo "handoff: release 2.3 in $(GAIN_CLIP_BUILD)/handoff"; \
 	$(MAKE) --no-print-directory gain-clip-handoff-check || status=1; \
+	echo "handoff: release 2.4 in $(LOW_POWER_BUILD)/handoff"; \
+	$(MAKE) --no-print-directory low-power-handoff-check || status=1; \
 	exit $$status
 handoff-check-release:
 	@status=0; \
@@ -156,11 +158,12 @@ release-checksums:
 	@sha256sum -c eco/saturated/release_1.0.sha256 eco/saturated/release_1.1.sha256
 
 # The whole flow from a clean checkout, the hand-off views, the full sign-off run and the own checks: 1.0 and then
-# 1.1, 2.0, 2.1, 2.2 and 2.3 beside them (make -j3 signoff runs three at a time), and the unit bench and proofs.
+# 1.1, 2.0, 2.1, 2.2, 2.3 and 2.4 beside them (make -j3 signoff runs three at a time), and the unit bench and proofs.
 # SIGNOFF_FLAGS=--record writes each run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.x
-signoff: signoff-1.x four-taps-signoff four-taps-156-signoff spares-signoff gain-clip-signoff verify-units
+signoff: signoff-1.x four-taps-signoff four-taps-156-signoff spares-signoff gain-clip-signoff low-power-signoff \
+         verify-units
 signoff-1.x: handoff power-sources saturated-handoff
 	@status=0; \
 	$(MAKE) --no-print-directory release-checksums || status=1; \

@@ -527,3 +527,77 @@ sum's output-clip logic (``u_sum.filter_saturated`` and the ``clipped`` terms
 of ``u_sum.u_scale_i`` and ``u_sum.u_scale_q``) stays in the layout with
 nothing but its scan link reading it.
 
+
+Power recovery (release 2.4)
+----------------------------
+
+Release 2.4 is 2.3's function laid out anew for lower power, in 2.0's die
+with 2.0's pins, pin order, ports, register map and latency of 216 cycles, so
+that it drops into a 2.1, 2.2 or 2.3 slot. Its power is taken at full load:
+the workload run from its first output sample to its last, in functional mode
+at the typical corner. The event register of ``SATURATED`` and its gates are
+ordinary RTL (2.3's patch), so every spare is free again.
+
+Clock gating by activity
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Registers that are clocked every cycle but load rarely sit behind clock gates
+(``sfb_clock_gate``, with ``scan_en`` as the test enable), in groups of eight
+or more. Each gate's enable is its registers' own load condition, so a gate
+replaces the hold multiplexers of its group. Where a group's condition holds
+the registered advance enable, the stall rule stands as before. Registers that
+load with the stream stopped (ring accesses to the plan table, the register
+file, the strobe capture) keep conditions with no advance term. A gate on
+``ring_clk`` takes ring-domain terms only, so no new crossing appears.
+
+===============  ======================  ============  =============================================  =====
+Unit             Gate                    Clock         Enable                                         Flops
+===============  ======================  ============  =============================================  =====
+Plan table       ``u_request_gate``      ``clk``       ``plan_request``                               76
+Plan table       ``u_mask_gate``         ``clk``       ``write_go | write_refused | commit_go``       272
+Register file    ``u_request_gate``      ``clk``       ``request_valid``                              22
+Register file    ``u_data_gate``         ``clk``       ``request_valid | register_step | plan_done``  64
+Register file    ``u_control_gate``      ``clk``       a write of ``CONTROL`` or ``PARITY_INJECT``    9
+Register file    ``u_counter_gate``      ``clk``       a counter clear, or any event or parity bit    160
+Dwell sequencer  ``u_tag_gate``          ``clk``       ``accept_take | accept_first | accept_start``  8
+Filter control   ``u_frame_gate``        ``clk``       ``advance`` at positions 63 and 0              9
+Stream input     ``u_realign_gate``      ``clk``       an accepted word at a frame end or a marker    14
+Stream input     ``u_tail_gate``         ``clk``       one word held while the pipeline stalls        34
+Stream output    ``u_tail_gate``         ``clk``       one sample held while the output stalls        32
+Ring crossing    ``u_held_gate``         ``ring_clk``  ``issue``                                      76
+Ring             ``u_header_gate``       ``ring_clk``  packet nibbles 2 to 4                          12
+Ring             ``u_data_gate``         ``ring_clk``  packet nibbles 5 and on                        64
+Ring             ``u_inject_low_gate``   ``ring_clk``  a write of the low injection word              32
+Ring             ``u_inject_high_gate``  ``ring_clk``  a write of the high injection word             32
+Ring             ``u_last_gate``         ``ring_clk``  a local access done or a crossing completed    65
+===============  ======================  ============  =============================================  =====
+
+The 17 gates hold 981 flops, 700 on ``clk`` and 281 on ``ring_clk``. Registers
+that load almost every cycle at full load (the input skid's head, the output
+register) and groups of fewer than eight stay as they were.
+
+Clock tree and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare clusters of 2.2 (same grid, threshold, kinds and ties) are counted
+from 2.4's netlist and placed after global placement, before scan stitching
+(``flow/spare_cells.tcl``). The stitcher chains the spare flip-flops and the
+tree takes them as ordinary sinks, so 2.2's spare clock buffers are gone. The
+router keeps one via place free on every spare output, a Metal2 pad held by
+an obstruction from global routing to the final stage.
+
+The tree keeps 2.1's trunk and mouth buffers. The tree builder drives each
+leaf cluster of eight clock pins with a ``buf_16`` or an ``inv_16``. The clock
+stage then sizes every leaf driver down to the smallest of its kind whose slew
+at its loads stays within 0.12 ns at the slow corner, below the 150 ps that
+sign-off allows at the typical corner. The upper levels keep their cells,
+because sizing them too widened the skew from 0.37 to 0.97 ns.
+
+Sizing
+~~~~~~
+
+After the timing ECO, a sizing stage (``flow/size.tcl``) gives the setup slack
+above 0.1 ns to power on the routed layout: it resizes cells only, never adds
+or removes one, keeps the clock network as it is, reroutes what changed and
+stops if setup at the slow corner falls below +0.038 ns or hold below its
+floor.

@@ -76,6 +76,16 @@ foreach iterm [loads_of $tap_net] {
 }
 puts "clock: trees below [llength $gated_nets] clock gates"
 
+# Ring clock gates get their trees with the ring clock's, below
+set ring_gated_nets {}
+foreach iterm [loads_of [[$block findBTerm ring_clk] getNet]] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} { lappend ring_gated_nets [$gated getName] }
+}
+if {[llength $ring_gated_nets]} { puts "clock: trees below [llength $ring_gated_nets] ring clock gates" }
+
 # Regions of the delay-line stack that a tree wire can enter only from its ends: each tap band, and the output
 # region above the stack
 proc stack_regions {} {
@@ -170,6 +180,9 @@ if {$clock_band_buffers} {
 }
 
 # Then the tree below the tap and the ring clock's tree; the kit's fanout limit of 8 binds the leaves as well
+if {[llength $ring_gated_nets]} {
+    build_clock_tree $ring_gated_nets $clock_cluster_size $clock_max_skew_ns $clock_tree_options
+}
 build_clock_tree [list [$tap_net getName] [[[$block findBTerm ring_clk] getNet] getName]] $clock_cluster_size \
     $clock_max_skew_ns $clock_tree_options
 

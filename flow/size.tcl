@@ -40,17 +40,24 @@ repair_timing -recover_power $size_recover_power_pct -setup_margin $size_setup_m
 
 # Legalize the resized cells alone
 set resized {}
+set added {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name]} { error "size: $name was added by the power recovery" }
+    if {![dict exists $masters $name]} {
+        if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+            error "size: $name ([[$inst getMaster] getName]) was added by the power recovery"
+        }
+        lappend added $inst
+        continue
+    }
     if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
         lappend resized $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
-if {[dict size $masters] != [llength [$block getInsts]]} { error "size: the power recovery removed cells" }
-puts "size: [llength $resized] cells resized"
+if {[dict size $masters] + [llength $added] != [llength [$block getInsts]]} { error "size: the power recovery removed cells" }
+puts "size: [llength $resized] cells resized, [llength $added] hold buffers added where a smaller cell sped a path up"
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
@@ -82,6 +89,9 @@ check_supplies
 set channel [open $reports/12_size_cells.txt w]
 foreach inst $resized {
     puts $channel [format "%s %s %s" [$inst getName] [dict get $masters [$inst getName]] [[$inst getMaster] getName]]
+}
+foreach inst $added {
+    puts $channel [format "%s added %s" [$inst getName] [[$inst getMaster] getName]]
 }
 close $channel
 write_def $work/after.def

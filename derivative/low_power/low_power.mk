@@ -94,12 +94,15 @@ low-power-function: low-power-source
 low-power-equivalence: low-power
 	@$(LOW_POWER_MAKE) four-taps-equivalence-run
 
-# Picture of the routed layout
-low-power-picture: low-power
-	@$(LOW_POWER_MAKE) picture-final
+# Picture of the routed layout with the registers below each new clock gate marked, a colour a unit
+low-power-picture: low-power gain-clip
+	@$(PYTHON) scripts/gated_picture.py $(LOW_POWER_BUILD)/final/$(DESIGN).def $(LOW_POWER_BUILD)/final/$(DESIGN).v \
+	  $(GAIN_CLIP_BUILD)/final/$(DESIGN).v $(LOW_POWER_BUILD)/$(DESIGN)_low_power.png \
+	  --legend $(LOW_POWER_BUILD)/$(DESIGN)_low_power_colours.txt $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef))
 
 # Own checks of 2.4: the four-state run on its RTL, scan shift through every chain, the clock at both corners, the
-# floorplan and scan, and the routed netlist's equivalence to its RTL
+# floorplan and scan, the routed netlist's equivalence to its RTL, the reach of every spare pin (and the same check
+# failing on 2.2), the lockstep runs of the gated units against 2.3's, and the crossing proofs on 2.4's crossing
 low-power-own-checks: low-power
 	@status=0; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_OUT=$(LOW_POWER_BUILD)/four_state \
@@ -109,6 +112,10 @@ low-power-own-checks: low-power
 	$(LOW_POWER_MAKE) check-clock CLOCK_STAGE=13_final CLOCK_SPEF=$(LOW_POWER_BUILD)/final/$(DESIGN)_CORNER.spef || status=1; \
 	$(LOW_POWER_MAKE) check-floorplan CHECK_STAGE=13_final || status=1; \
 	$(MAKE) --no-print-directory low-power-equivalence || status=1; \
+	$(MAKE) --no-print-directory low-power-spare-access || status=1; \
+	$(MAKE) --no-print-directory spares-spare-access-known-bad || status=1; \
+	$(MAKE) --no-print-directory low-power-lockstep || status=1; \
+	$(MAKE) --no-print-directory low-power-proofs || status=1; \
 	exit $$status
 
 # The whole of 2.4: layout, hand-off views, the full sign-off run and the own checks. The configuration freezes
