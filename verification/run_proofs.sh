@@ -2,15 +2,26 @@
 # Property checks of the ring crossing
 set -u
 
-usage="usage: verification/run_proofs.sh OUT"
-if [ $# -lt 1 ]; then
+usage="usage: verification/run_proofs.sh OUT [RTL_DIR]"
+if [ $# -lt 1 ] || [ $# -gt 2 ]; then
   echo "$usage"
   exit 1
 fi
 
 mkdir -p "$1"
 out=$(realpath "$1")
+rtl=""
+if [ $# -eq 2 ]; then
+  if [ ! -d "$2" ]; then
+    echo "run_proofs: FAIL ($2 is not a folder)"
+    exit 1
+  fi
+  rtl=$(realpath "$2")
+fi
 cd "$(dirname "$0")/.."
+if [ -z "$rtl" ]; then
+  rtl=$(realpath rtl)
+fi
 limit=${PROOF_LIMIT:-1200}
 jobs=${PROOF_JOBS:-4}
 
@@ -42,38 +53,101 @@ expected=(
   "overlap_busy_stuck_0_packets_slow FAIL"
 )
 
-# The crossing of 1.0 is proved. Releases 1.1 and 2.0 take it unchanged, which holds while no patch touches it.
+# The crossing of 1.0 is proved by default. Releases 1.1 and 2.0 take it unchanged, which holds while no patch
+# touches it. A folder that is given is proved as it stands, so the release patches are not read for it.
 sources="sfb_ring_crossing.sv sfb_sync.sv sfb_reset_sync.sv"
-for patch in eco/saturated/rtl.patch derivative/four_taps/rtl.patch; do
-  if [ ! -f "$patch" ]; then
-    echo "run_proofs: FAIL (missing $patch)"
+echo "run_proofs: crossing of $rtl"
+for file in $sources; do
+  if [ ! -f "$rtl/$file" ]; then
+    echo "run_proofs: FAIL (missing $rtl/$file)"
     exit 1
   fi
-  for file in $sources; do
-    if grep -q "^+++ b/rtl/$file" "$patch"; then
-      echo "run_proofs: FAIL ($patch changes $file, so the proof does not cover that release)"
+done
+if [ "$rtl" = "$(realpath rtl)" ]; then
+  for patch in eco/saturated/rtl.patch derivative/four_taps/rtl.patch; do
+    if [ ! -f "$patch" ]; then
+      echo "run_proofs: FAIL (missing $patch)"
       exit 1
     fi
+    for file in $sources; do
+      if grep -q "^+++ b/rtl/$file" "$patch"; then
+        echo "run_proofs: FAIL ($patch changes $file, so the proof does not cover that release)"
+        exit 1
+      fi
+    done
   done
-done
-echo "run_proofs: the release patches leave $sources unchanged"
+  echo "run_proofs: the release patches leave $sources unchanged"
+fi
 
-# Copy the sources and make each mutant from a scratch copy of the crossing
+# Copy the sources and make each mutant from a scratch copy of the crossing. A crossing with a scan_en port is
+# renamed and placed behind a wrapper that holds scan_en low, and its clock gate and the kit cell's model go in the
+# same file, so that the tasks read the same files for every release.
 rm -rf "$out/src" "$out/scratch"
 mkdir -p "$out/src" "$out/scratch/rtl"
-for file in $sources; do
-  cp "rtl/$file" "$out/src/"
+for file in sfb_sync.sv sfb_reset_sync.sv; do
+  cp "$rtl/$file" "$out/src/"
 done
 cp verification/sync_uncertain.sv verification/crossing_busy_miter.sv "$out/src/"
 cp verification/crossing_busy.sby "$out/"
+
+scan_port=0
+if grep -qw scan_en "$rtl/sfb_ring_crossing.sv"; then
+  scan_port=1
+  echo "run_proofs: the crossing has scan_en, which the proofs hold low"
+fi
+
+gate_files=""
+if grep -qw sfb_clock_gate "$rtl/sfb_ring_crossing.sv"; then
+  cell_model=tb/models/sg13g2_slgcp_1.sv
+  if [ -f "$rtl/../tb/models/sg13g2_slgcp_1.sv" ]; then
+    cell_model=$rtl/../tb/models/sg13g2_slgcp_1.sv
+  fi
+  gate_files="$rtl/sfb_clock_gate.sv $cell_model"
+  for file in $gate_files; do
+    if [ ! -f "$file" ]; then
+      echo "run_proofs: FAIL (the crossing has a clock gate, and $file is missing)"
+      exit 1
+    fi
+  done
+  echo "run_proofs: the crossing has a clock gate, read with $(realpath $gate_files | tr '\n' ' ')"
+fi
+
+# Write one crossing file, renamed to the given name and wrapped when it has scan_en
+write_crossing() {
+  local source=$1
+  local name=$2
+  if [ $scan_port -eq 1 ]; then
+    sed "s/^module sfb_ring_crossing (/module ${name}_scan (/" "$source"
+    sed "s/^module sfb_ring_crossing (/module $name (/; s/^  sfb_ring_crossing_scan u_crossing/  ${name}_scan u_crossing/" \
+      verification/crossing_scan_off.sv
+  else
+    sed "s/^module sfb_ring_crossing (/module $name (/" "$source"
+  fi
+}
+
+if [ $scan_port -eq 0 ] && [ -z "$gate_files" ]; then
+  cp "$rtl/sfb_ring_crossing.sv" "$out/src/"
+else
+  {
+    if [ -n "$gate_files" ]; then
+      cat $gate_files
+    fi
+    write_crossing "$rtl/sfb_ring_crossing.sv" sfb_ring_crossing
+  } > "$out/src/sfb_ring_crossing.sv"
+fi
+
+# Apply each mutant with exact context, at any offset, and refuse one that changes nothing
 for mutant in busy_stuck_0 busy_set_0; do
-  cp rtl/sfb_ring_crossing.sv "$out/scratch/rtl/"
-  if ! patch -p1 -s --no-backup-if-mismatch -d "$out/scratch" < "verification/mutants/$mutant.patch"; then
+  cp "$rtl/sfb_ring_crossing.sv" "$out/scratch/rtl/"
+  if ! patch -p1 -s -F 0 --no-backup-if-mismatch -d "$out/scratch" < "verification/mutants/$mutant.patch"; then
     echo "run_proofs: FAIL (mutant $mutant does not apply)"
     exit 1
   fi
-  sed 's/^module sfb_ring_crossing (/module sfb_ring_crossing_mutant (/' "$out/scratch/rtl/sfb_ring_crossing.sv" \
-    > "$out/src/crossing_$mutant.sv"
+  if cmp -s "$rtl/sfb_ring_crossing.sv" "$out/scratch/rtl/sfb_ring_crossing.sv"; then
+    echo "run_proofs: FAIL (mutant $mutant leaves the crossing unchanged)"
+    exit 1
+  fi
+  write_crossing "$out/scratch/rtl/sfb_ring_crossing.sv" sfb_ring_crossing_mutant > "$out/src/crossing_$mutant.sv"
 done
 
 # Run one task in its own folder, bounded in time
@@ -99,7 +173,8 @@ wait
 
 # Judge each task by its status file. A missing status is a time-out or a crash, and counts as undecided.
 failed=0
-printf '%-36s %-9s %-9s %8s\n' task expected verdict seconds | tee "$out/summary.txt"
+echo "crossing of $rtl" | tee "$out/summary.txt"
+printf '%-36s %-9s %-9s %8s\n' task expected verdict seconds | tee -a "$out/summary.txt"
 for entry in "${expected[@]}"; do
   task=${entry% *}
   want=${entry#* }

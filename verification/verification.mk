@@ -2,7 +2,7 @@
 
 VERIFY_BUILD = build/verify_units
 
-.PHONY: verify-units verify-units-bench verify-units-proofs verify-ring-period
+.PHONY: verify-units verify-units-bench verify-units-proofs verify-ring-period low-power-proofs
 verify-units: verify-units-bench verify-units-proofs
 
 # Plan switch bench on 1.0, 1.1 and 2.0, and on the mutant of each
@@ -12,6 +12,10 @@ verify-units-bench:
 # Crossing proofs and their bad inputs
 verify-units-proofs:
 	@verification/run_proofs.sh $(VERIFY_BUILD)/proofs
+
+# The same proofs on the gated crossing of 2.4
+low-power-proofs: low-power-source
+	@verification/run_proofs.sh $(VERIFY_BUILD)/proofs_2.4 $(LOW_POWER_SOURCE)/rtl
 
 # The 2.0 and 2.1 bench runs with ring_clk 3% fast and slow
 verify-ring-period: four-taps-source four-taps-156-source
