@@ -460,3 +460,50 @@ The change is made in metal alone, on spare cells of 2.2
 783 logic spares are left for later changes, at least 33 of each kind in the
 west region and 6 to 14 of each in every other region.
 
+
+Release 2.4
+-----------
+
+Release 2.4 is 2.3's function laid out anew for lower power. It drops into a
+2.1, 2.2 or 2.3 slot: the die, the signal pins and their order, the supply
+stripes, the ports, the modes, the register map (``IDENT`` 0x5FB10004), the
+meaning of ``SATURATED`` and the latency of 216 cycles are 2.3's, and the bench
+and model are 2.3's unchanged. The build writes the same set of views into
+``build/gannet_sfb_low_power/handoff``, from the grade's functional SDC.
+
+Take 2.4's figures for the payload's supply and thermal budgets. The power
+that earlier releases reported was taken over the whole workload, about 80% of
+it with the stream stopped while the ring loads three dwells. 2.4 is judged at
+full load, from the first output sample to the last, which is the figure a
+slice draws in service:
+
+=======================================  =========  =========
+Power, typical corner, functional mode   2.3        2.4
+=======================================  =========  =========
+Full load (first to last output sample)  135.99 mW  FULL mW
+Whole workload run                       33.36 mW   23.89 mW
+Idle part (ring loads, stream stopped)   13.76 mW   6.35 mW
+DAC stream held in mid-traffic           89.52 mW   75.20 mW
+Static drop at full load, worst rail     n/a        DROP
+=======================================  =========  =========
+
+The 2.3 figures come from sign-off's power check on 2.3's released netlist
+with the same window added (``runs/035_power_baseline.rst``). The static drop
+assumes the same TopMetal2 straps as 2.1, 10 um wide and 100 um apart for
+each net. Eight slices at full load draw about 8 x FULL mW from the core supply.
+
+What changes for the chip beside the power:
+
+- 17 new clock gates hold 981 registers: 700 on ``clk`` and 281 on
+  ``ring_clk``. Scan reaches them through each gate's test enable, so the
+  chains shift as before. The sample chains hold 650 or 651 flip-flops and
+  the ring chain 302, the 78 spare flip-flops among them, so a 2.2 or 2.3 test
+  program does not fit 2.4.
+- The clock arrives earlier: insertion 2.137 ns at the slow corner and
+  0.982 ns at the fast one, against 2.3's 2.415 and 1.119 ns, with a skew of
+  0.503 and 0.258 ns. Take 2.4's Liberty and SDC.
+- 78 spare clusters of 2.2's kinds, counted from 2.4's netlist, with every
+  spare pin reachable in metal alone (``runs/036_power_recovery.rst``). 2.4's
+  final DEF has the checksum in ``derivative/low_power/release_2.4.sha256``,
+  and a metal-only change on 2.4 starts only from a rebuilt 2.4 with that
+  checksum.

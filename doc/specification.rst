@@ -586,7 +586,8 @@ tree takes them as ordinary sinks, so 2.2's spare clock buffers are gone. The
 router keeps one via place free on every spare output, a Metal2 pad held by
 an obstruction from global routing to the final stage.
 
-The tree keeps 2.1's trunk and mouth buffers. The tree builder drives each
+The tree keeps 2.1's trunk and mouth buffers, and each gate on ``ring_clk``
+gets a tree of its own below it. The tree builder drives each
 leaf cluster of eight clock pins with a ``buf_16`` or an ``inv_16``. The clock
 stage then sizes every leaf driver down to the smallest of its kind whose slew
 at its loads stays within 0.12 ns at the slow corner, below the 150 ps that
@@ -597,7 +598,7 @@ Sizing
 ~~~~~~
 
 After the timing ECO, a sizing stage (``flow/size.tcl``) gives the setup slack
-above 0.1 ns to power on the routed layout: it resizes cells only, never adds
-or removes one, keeps the clock network as it is, reroutes what changed and
-stops if setup at the slow corner falls below +0.038 ns or hold below its
-floor.
+above 0.1 ns to power on the routed layout. It resizes cells and removes none,
+adds a hold buffer only where a smaller cell sped a hold path up, keeps the
+clock network as it is, reroutes what changed, and stops if setup at the slow
+corner falls below +0.038 ns or hold below its floor.

@@ -55,4 +55,7 @@ Run                                    Stage reached    WNS (ns)   TNS      Hold
 ``033_gain_clip_eco``, third           2.3 13_final     +0.041     0        +0.142, +0.086   0         0        735,217 (64.28%)
 ``034_release_2_2_2_3``, 2.2           2.2 sign-off     +0.046     0        +0.142, +0.086   0         0        735,217 (64.28%)
 ``034_release_2_2_2_3``, 2.3           2.3 sign-off     +0.041     0        +0.142, +0.086   0         0        735,217 (64.28%)
+``035_power_baseline``, baseline       2.4 13_final     +0.135     0        +0.124, +0.079   1         0        732,778 (64.15%)
+``036_power_recovery``, trial          2.4 13_final     +0.075     0        +0.189, +0.101   1         0        709,795 (62.90%)
+``036_power_recovery``, released       2.4 13_final     +0.110     0        +0.199, +0.097   2         0        708,875 (62.85%)
 =====================================  ===============  =========  =======  ===============  ========  =======  ======================

@@ -16,7 +16,10 @@ closed at 156.25 MHz, a faster grade in 2.0's die with 2.0's pins, ports,
 register map and latency. Release 2.2 is 2.1 with 79 clusters of spare cells
 for its base-layer tapeout, and release 2.3 the first change made on them in
 the metal layers alone: `SATURATED` counts the bins that the gain stage
-clips.
+clips. Release 2.4 is 2.3's function laid out anew for power in the same slot:
+rarely loaded registers behind clock gates, the clock tree's leaf drivers
+sized to what they drive, spares placed before scan stitching, and a sizing
+stage after routing.
 
 ![Routed layout](doc/images/gannet_sfb_routed.png)
 
