@@ -28,15 +28,9 @@ def main():
     reference = read_netlist(options.reference)
     old_gates = {name for name, (cell, _) in reference.items() if cell == "sg13g2_slgcp_1"}
     _, registers = clock_network(instances, ["clk", "ring_clk"])
-    marked = {}
-    units = []
-    for register, gate in registers:
-        if not gate or gate in old_gates:
-            continue
-        unit = gate.split(".")[0]
-        if unit not in units:
-            units.append(unit)
-        marked[register] = COLOURS[units.index(unit) % len(COLOURS)]
+    below = {register: gate for register, gate in registers if gate and gate not in old_gates}
+    units = sorted({gate.split(".")[0] for gate in below.values()})
+    marked = {register: COLOURS[units.index(gate.split(".")[0]) % len(COLOURS)] for register, gate in below.items()}
     if not marked:
         sys.exit("picture: no register sits below a new clock gate")
 
