@@ -480,17 +480,18 @@ slice draws in service:
 =======================================  =========  =========
 Power, typical corner, functional mode   2.3        2.4
 =======================================  =========  =========
-Full load (first to last output sample)  135.99 mW  FULL mW
+Full load (first to last output sample)  135.99 mW  117.14 mW
 Whole workload run                       33.36 mW   23.89 mW
 Idle part (ring loads, stream stopped)   13.76 mW   6.35 mW
 DAC stream held in mid-traffic           89.52 mW   75.20 mW
-Static drop at full load, worst rail     n/a        DROP
+Static drop at full load, worst rail     n/a        0.49%
 =======================================  =========  =========
 
 The 2.3 figures come from sign-off's power check on 2.3's released netlist
 with the same window added (``runs/035_power_baseline.rst``). The static drop
 assumes the same TopMetal2 straps as 2.1, 10 um wide and 100 um apart for
-each net. Eight slices at full load draw about 8 x FULL mW from the core supply.
+each net. Eight slices at full load draw about 937 mW from the core supply, against
+1,088 mW for eight 2.3 slices.
 
 What changes for the chip beside the power:
 

@@ -61,6 +61,12 @@ buffer 9.74, taps 6.64, plan table 5.04, sum 3.63, gain 2.40, register file
 1.86, spares 1.45, stream input 1.25, stream output 0.60, and under 0.3 mW
 each for the filter control, ring, crossing and dwell sequencer.
 
+In the idle part the clock tree takes 5.07 mW, the plan table 2.39, the
+register file 1.83, the spares 1.38 (their clock branches and flip-flops),
+the stream input 0.66, the inverse FFT 0.54, the stream output 0.45 and the
+frame buffer 0.31, nearly all of it in registers clocked every cycle while the
+stream is stopped.
+
 Clock gates of 2.3 and their open fraction:
 
 =================================================  =========  =======  ====

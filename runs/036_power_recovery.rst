@@ -1,10 +1,13 @@
 Power recovery of release 2.4
 =============================
 
-Release 2.4 was built three times from the plan of ``035_power_baseline``:
-the baseline with no power change, a trial with the gated RTL, the spare stage
-ahead of stitching and the leaf sizing, and the release layout, which differs
-from the trial only in how the spare outputs are kept reachable. Each layout
+Release 2.4 was built from the plan of ``035_power_baseline``: the baseline
+with no power change, a trial with the gated RTL, the spare stage ahead of
+stitching, the leaf sizing and the sizing stage, and the release layout. The
+first full sign-off run of the trial failed fanout and capacitance on the
+clock outputs of the six ring-clock gates (76 loads on ``u_held_gate``),
+because the clock stage built trees only below the sample clock's gates. The
+release layout gives each ring-clock gate its tree. Each layout
 was built with ``make low-power`` (the trial in scratch folders with the same
 settings), and the power was taken with sign-off's power check in the
 full-load window.
@@ -63,50 +66,67 @@ Timing and area
 ================================  ==================  ==================
 Figure                            Baseline            2.4
 ================================  ==================  ==================
-Setup, func slow, after routing   +0.135 ns           -0.037 ns, +0.054 ns after the ECO
-Setup, func slow, final           +0.135 ns           +0.075 ns
-Hold, slow and fast               +0.124, +0.079 ns   +0.189, +0.101 ns
-Cells placed                      42,555              43,252
-Cell area                         732,778 um2         709,795 um2
+Setup, func slow, after routing   +0.135 ns           +0.083 ns
+Setup, func slow, final           +0.135 ns           +0.110 ns
+Hold, slow and fast               +0.124, +0.079 ns   +0.199, +0.097 ns
+Cells placed                      42,555              43,165
+Cell area                         732,778 um2         708,875 um2
 Start, with spares and ties       n/a                 54.75%
-Cells resized by the sizing       n/a                 540
+Cells resized by the sizing       n/a                 818, and 49 hold buffers
 ================================  ==================  ==================
 
-The timing ECO added no cell for the one setup miss after routing. The sizing
-stage resized 540 cells on paths with more than 0.1 ns of slack and the
-setup slack rose to +0.075 ns, since the resized cells also lighten the
-loads of critical drivers. The clock gates freed the hold multiplexers of 981
-flops, so the gated design is 22,983 um2 smaller than the baseline.
+The trial met +0.054 ns after one ECO round and +0.075 ns after sizing. The
+release layout, whose ring-clock gates have trees of their own, met +0.083 ns
+after routing with no ECO round, and +0.110 ns after the sizing stage resized
+818 cells on paths with more than 0.1 ns of slack and padded 49 hold paths
+that the smaller cells had sped up. The resized cells also lighten the loads
+of critical drivers, so setup rose. The gates freed the hold multiplexers of
+981 flops and the leaf drivers shrank, so the design is 23,903 um2 smaller
+than the baseline with 15,143 um2 of spares in it.
 
 Power
 -----
 
-========================================  =========  =========  =========
-Full load, typical corner                 2.3        Baseline   2.4
-========================================  =========  =========  =========
-Total                                     135.99     144.55     117.06
-Clock network                             27.61      36.76      13.76
-Sequential                                49.93      49.45      44.91
-Combinational                             17.70      17.58      17.62
-SRAM macros                               40.75      40.75      40.76
-Register clock pins (estimate)            16.79      16.53      14.33
-========================================  =========  =========  =========
+=========================================  =========  =========  =========
+Full load, typical corner (mW)             2.3        Baseline   2.4
+=========================================  =========  =========  =========
+Total                                      135.99     144.55     117.14
+Clock network                              27.61      36.76      13.74
+Sequential                                 49.93      49.45      44.94
+Combinational                              17.70      17.58      17.69
+SRAM macros                                40.75      40.75      40.76
+Register clock pins (estimate)             16.79      16.53      14.33
+=========================================  =========  =========  =========
 
-2.4 reads 117.06 mW at full load, 86.1% of 2.3's 135.99 mW, against the
-goal of 90% (122.39 mW). The leaf sizing took 13.9 mW off the clock network
-against 2.3, the gates 5.0 mW of sequential power, and the sizing little:
-combinational power is 0.08 mW below 2.3's. The gates on the plan table's
-masks and staging, the register file, the ring's data and the output skid are
-closed through the whole traffic window, and the dwell, frame and realignment
-gates open in 1.5 to 3.1% of its cycles.
+2.4 reads 117.14 mW at full load, 86.1% of 2.3's 135.99 mW, against the
+goal of 90% (122.39 mW). The trial, whose ring-clock gates still lacked their
+trees, read 117.06 mW. The leaf sizing and the spares as ordinary sinks took
+13.9 mW off the clock network against 2.3, and the gates 5.0 mW of sequential
+power. The sizing stage gave little power: combinational power is within
+0.01 mW of 2.3's, and its share is the setup margin it left (+0.110 ns). The
+gates on the plan table's masks and staging, the register file, the ring's
+data and the output skid are closed through the whole traffic window, and the
+dwell, frame and realignment gates open in 1.5 to 3.1% of its cycles.
+
+==============================  =========  =========
+Other windows (mW)              2.3        2.4
+==============================  =========  =========
+Whole workload run              33.36      23.89
+Idle part                       13.76      6.35
+DAC stream held in mid-traffic  89.52      75.20
+==============================  =========  =========
+
+In the idle part the clock network falls from 5.97 to 3.22 mW and the
+sequential power from 7.07 to 2.43 mW, since the gated registers of the plan
+table and the register file are clocked only for the ring's accesses.
 
 Glitches are not counted by sign-off's power, so the figures leave them out.
-Gating does not change them: the gated registers' outputs change only where
-they changed before.
+Gating does not add any: a gated register's output changes only in the cycles
+where it changed before, and the gate's own output is a clock.
 
 Not checked
 -----------
 
-- The trial and the release layout were built at 6 and 8 threads and gave
-  the same final DEF (``89e6b055...``); other thread counts were not tried.
+- The trial was built at 6 and at 8 threads and gave the same final DEF
+  (``89e6b055...``). The release layout was built at 8 threads only.
 - Sizing down the tree's upper levels with the skew held was not tried.

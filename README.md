@@ -39,31 +39,60 @@ The 2.0 figures come from the release run of 2.0 (`runs/027_release_2_0.rst`,
 a fresh clone of commit 26ba194), the 2.1 figures from the release run of
 2.1 (`runs/031_release_2_1.rst`, a fresh clone of commit ba1c433), and the 2.2
 and 2.3 figures from their release run (`runs/034_release_2_2_2_3.rst`, a
-fresh clone of commit e2dabba), each built with `make signoff`. Release 1.0's
-own figures are in `runs/017_release.rst`.
+fresh clone of commit e2dabba), and the 2.4 figures from its release run
+(`runs/037_release_2_4.rst`, a fresh clone of commit ca09703), each built with
+`make signoff`. Release 1.0's own figures are in `runs/017_release.rst`.
 
-| Target | Specification | 1.1 | 2.0 | 2.1 | 2.2 | 2.3 |
-|---|---|---|---|---|---|---|
-| Sample clock, setup at 1.08 V 125 C, 5% OCV, 0.22 ns uncertainty | 137.5 MHz (7.2727 ns); 2.1: 156.25 MHz (6.4 ns) | +0.504 ns (func), +1.480 ns (shift) | +0.521 ns (func), +2.811 ns (shift) | +0.038 ns (func), +3.486 ns (shift) | +0.046 ns (func), +2.766 ns (shift) | +0.041 ns (func), +2.766 ns (shift) |
-| Hold, 50 ps uncertainty, slow and fast corners | met | +0.201 ns slow, +0.083 ns fast | +0.098 ns slow, +0.076 ns fast | +0.132 ns slow, +0.096 ns fast | +0.142 ns slow, +0.086 ns fast | +0.142 ns slow, +0.086 ns fast |
-| Ring clock, scan shift | 20 MHz, 25 MHz (both 40 ns in shift) | met | met | met | met | met |
-| Port delays: switch 3.3 ns, DAC 2.9 ns, strobe 3.6 ns, ring 20 ns | met against the mean clock arrival | met | met | met | met | met |
-| Sample-clock insertion delay | at most 2.7 ns | 2.328 ns slow, 1.051 ns fast | 2.106 ns slow, 1.017 ns fast | 2.321 ns slow, 1.075 ns fast | 2.415 ns slow, 1.119 ns fast | the same |
-| Sample-clock skew | at most 0.6 ns | 0.498 ns slow, 0.276 ns fast | 0.370 ns slow, 0.247 ns fast, with no repair after routing | 0.428 ns slow, 0.263 ns fast, with no repair, within 0.05 ns of the estimate | 0.440 ns slow, 0.269 ns fast, spare clocks delayed to their regions' median | the same |
-| Outline | rectangle 1.3:1, 54% starting utilization; 2.1: 2.0's die | die 1491.36 x 1156.68 um, core 1471.20 x 1134.00 um (1.297:1), 53.86% | die 1562.88 x 1209.60 um, core 1542.72 x 1186.92 um (1.300:1), 53.97% | 2.0's die, core and pins, 54.12% | 2.1's, 54.96% with the spares and ties | 2.2's |
-| Static IR drop | at most 3% per rail | 0.12% (TopMetal2 straps 100 um apart) | 0.15% (the same straps) | 0.17% VDD, 0.16% VSS (the same straps) | 0.20% (the same straps) | 0.20% |
-| Latency, marker to first sample | fixed, at most 220 cycles | 216 | 216 | 216 | 216 | 216 |
-| Throughput | one sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
-| Bit-exact under random stalls, same switching sample | every run | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL at 6.4 ns, 96 gate-level runs | as 2.1 | 12 runs on the patched RTL at 6.4 ns, 96 gate-level runs |
-| Size | about 33,000 cells | 31,906 synthesized (three taps), 38,985 placed | 34,655 synthesized (four taps), 42,115 placed | 34,975 synthesized (four taps, 6.4 ns), 42,311 placed | 2.1's netlist with 1,027 spares and ties and 137 buffers, 43,475 placed | 43,475 placed, none added, moved or resized |
-| Power on the workload | not specified | 24.8 mW | 28.3 mW | 31.9 mW | 33.4 mW | 33.4 mW |
-| Signals on Metal1 to Metal5 | met | met | met | met | met | met, 23 nets rerouted |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| Target | Specification | 1.1 | 2.0 | 2.1 | 2.2 | 2.3 | 2.4 |
+|---|---|---|---|---|---|---|---|
+| Sample clock, setup at 1.08 V 125 C, 5% OCV, 0.22 ns uncertainty | 137.5 MHz (7.2727 ns); 2.1: 156.25 MHz (6.4 ns) | +0.504 ns (func), +1.480 ns (shift) | +0.521 ns (func), +2.811 ns (shift) | +0.038 ns (func), +3.486 ns (shift) | +0.046 ns (func), +2.766 ns (shift) | +0.041 ns (func), +2.766 ns (shift) | +0.114 ns (func), +0.186 ns (shift, a reset's maximum delay) |
+| Hold, 50 ps uncertainty, slow and fast corners | met | +0.201 ns slow, +0.083 ns fast | +0.098 ns slow, +0.076 ns fast | +0.132 ns slow, +0.096 ns fast | +0.142 ns slow, +0.086 ns fast | +0.142 ns slow, +0.086 ns fast | +0.199 ns slow, +0.097 ns fast |
+| Ring clock, scan shift | 20 MHz, 25 MHz (both 40 ns in shift) | met | met | met | met | met | met |
+| Port delays: switch 3.3 ns, DAC 2.9 ns, strobe 3.6 ns, ring 20 ns | met against the mean clock arrival | met | met | met | met | met | met |
+| Sample-clock insertion delay | at most 2.7 ns | 2.328 ns slow, 1.051 ns fast | 2.106 ns slow, 1.017 ns fast | 2.321 ns slow, 1.075 ns fast | 2.415 ns slow, 1.119 ns fast | the same | 2.137 ns slow, 0.982 ns fast |
+| Sample-clock skew | at most 0.6 ns | 0.498 ns slow, 0.276 ns fast | 0.370 ns slow, 0.247 ns fast, with no repair after routing | 0.428 ns slow, 0.263 ns fast, with no repair, within 0.05 ns of the estimate | 0.440 ns slow, 0.269 ns fast, spare clocks delayed to their regions' median | the same | 0.503 ns slow, 0.258 ns fast, leaf drivers sized to 0.12 ns of slew |
+| Outline | rectangle 1.3:1, 54% starting utilization; 2.1: 2.0's die | die 1491.36 x 1156.68 um, core 1471.20 x 1134.00 um (1.297:1), 53.86% | die 1562.88 x 1209.60 um, core 1542.72 x 1186.92 um (1.300:1), 53.97% | 2.0's die, core and pins, 54.12% | 2.1's, 54.96% with the spares and ties | 2.2's | 2.1's die, core and pins, 54.75% with the spares and ties |
+| Static IR drop | at most 3% per rail | 0.12% (TopMetal2 straps 100 um apart) | 0.15% (the same straps) | 0.17% VDD, 0.16% VSS (the same straps) | 0.20% (the same straps) | 0.20% | 0.49% at full load (the same straps) |
+| Latency, marker to first sample | fixed, at most 220 cycles | 216 | 216 | 216 | 216 | 216 | 216 |
+| Throughput | one sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| Bit-exact under random stalls, same switching sample | every run | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL at 6.4 ns, 96 gate-level runs | as 2.1 | 12 runs on the patched RTL at 6.4 ns, 96 gate-level runs | 12 runs on the gated RTL at 6.4 ns, 96 gate-level runs |
+| Size | about 33,000 cells | 31,906 synthesized (three taps), 38,985 placed | 34,655 synthesized (four taps), 42,115 placed | 34,975 synthesized (four taps, 6.4 ns), 42,311 placed | 2.1's netlist with 1,027 spares and ties and 137 buffers, 43,475 placed | 43,475 placed, none added, moved or resized | 34,685 synthesized (981 flops behind 17 new gates), 43,165 placed with 1,014 spares and ties |
+| Power on the workload | not specified | 24.8 mW | 28.3 mW | 31.9 mW | 33.4 mW | 33.4 mW | 23.9 mW |
+| Power at full load, first to last output sample (typical) | 2.4: at most 90% of 2.3's 135.99 mW, 122.39 mW | n/a | n/a | n/a | n/a | 135.99 mW | 117.14 mW (86.1%) |
+| Signals on Metal1 to Metal5 | met | met | met | met | met | met, 23 nets rerouted | met |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
 
 1.1 was an ECO on the 1.0 layout: 148 cells added, none of 1.0 moved or
 removed, and 362 nets of 1.0 rerouted.
 
 ## Releases
+
+**2.4**, commit ca09703, runs `runs/035_power_baseline.rst`,
+`runs/036_power_recovery.rst` and `runs/037_release_2_4.rst`. 2.3's function
+laid out anew for power in 2.0's die with 2.0's pins, pin order, ports,
+register map and latency, so that it drops into a 2.1 to 2.3 slot. At full
+load, the workload from its first output sample to its last, it draws
+117.14 mW at the typical corner against 2.3's 135.99 mW (86.1%, goal 90%).
+Seventeen clock gates (`derivative/low_power/rtl.patch`) hold 981 rarely
+loaded registers, each gate enabled by its group's own load condition, and
+a lockstep run of every changed unit beside 2.3's shows them equal. The
+clock stage sizes the tree builder's `buf_16` and `inv_16` leaf drivers down
+to a 0.12 ns slew, which took the clock network from 27.6 to 13.7 mW. The
+spare clusters are placed before scan stitching, so their flip-flops are
+ordinary chain members and tree sinks, and one via place is kept free on
+every spare output, so all 2,730 spare pins are reachable in metal alone. A
+sizing stage after routing gives the slack above 0.1 ns to power.
+`signoff/gannet_sfb_low_power.toml` freezes ports, pins, pin order and outline
+against 2.1's final DEF and holds the power goal.
+
+![2.4 routed, gated registers marked](doc/images/gannet_sfb_low_power.png)
+
+The registers below the new gates are marked a colour a unit: the plan
+table's masks and staging (orange) south of the frame buffer, the register
+file (purple) beside them and along the north row, the ring (teal) and the
+crossing (red) under the plan table's SRAM, the output skid (pink) at the east
+edge, the input unit (brown) at the west edge, and the filter control's frame
+registers (green) in the tap bands.
 
 **2.3**, commit e2dabba, runs `runs/033_gain_clip_eco.rst` and
 `runs/034_release_2_2_2_3.rst`. The first metal-only change on 2.2:
@@ -333,6 +362,38 @@ None of these fails a check.
   any 50 um against 75 usable tracks.
 - No chip-level antenna check has been run with the abstracts' antenna areas.
 - The power figures leave out glitches (activity from a zero-delay run).
+- 2.4's sample-clock skew is 0.503 ns at the slow corner, against 0.440 ns in
+  2.3 and the limit of 0.6 ns, because the leaf drivers were sized after the
+  tree builder balanced the tree. Sizing the upper levels as well widened it
+  to 0.97 ns, and the builder's own evening-out of the placed tree changed
+  nothing, so those levels keep the builder's cells
+  (`runs/036_power_recovery.rst`). The band buffers that closed 2.1 stay; no
+  run without them was made.
+- The builder's buffer list and slew aim did not move its choice of `buf_16`
+  and `inv_16` leaf drivers, so the sizing is the flow's own stage, on
+  placement estimates, with the slew aim of 0.12 ns at the slow corner.
+- The 2.4 layout starts detailed routing from guides that overflow two gcell
+  edges by a track each, at the west edge of the stack where an SRAM leaves
+  three vertical tracks (`route_overflow_limit 4` in its settings), and the
+  baseline from guides that overflow one. Both routed with no marker, and the
+  stage now stops on any marker.
+- The sizing stage resized 818 cells and added 49 hold buffers, and its power
+  share is within the noise (combinational power 17.69 against 17.70 mW in
+  2.3). Most of 2.4's recovery is the clock network and the gates.
+- The gated units are shown equal to 2.3's by the twelve bench runs and the
+  gate-level runs, by equivalence of the routed netlist to 2.4's RTL, and by
+  lockstep runs of each changed unit beside 2.3's on random stimulus (three
+  seeds, every new gate opened and closed at least 100 times, two deliberate
+  faults caught). The lockstep runs hold `scan_en` and `test_mode` low, drive
+  no protocol but the ring's, and do not reach counter wrap or saturation.
+  Only the output skid of the stream output was proved equal to 2.3's by
+  induction, in a scratch run that is not part of the build. The crossing
+  proofs run on 2.4's gated crossing in the functional mode only.
+- The ten counters of the register file share one gate, so every counter is
+  clocked when any of them counts or is cleared.
+- 2.4's own power figures in the idle part and the whole run are not targets;
+  the stalled view is the traffic window of the `ring_stall` run, which holds
+  `out_ready` low while ring reads repeat, not a stall of fixed length.
 
 ## Using the repository
 
@@ -342,7 +403,7 @@ The test command that CI runs is
 
 It checks the locked limits, the model and its cases, runs the testbench,
 coverage and the mutants through the sign-off command for 1.0, 1.1 and 2.0,
-and the testbench at 6.4 ns for 2.1 and 2.3, runs the 1.0 layout flow through scan
+and the testbench at 6.4 ns for 2.1, 2.3 and 2.4, runs the 1.0 layout flow through scan
 stitching with the floorplan and scan check, proves the stitched netlist equal
 to the RTL, and runs the sign-off command's early checks on the stitched
 layout. On a fresh clone of commit f43d9a8, with an empty HOME, `.ci/run`
@@ -371,16 +432,21 @@ took about nine minutes (552 s) on this machine's 15 cores.
 | `make spares-picture`, `make spares-stage-STAGE` | the picture of 2.2's clusters, and one stage or target of the flow in the 2.2 build |
 | `make gain-clip` | 2.3: the patched sources, their synthesis, the metal-only change on 2.2's database and the final GDS in `build/gannet_sfb_gain_clip` |
 | `make gain-clip-function`, `make gain-clip-unit`, `make gain-clip-paths`, `make gain-clip-gds-compare`, `make gain-clip-picture` | the 2.3 sign-off groups that need only the sources, the unit bench of the new count, the slack through the changed nets, the GDS comparison with 2.2 and the picture of the changed nets |
-| `make handoff-check` | every hand-off view of the six releases read back, after a full sign-off run |
-| `make own-checks`, `make saturated-own-checks`, `make four-taps-own-checks`, `make four-taps-156-own-checks`, `make spares-own-checks`, `make gain-clip-own-checks` | the own checks of each release's routed block |
-| `make release-checksums`, `make four-taps-checksum`, `make four-taps-156-checksum`, `make spares-checksum`, `make gain-clip-checksum` | the rebuilt final DEFs of 1.0 and 1.1, 2.0, 2.1, 2.2 and 2.3 against their released checksums |
-| `make signoff` | the whole flow, the hand-off views, the full sign-off run and the own checks, for 1.0 and then 1.1, for 2.0, for 2.1 after 2.0's layout, for 2.2 after 2.1's and for 2.3 after 2.2's, and `make verify-units` (`make -j3` runs three at a time, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make low-power` | 2.4: the gated sources, their synthesis, the layout with the spare stage before stitching and the sizing stage, and the final GDS in `build/gannet_sfb_low_power`, after 2.0's layout |
+| `make low-power-baseline` | 2.3's sources laid out with 2.1's settings in `build/gannet_sfb_low_power_baseline`, the baseline of 2.4's timing, area and power |
+| `make gain-clip-power`, `make low-power-power` | sign-off's power check of 2.3 and of 2.4 at full load, over the whole run, in the idle part and with the DAC stream held, each in its own output folder |
+| `make low-power-function`, `make low-power-lockstep`, `make low-power-proofs`, `make low-power-spare-access`, `make spares-spare-access-known-bad`, `make low-power-picture` | the 2.4 sign-off groups that need only the sources, the lockstep runs of the gated units against 2.3's with their deliberate faults, the crossing proofs on 2.4's crossing, the spare pin access check on 2.4 and on 2.2 (where it must fail), and the picture of the gated registers |
+| `make handoff-check` | every hand-off view of the seven releases read back, after a full sign-off run |
+| `make own-checks`, `make saturated-own-checks`, `make four-taps-own-checks`, `make four-taps-156-own-checks`, `make spares-own-checks`, `make gain-clip-own-checks`, `make low-power-own-checks` | the own checks of each release's routed block |
+| `make release-checksums`, `make four-taps-checksum`, `make four-taps-156-checksum`, `make spares-checksum`, `make gain-clip-checksum`, `make low-power-checksum` | the rebuilt final DEFs of 1.0 and 1.1, 2.0, 2.1, 2.2, 2.3 and 2.4 against their released checksums |
+| `make signoff` | the whole flow, the hand-off views, the full sign-off run and the own checks, for 1.0 and then 1.1, for 2.0, for 2.1 after 2.0's layout, for 2.2 after 2.1's, for 2.3 after 2.2's and for 2.4 after 2.0's, and `make verify-units` (`make -j3` runs three at a time, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 `build/` is where every result goes. It may be a link to a folder elsewhere.
 The 1.1 build lives in `build/gannet_sfb_saturated`, the 2.0 build in
 `build/gannet_sfb_four_taps`, the 2.1 build in
 `build/gannet_sfb_four_taps_156`, the 2.2 build in `build/gannet_sfb_spares`
-and the 2.3 build in `build/gannet_sfb_gain_clip`. Call their layout steps through the targets
+the 2.3 build in `build/gannet_sfb_gain_clip` and the 2.4 build in
+`build/gannet_sfb_low_power`. Call their layout steps through the targets
 above, which pass them their own RTL, settings and starts.
 
 ## Documents
@@ -395,7 +461,9 @@ above, which pass them their own RTL, settings and starts.
 - `derivative/four_taps_156/`: the design file, layout settings, make include and DEF checksum of release 2.1.
 - `eco/spares/`: the spare plan's settings, make include and DEF checksum of release 2.2.
 - `eco/gain_clip/`: the patches, design file, connections, unit bench, make include and DEF checksum of release 2.3.
-- `verification/`: the plan switch bench, the crossing's property checks and the bench with `ring_clk` off 50 ns.
+- `derivative/low_power/`: the gating patch, design files, layout settings of 2.4 and its baseline, make include and DEF checksum of release 2.4.
+- `signoff/power/`: the power views of 2.3, the 2.4 baseline and 2.4, each a configuration with its window.
+- `verification/`: the plan switch bench, the crossing's property checks, the bench with `ring_clk` off 50 ns, and the lockstep generator and its deliberate faults.
 - `tools/README.rst`: the installed tools that the flow names, their versions and which step each runs.
 
 ## Tools you need
