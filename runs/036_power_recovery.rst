@@ -130,3 +130,15 @@ Not checked
 - The trial was built at 6 and at 8 threads and gave the same final DEF
   (``89e6b055...``). The release layout was built at 8 threads only.
 - Sizing down the tree's upper levels with the skew held was not tried.
+- The mouth buffers keep 2.1's ``buf_8``. Sized before the trees above them
+  were built, the tree builder stopped on ``clock_band_15_net`` with CTS-0900
+  (the tree does not reach its root), so the mouth sizing was taken out. No
+  balancing buffer of the tree was removed by hand.
+- A leaf cluster span (``-sink_clustering_max_diameter 60`` with the smaller
+  cell list) raised the clock estimate to 15.6 mW, so the builder's own
+  clustering of eight sinks stays.
+- The gated units are shown equal to 2.3's by the bench and gate-level runs,
+  by the lockstep runs, and for the stream output's skid by induction in a
+  scratch run. Equivalence of 2.4's RTL to 2.3's was not attempted, because
+  the gated registers take another clock; the routed netlist is proved equal
+  to 2.4's own RTL.

@@ -369,6 +369,13 @@ None of these fails a check.
   nothing, so those levels keep the builder's cells
   (`runs/036_power_recovery.rst`). The band buffers that closed 2.1 stay; no
   run without them was made.
+- 2.4's mouth buffers keep 2.1's `buf_8`, whatever they drive. Sizing them
+  to their regions' trees before the trees above were built stopped the tree
+  builder ("the tree does not reach its root"), and sizing them after the
+  tree shifts their regions' arrival as the upper levels did, so that was
+  left. The 18 mouth buffers drew 0.77 mW at full load in 2.3. The tree
+  builder's own balancing buffers were kept as built, and no delay cell was
+  taken out of the tree by hand.
 - The builder's buffer list and slew aim did not move its choice of `buf_16`
   and `inv_16` leaf drivers, so the sizing is the flow's own stage, on
   placement estimates, with the slew aim of 0.12 ns at the slow corner.
