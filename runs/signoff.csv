@@ -75,6 +75,25 @@ gannet_sfb_gain_clip,setup_slack_ns,0.041215
 gannet_sfb_gain_clip,synth_cells,34990
 gannet_sfb_gain_clip,timed_endpoints,24656
 gannet_sfb_gain_clip,wire_length_um,1.9177e+06
+gannet_sfb_low_power,bench_cycles,13200
+gannet_sfb_low_power,bench_first_delivery_ns,67142.4
+gannet_sfb_low_power,bench_last_delivery_ns,82560
+gannet_sfb_low_power,bench_latency_cycles,216
+gannet_sfb_low_power,bench_output_samples_per_cycle,1
+gannet_sfb_low_power,bench_switch_sample_index,640
+gannet_sfb_low_power,cell_area_um2,708875
+gannet_sfb_low_power,core_area_um2,1.83109e+06
+gannet_sfb_low_power,die_area_um2,1.89046e+06
+gannet_sfb_low_power,excepted_endpoints,2803
+gannet_sfb_low_power,exceptions,13
+gannet_sfb_low_power,hold_slack_ns,0.096941
+gannet_sfb_low_power,max_delays_ns,13.6727
+gannet_sfb_low_power,period_ns,6.4
+gannet_sfb_low_power,power_mw,117.136
+gannet_sfb_low_power,setup_slack_ns,0.11387
+gannet_sfb_low_power,synth_cells,34678
+gannet_sfb_low_power,timed_endpoints,24684
+gannet_sfb_low_power,wire_length_um,1.92504e+06
 gannet_sfb_saturated,bench_cycles,11972
 gannet_sfb_saturated,bench_first_delivery_ns,67360.5
 gannet_sfb_saturated,bench_last_delivery_ns,84878.8

@@ -413,8 +413,9 @@ coverage and the mutants through the sign-off command for 1.0, 1.1 and 2.0,
 and the testbench at 6.4 ns for 2.1, 2.3 and 2.4, runs the 1.0 layout flow through scan
 stitching with the floorplan and scan check, proves the stitched netlist equal
 to the RTL, and runs the sign-off command's early checks on the stitched
-layout. On a fresh clone of commit f43d9a8, with an empty HOME, `.ci/run`
-took about nine minutes (552 s) on this machine's 15 cores.
+layout. On a fresh clone of commit edb7280, with an empty HOME, `.ci/run`
+took about eleven minutes (661 s) on this machine's 15 cores, beside a release
+run's hand-off read-back.
 
 | Target | What it does |
 |---|---|
