@@ -58,4 +58,5 @@ Run                                    Stage reached    WNS (ns)   TNS      Hold
 ``035_power_baseline``, baseline       2.4 13_final     +0.135     0        +0.124, +0.079   1         0        732,778 (64.15%)
 ``036_power_recovery``, trial          2.4 13_final     +0.075     0        +0.189, +0.101   1         0        709,795 (62.90%)
 ``036_power_recovery``, released       2.4 13_final     +0.110     0        +0.199, +0.097   2         0        708,875 (62.85%)
+``037_release_2_4``, clean clone       2.4 sign-off     +0.114     0        +0.199, +0.097   0         0        708,875 (62.85%)
 =====================================  ===============  =========  =======  ===============  ========  =======  ======================

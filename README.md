@@ -343,8 +343,9 @@ None of these fails a check.
 - Each mode's hand-off SDC counts its port budgets from one register for both
   corners, so its port slacks differ from sign-off's at the fast corner, by
   up to 2.7 ps (2.19%) in 1.0, 3.3 ps (2.66%) in 1.1 and 1.5 ps (1.08%) in 2.0.
-  In 2.1 they are within 0.9 ps (0.34%), and in 2.2 and 2.3 within 2.6 ps
-  (2.32%). With sign-off's registers named they are equal.
+  In 2.1 they are within 0.9 ps (0.34%), in 2.2 and 2.3 within 2.6 ps
+  (2.32%), and in 2.4 within 5.7 ps (3.52%). With sign-off's registers named
+  they are equal.
 - The hand-off arc comparison takes arcs within 5 ps as agreeing, since
   2.1's setup arcs near zero differ by a few percent on 2 to 4 ps.
 - The flow's functional setup slack at the fast corner in 1.x reads about
