@@ -458,6 +458,70 @@ Findings on the power recovery
      - The baseline run of 2.3 in the window (``035_power_baseline``), and
        2.4's sign-off power and record
 
+Findings on the 32-dwell plan
+-----------------------------
+
+The plan's section on the 32-dwell derivative (release 3.0) was reviewed once,
+before any work on it, by reviewers who had the requirements, the whole plan,
+the released interface, the plan-table RTL and the 2.4 figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-D1
+     - Dwells 16 to 31 reached through bits that 2.4 ignores misroute a 2.x
+       host's packets. 2.4 ignores commit address bits 7:4 and plan-write
+       data bits 63:56, so a 2.x host may commit dwell 2 as address 0x12
+       (3.0 would commit dwell 18, refuse it for an empty mask and mute
+       dwell 2 at its switch), or write back a word it read with its check
+       bits in 63:56 (the write would land in dwell *d* + 16). A 2.x slice on
+       the same ring would carry out a bank-1 packet on dwell *d* - 16.
+       ``STATUS`` bit 4 is the ramp step's low bit.
+     - high
+     - Every 2.4 command, register, field and ignored bit behaves as on 2.4.
+       Dwells 16 to 31 are reached only through new command codes (0x6 to
+       0x8), ``last_dwell``'s fifth bit and the upper ready bits only
+       through new register addresses (0x07, 0x08), all refused by 2.x
+       slices. The fifth dwell bit of ``STATUS`` is bit 9.
+     - 2.4's twelve bench runs on 3.0's RTL, cases of a 2.x host setting the
+       ignored bits on both RTLs, and 3.0's commands sent to 2.4's RTL and
+       refused (``make dwell32-compatibility``)
+   * - DR-D2
+     - Bank 1 has no place in the outline as 2.4's floorplan stands. The
+       north row holds the frame buffer, a channel and bank 0, west of the
+       stack there are about 723 um for a 784 um macro, and in the east
+       column bank 1 shrinks the two-slice tap bands from 242 um to about
+       206 um, where 2.0's stack was already filled to the placer's density
+       (DR-S4). A core tall enough to keep 242 um bands would start near 48%.
+     - high
+     - Bank 1 sits mirrored under bank 0, both banks' pins facing one strip
+       with both captures, the bank select and the decoder. The band heights
+       are derived again for that column and shown by placement to hold the
+       tap slices before the outline is derived at 54%, and the outline is
+       never grown to make room.
+     - 3.0's floorplan record (bank 1's site, band heights and their placed
+       density, start utilization) and the first placement's timing and
+       congestion
+   * - DR-D3
+     - The requirements name one 256x64 plan table of 16 dwells and seven
+       macros, so a 3.0 specification that departs from them silently reads
+       as a missed requirement.
+     - medium
+     - 3.0's specification states its plan table, macro count and register
+       additions as its own, beside the requirements' text, and every other
+       requirement holds for 3.0 unchanged.
+     - The specification's section on the 32-dwell plan and this row
+
+Noted without a fault: the 512x64 macro gives its read data 6.42 ns after the
+clock at the slow corner, so it cannot be read in one 6.4 ns cycle. The two
+256x64 banks keep 2.4's read schedule, capture timing and latency.
+
 Figures found within budget
 ---------------------------
 

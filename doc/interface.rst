@@ -427,3 +427,72 @@ Scan chains 0 to 7 are on ``clk`` and chain 8 on ``ring_clk``. With
 ``scan_en`` high the chains shift, and every clock gate is open. With
 ``test_mode`` high both internal resets follow their ports directly, without
 the synchronizers.
+
+32-dwell plan (release 3.0)
+---------------------------
+
+Release 3.0 holds 32 dwells in two plan-table banks: dwells 0 to 15 in bank 0
+and dwells 16 to 31 in bank 1, each bank laid out as the 2.x plan table (word
+*w* of dwell *d* at bank address 16 (*d* mod 16) + *w*). Both banks use the
+word format, SEC-DED code, injection mask and counters above. The ports, the
+packet, the status nibble and every command, register, field and ignored bit
+of 2.4 behave exactly as in 2.4, whatever a 2.x host sends in the bits that
+2.4 ignores. A 2.x host therefore sees a 16-dwell slice: its plan write, plan
+read and commit reach bank 0 only, ``CONTROL`` sets a plan of at most 16
+dwells, and after ``rst_n`` the plan wraps after dwell 15. Dwells 16 to 31
+are reached only through the commands and registers below, which every 2.x
+slice refuses, so a packet meant for a 3.0 slice never acts on a 2.x slice.
+
+=========  =====================  ============================================
+Command    Name                   Action
+=========  =====================  ============================================
+0x6        plan write, bank 1     data 55:0 to bank-1 word at the address
+                                  (dwell 16 + address bits 7:4, word address
+                                  bits 3:0), encoded on the ring side and
+                                  XORed with the injection mask
+0x7        plan read, bank 1      response data 63:0 is the stored bank-1 word
+0x8        commit, bank 1         dwell 16 + address bits 3:0
+0x9 to     refused
+0xF
+=========  =====================  ============================================
+
+Commands 0x6 to 0x8 follow the rules of commands 0x3 to 0x5 in every other
+respect. A commit to bank 1 ignores address bits 7:4, as a commit does.
+
+=========  ====================  ====  ====================================================
+Address    Name                  Type  Fields in release 3.0
+=========  ====================  ====  ====================================================
+0x00       ``IDENT``             RO    31:16 0x5FB1, 8 plan of 32 dwells (1), 7:0 ``TAPS``,
+                                       so 0x5FB10104
+0x01       ``CONTROL``           RW    3:0 ``last_dwell`` bits 3:0. A write sets
+                                       ``last_dwell`` to data 3:0 with bit 4 cleared.
+0x02       ``STATUS``            RO    as in 2.4, and 9 bit 4 of the dwell of the frame being
+                                       written
+0x03       ``READY``             RO    15:0 ready bits of dwells 0 to 15
+0x07       ``LAST_DWELL``        RW    4:0 ``last_dwell`` (reset 15)
+0x08       ``READY_HIGH``        RO    15:0 ready bits of dwells 16 to 31
+=========  ====================  ====  ====================================================
+
+A write to ``READY_HIGH`` is refused, as a write to ``READY`` is. The other
+registers are those of 2.4. A 2.x slice refuses commands 0x6 to 0x8 and
+addresses 0x07 and 0x08, and reads 0 in ``IDENT`` bit 8 and ``STATUS`` bit 9.
+
+The dwell in progress, the refused write and commit, the unready switch and
+the wrap after ``last_dwell`` are 2.4's rules over five-bit dwells. A switch
+goes from dwell *d* to *d* + 1, or to 0 when *d* is ``last_dwell`` or above,
+so lowering ``last_dwell`` below the current dwell sends the next switch to
+dwell 0. With ``last_dwell`` at 31, dwell 31 is followed by dwell 0. A ramp
+whose old and new dwells lie in different banks reads each word from its own
+bank, at the times given in `Plan table`_.
+
+A pipeline read enables only the bank of its dwell, and a ring request enables
+only the bank of its command. The pipeline is served first whatever the banks:
+a ring request waits for a cycle in which no pipeline read is made in either
+bank, as in 2.4, so a ring request takes the same cycles in either bank. A
+ring read of either bank while a pipeline read waits for its capture is
+answered from a holding register, as in 2.4.
+
+A 3.0 slice and 2.x slices can share a ring and a payload: the latency stays
+216 cycles and the throughput one sample per cycle, so all switch on the same
+output sample. A host finds 3.0 slices by ``IDENT`` bit 8 and sends them
+commands 0x6 to 0x8 and addresses 0x07 and 0x08 only.
