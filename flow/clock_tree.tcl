@@ -86,24 +86,38 @@ foreach iterm [loads_of [[$block findBTerm ring_clk] getNet]] {
 }
 if {[llength $ring_gated_nets]} { puts "clock: trees below [llength $ring_gated_nets] ring clock gates" }
 
-# Regions of the delay-line stack that a tree wire can enter only from its ends: each tap band, and the output
-# region above the stack
+# Regions of the delay-line stack that a tree wire can enter only from its ends: each tap band, the output
+# region above the stack and, with two plan-table banks, the strip between the banks. Each region is its low and
+# high edge and the place of the buffer at its west mouth.
 proc stack_regions {} {
     set lines {}
+    set banks {}
     foreach inst [$::block getInsts] {
-        if {[string match g_line* [$inst getName]] && [[$inst getMaster] isBlock]} { lappend lines [$inst getBBox] }
+        if {![[$inst getMaster] isBlock]} continue
+        if {[string match g_line* [$inst getName]]} { lappend lines [$inst getBBox] }
+        if {[string match u_plan_table.* [$inst getName]]} { lappend banks [$inst getBBox] }
     }
-    set lines [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $lines]
+    set by_height {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}}
+    set lines [lsort -command $by_height $lines]
+    set banks [lsort -command $by_height $banks]
+    set stack_x [expr {[[lindex $lines 0] xMin] - [um_dbu $::halo_um]}]
+    set mouth_x [expr {$stack_x - [um_dbu 5.0] - [[$::db findMaster $::clock_band_buffer] getWidth]}]
     set regions {}
     for {set index 0} {$index + 1 < [llength $lines]} {incr index} {
         set low [[lindex $lines $index] yMax]
         set high [[lindex $lines [expr {$index + 1}]] yMin]
-        if {$high - $low > 10 * [um_dbu $::halo_um]} { lappend regions [list $low $high] }
+        if {$high - $low > 10 * [um_dbu $::halo_um]} { lappend regions [list $low $high $mouth_x [expr {($low + $high) / 2}]] }
     }
     set top [[lindex $lines end] yMax]
-    set plan [[$::block findInst u_plan_table.u_ram.u_macro] getBBox]
-    lappend regions [list $top [$plan yMin]]
-    return [list [expr {[[lindex $lines 0] xMin] - [um_dbu $::halo_um]}] $regions]
+    set lowest_bank [lindex $banks 0]
+    lappend regions [list $top [$lowest_bank yMin] $mouth_x [expr {$top + [um_dbu 20.0]}]]
+    if {[llength $banks] == 2} {
+        set low [$lowest_bank yMax]
+        set high [[lindex $banks 1] yMin]
+        set strip_x [expr {[$lowest_bank xMin] - [um_dbu $::halo_um] - [um_dbu 5.0] - [[$::db findMaster $::clock_band_buffer] getWidth]}]
+        lappend regions [list $low $high $strip_x [expr {($low + $high) / 2}]]
+    }
+    return [list $stack_x $regions]
 }
 proc um_dbu {value} { expr {round($value * $::dbu)} }
 
@@ -132,7 +146,7 @@ proc split_by_region {net stack_x regions} {
     set new_nets {}
     dict for {index iterms} $groups {
         if {$index < 0} continue
-        lassign [lindex $regions $index] low high
+        lassign [lindex $regions $index] low high x y
         set name clock_band_[llength $::band_buffers]
         set buffer [odb::dbInst_create $::block [$::db findMaster $::clock_band_buffer] $name]
         [$buffer findITerm A] connect $net
@@ -143,8 +157,6 @@ proc split_by_region {net stack_x regions} {
             $iterm disconnect
             $iterm connect $band_net
         }
-        set x [expr {$stack_x - [um_dbu 5.0] - [[$buffer getMaster] getWidth]}]
-        set y [expr {$index == [llength $regions] - 1 ? $low + [um_dbu 20.0] : ($low + $high) / 2}]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         lappend ::band_buffers $buffer

@@ -21,14 +21,21 @@ proc macros_of {master pattern} {
 }
 set frame_buffer [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist *u_frame_buffer*]
 set plan_table [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist *u_plan_table*]
+set plan_banks [llength $plan_table]
+if {$plan_banks == 2} {
+    set plan_high [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist *u_plan_table*u_bank1*]
+    set plan_low [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist *u_plan_table*u_bank0*]
+    if {[llength $plan_high] != 1 || [llength $plan_low] != 1} { error "macros: plan banks not found as u_bank0 and u_bank1" }
+    set plan_table [list $plan_low $plan_high]
+}
 set lines {}
 foreach inst [macros_of RM_IHPSG13_1P_64x64_c2_bm_bist *u_delay_line*] {
     regexp {g_line\\?\[(\d+)\\?\]} [$inst getName] -> index
     lappend lines [list $index $inst]
 }
 set lines [lmap pair [lsort -integer -index 0 $lines] { lindex $pair 1 }]
-if {[llength $frame_buffer] != 1 || [llength $plan_table] != 1 || [llength $lines] < 4} {
-    error "macros: expected one frame buffer, one plan table and TAPS+1 delay lines"
+if {[llength $frame_buffer] != 1 || $plan_banks ni {1 2} || [llength $lines] < 4} {
+    error "macros: expected one frame buffer, one or two plan-table banks and TAPS+1 delay lines"
 }
 
 # Snap to the rows and sites, down or up
@@ -61,24 +68,37 @@ put $frame_buffer $fb_x $fb_y R0
 # Plan table in the north row, or at the top of the delay-line column where the core is narrow
 set core_width_um [expr {double($core_x1 - $core_x0) / $dbu}]
 set stack_x [snap_x [expr {$core_x1 - [um $stack_end_corridor_um] - [width_of [lindex $lines 0]]}]]
+set plan_top [lindex $plan_table 0]
 if {$core_width_um >= $plan_row_min_core_um} {
-    set plan_x [snap_x [expr {$core_x1 - [width_of $plan_table]}]]
-    set plan_y [snap_y [expr {$core_y1 - [height_of $plan_table]}]]
+    set plan_x [snap_x [expr {$core_x1 - [um $plan_east_corridor_um] - [width_of $plan_top]}]]
+    set plan_y [snap_y [expr {$core_y1 - [height_of $plan_top]}]]
     set plan_place north_row
 } else {
     set plan_x $stack_x
-    set plan_y [snap_y [expr {$fb_y - [um $plan_row_channel_um] - [um $halo_um] - [height_of $plan_table]}]]
+    set plan_y [snap_y [expr {$fb_y - [um $plan_row_channel_um] - [um $halo_um] - [height_of $plan_top]}]]
     set plan_place column
 }
-put $plan_table $plan_x $plan_y R0
+put $plan_top $plan_x $plan_y R0
 puts "macros: plan table in the $plan_place, core $core_width_um um wide"
+
+# Second bank mirrored under the first, pins facing up, so that both banks' pins face one strip between them that
+# holds their captures, the bank select and the decoder
+set plan_floor $plan_y
+if {$plan_banks == 2} {
+    if {$plan_place ne "north_row"} { error "macros: two plan-table banks need the north row" }
+    set plan_high [lindex $plan_table 1]
+    set plan_floor [snap_y [expr {$plan_y - [um $plan_bank_gap_um] - [height_of $plan_high]}]]
+    put $plan_high $plan_x $plan_floor MX
+    puts [format "macros: plan banks %.2f um apart, pins facing each other" \
+        [expr {double($plan_y - $plan_floor - [height_of $plan_high]) / $dbu}]]
+}
 
 # Delay lines from the south edge in pairs, R0 above MX around a shared band of tap slices
 set count [llength $lines]
 set bands [expr {($count + 1) / 2}]
 set backs [expr {($count - 1) / 2}]
 set line_height [height_of [lindex $lines 0]]
-set stack_top [expr {$plan_y - [um $halo_um] - [um $output_region_um]}]
+set stack_top [expr {$plan_floor - [um $halo_um] - [um $output_region_um]}]
 set band [expr {($stack_top - $core_y0 - $count * $line_height - $backs * [um $back_to_back_um]) / $bands}]
 if {$band < 10 * $row_height} { error "macros: the tap bands are only [expr {double($band) / $dbu}] um high" }
 
@@ -125,7 +145,7 @@ for {set index 0} {$index < $count} {incr index} {
         set y [expr {$y + $line_height + [um $back_to_back_um]}]
     }
 }
-set output_region [expr {double($plan_y - [um $halo_um] - [[[lindex $lines end] getBBox] yMax]) / $dbu}]
+set output_region [expr {double($plan_floor - [um $halo_um] - [[[lindex $lines end] getBBox] yMax]) / $dbu}]
 puts [format "macros: output region %.2f um high" $output_region]
 puts "macros: tap bands [lmap height $band_heights { format %.2f [expr {double($height) / $dbu}] }] um high"
 
@@ -149,7 +169,7 @@ foreach inst [concat $frame_buffer $plan_table $lines] {
 # east corridor and the channel under the frame buffer, so logic placed there overflowed both at global routing.
 if {$plan_place eq "column"} {
     set pocket_x0 [expr {[[$frame_buffer getBBox] xMax] + [um $halo_um]}]
-    set pocket_y0 [expr {[[$plan_table getBBox] yMax] + [um $halo_um]}]
+    set pocket_y0 [expr {[[[lindex $plan_table 0] getBBox] yMax] + [um $halo_um]}]
     odb::dbBlockage_create $block $pocket_x0 $pocket_y0 $core_x1 $core_y1
     puts [format "macros: pocket %.2f x %.2f um kept free of cells" \
         [expr {double($core_x1 - $pocket_x0) / $dbu}] [expr {double($core_y1 - $pocket_y0) / $dbu}]]
@@ -160,7 +180,7 @@ if {$plan_place eq "column"} {
 # buffers in; filled with logic, the corridor overflowed at global routing.
 set corridor_x1 [expr {$stack_x - [um $halo_um]}]
 set corridor_x0 [expr {$corridor_x1 - [um $west_corridor_um]}]
-set corridor_y1 [expr {min($core_y1, [[$plan_table getBBox] yMax] + [um $halo_um])}]
+set corridor_y1 [expr {min($core_y1, [[[lindex $plan_table 0] getBBox] yMax] + [um $halo_um])}]
 set corridor [odb::dbBlockage_create $block $corridor_x0 $core_y0 $corridor_x1 $corridor_y1]
 $corridor setSoft
 puts [format "macros: corridor %.2f um wide west of the delay lines" [expr {double($corridor_x1 - $corridor_x0) / $dbu}]]

@@ -38,14 +38,46 @@ if {$pins_from_def ne ""} {
     close $channel
     set pins_section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
     set units [expr {double([lindex [regexp -inline {UNITS DISTANCE MICRONS (\d+)} $text] 1])}]
+
+    # Move each edge's pins with the macros that they line up with, where the outline differs from the released
+    # one: the switch stream stays under the frame buffer, the DAC stream level with the output region, and the
+    # south edge keeps its distances from the south-west corner
+    set shift_west 0.0
+    set shift_east 0.0
+    if {$pins_follow_macros} {
+        set released_plan_floor ""
+        foreach {entry component master x y} [regexp -all -inline -- {- (\S+) (RM_IHPSG13_\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $text] {
+            if {$master eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} { set released_frame_buffer [expr {$y / $units}] }
+            if {$master eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} { set released_plan_floor [expr {$y / $units}] }
+        }
+        set plan_floor inf
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} continue
+            set plan_floor [expr {min($plan_floor, [um [[$inst getBBox] yMin]])}]
+        }
+        set shift_west [expr {[um [$frame_buffer yMin]] - $released_frame_buffer}]
+        set shift_east [expr {$plan_floor - $released_plan_floor}]
+        puts [format "pins: west edge moved %.2f um, east edge %.2f um, with the macros" $shift_west $shift_east]
+    }
+    set die_width [um [[$block getDieArea] xMax]]
     set placed 0
     foreach {entry name layer x0 y0 x1 y1 x y orient} [regexp -all -inline -- \
             {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;} \
             $pins_section] {
         if {$orient ne "N"} { error "pins: $name is placed $orient in $pins_from_def" }
         if {[$block findBTerm $name] eq "NULL"} { error "pins: $name of $pins_from_def is no port of the design" }
+        set pin_x [expr {($x + ($x0 + $x1) / 2.0) / $units}]
+        set pin_y [expr {($y + ($y0 + $y1) / 2.0) / $units}]
+        if {$pins_follow_macros} {
+            if {$pin_x < 1.0} {
+                set pin_y [expr {$pin_y + $shift_west}]
+            } elseif {$pin_y > 1.0} {
+                set pin_x [expr {$die_width - ($x1 - $x0) / 2.0 / $units}]
+                set pin_y [expr {$pin_y + $shift_east}]
+            }
+        }
         place_pin -pin_name $name -layer $layer \
-            -location [list [expr {($x + ($x0 + $x1) / 2.0) / $units}] [expr {($y + ($y0 + $y1) / 2.0) / $units}]] \
+            -location [list $pin_x $pin_y] \
             -pin_size [list [expr {($x1 - $x0) / $units}] [expr {($y1 - $y0) / $units}]]
         incr placed
     }

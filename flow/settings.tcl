@@ -42,6 +42,10 @@ set back_to_back_um 7.56
 set output_region_um 110.0
 set plan_row_min_core_um 1510.0
 set plan_row_channel_um 40.0
+# Space between two plan-table banks, mirrored one under the other in the north row, for their captures
+set plan_bank_gap_um 45.0
+# Space between the plan table and the east edge of the core, in the north row
+set plan_east_corridor_um 0.0
 set gcell_um 7.2
 
 # Keep the placer out of the corridor at the east end of the stack (1 for a soft blockage there)
@@ -60,6 +64,9 @@ set pair_sum_span_um 240.0
 set pins_from_def ""
 set pins_from_def_sha256 ""
 set pin_corner_span_um 300.0
+# Move the released pins of each edge with the macros that they line up with, for an outline other than the
+# released one (1), or keep them where they are (0)
+set pins_follow_macros 0
 
 # Power grid
 set strap_layer TopMetal1

@@ -50,12 +50,13 @@ verdict frozen_core [expr {$core_box eq $want_core}] \
 
 # Macros by the plan
 set lines {}
+set plan_banks {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![[$inst getMaster] isBlock]} continue
     switch -glob $master {
         RM_IHPSG13_2P_256x32* { set frame_buffer $inst }
-        RM_IHPSG13_1P_256x64* { set plan_table $inst }
+        RM_IHPSG13_1P_256x64* { lappend plan_banks $inst }
         RM_IHPSG13_1P_64x64* {
             regexp {g_line\\?\[(\d+)\\?\]} [$inst getName] -> index
             lappend lines [list $index $inst]
@@ -66,6 +67,8 @@ set lines [lmap pair [lsort -integer -index 0 $lines] { lindex $pair 1 }]
 set fb [$frame_buffer getBBox]
 verdict frame_buffer [expr {[$frame_buffer getOrient] eq "R0" && [$fb xMin] == [$core xMin] && [$core yMax] - [$fb yMax] < $row_height}] \
     "[$frame_buffer getOrient] at [um [$fb xMin]] [um [$fb yMin]], north-west corner, pins south"
+set plan_banks [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $plan_banks]
+set plan_table [lindex $plan_banks 0]
 set pt [$plan_table getBBox]
 set first_line [[lindex $lines 0] getBBox]
 if {[$core dx] >= $plan_row_min_core_um * $dbu} {
@@ -76,6 +79,15 @@ if {[$core dx] >= $plan_row_min_core_um * $dbu} {
     set place "top of the delay-line column, below the frame buffer"
 }
 verdict plan_table [expr {$ok && [$plan_table getOrient] eq "R0"}] "[$plan_table getOrient] at [um [$pt xMin]] [um [$pt yMin]], $place"
+if {[llength $plan_banks] == 2} {
+    set bank [lindex $plan_banks 1]
+    set bb [$bank getBBox]
+    set ok [expr {[$bank getOrient] eq "MX" && [$bb xMin] == [$pt xMin] && [$bb yMax] < [$pt yMin]}]
+    verdict plan_bank_1 $ok "[$bank getOrient] at [um [$bb xMin]] [um [$bb yMin]], under bank 0, pins facing it"
+} elseif {[llength $plan_banks] != 1} {
+    verdict plan_banks 0 "[llength $plan_banks] plan-table macros"
+}
+set plan_table $plan_banks
 set ok [expr {[$first_line yMin] == [$core yMin]}]
 set previous ""
 set index 0
