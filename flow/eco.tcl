@@ -7,6 +7,24 @@ file mkdir $reports $eco
 lassign [split $routing_layers -] bottom_layer top_layer
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : $eco_rounds}]
 
+# Input ports that drive logic beside a buffer. Repairs before routing can leave a port driving its buffer and,
+# next to it, logic that sign-off's port rule wants behind a buffer.
+proc unbuffered_inputs {} {
+    set nets {}
+    foreach bterm [$::block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+        set buffers 0
+        set logic 0
+        foreach iterm [$net getITerms] {
+            if {[regexp {^sg13g2_(buf|inv)_\d+$|^sg13g2_antennanp$} [[[$iterm getInst] getMaster] getName]]} { incr buffers } else { incr logic }
+        }
+        if {$buffers && $logic} { lappend nets [$net getName] }
+    }
+    return $nets
+}
+
 # Extract and time every mode and corner, repair what misses on the routed database, route it again, and repeat.
 # Whatever still misses after the last round stops the flow.
 for {set round 0} {1} {incr round} {
@@ -16,13 +34,18 @@ for {set round 0} {1} {incr round} {
     set skew [sample_clock_skew]
     puts [format "clock: sample clock skew %.3f ns at the slow corner, target %.3f ns" $skew $eco_clock_skew_ns]
     if {$skew > $eco_clock_skew_ns} { lappend misses [list slow skew $skew] }
+    set unbuffered [unbuffered_inputs]
+    if {[llength $unbuffered]} {
+        puts "eco: input ports without a buffer of their own: $unbuffered"
+        lappend misses [list all ports [llength $unbuffered]]
+    }
     if {![llength $misses]} {
         puts "eco: round $round, every mode and corner meets setup and hold, and the clock its skew target"
         break
     }
     foreach miss $misses {
         lassign $miss scene check slack
-        if {$check eq "skew"} continue
+        if {$check in {skew ports}} continue
         set side [expr {$check eq "setup" ? "max" : "min"}]
         report_checks -path_delay $side -scenes $scene -slack_max 0 -group_path_count 20 -format end \
             > $reports/12_eco_round_${round}_${scene}_$check.txt
@@ -43,9 +66,12 @@ for {set round 0} {1} {incr round} {
         continue
     }
 
-    # Repair on the extracted wires, then legalize the changed cells
+    # Buffer the bare ports, repair on the extracted wires, then legalize the changed cells
     remove_fillers
     global_route -start_incremental
+    foreach net $unbuffered {
+        insert_buffer -buffer_cell sg13g2_buf_2 -net $net -buffer_name port_buffer
+    }
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin_ns
     repair_timing -hold -hold_margin $eco_hold_margin_ns

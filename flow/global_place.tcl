@@ -11,7 +11,8 @@ foreach row [$block getRows] { dict set row_orient [lindex [$row getOrigin] 1] [
 set keep_outs [lmap blockage [$block getBlockages] { set box [$blockage getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
 
 # The flip-flops that a read-data pin drives alone, straight (a pipeline and a ring capture at most) or through a
-# few gates of their own
+# few gates of their own. Where the settings allow it, a pin's own flops are tiled even when the pin also drives
+# gates, such as a bank's capture beside the multiplexer of the ring's read register.
 proc flop_loads {net} {
     set flops {}
     set gates {}
@@ -30,7 +31,7 @@ proc capture_flops {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
         lassign [flop_loads $net] flops gates
-        if {[llength $flops] && [llength $flops] <= 2 && [llength $gates] == 0} { return $flops }
+        if {[llength $flops] && [llength $flops] <= 2 && ([llength $gates] == 0 || $::capture_beside_gates)} { return $flops }
         if {[llength $flops] || [llength $gates] != 1} { return {} }
         set net NULL
         foreach output [[lindex $gates 0] getITerms] {
@@ -73,12 +74,15 @@ foreach inst [$block getInsts] {
     }
     set taken {}
 
-    # Read-data pins from west to east
+    # Read-data pins from west to east. A flop that two banks reach through one multiplexer (the ring's read
+    # register of the plan banks) is tiled at the first bank that finds it.
     set pins {}
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
         lassign [$iterm getAvgXY] found x y
-        foreach flop [capture_flops $iterm] { lappend pins [list $x $flop] }
+        foreach flop [capture_flops $iterm] {
+            if {[$flop getPlacementStatus] ne "FIRM"} { lappend pins [list $x $flop] }
+        }
     }
     foreach pin [lsort -integer -index 0 $pins] {
         lassign $pin x flop
@@ -110,6 +114,60 @@ foreach inst [$block getInsts] {
     }
 }
 puts [format "place: %d capture registers tiled at the SRAM pins, %.1f um from their pins on average" $tiled [expr {$tiled ? $moved_um / $tiled : 0}]]
+
+# Tile each gate that selects between two banks' captures of one bit in the rows between them, under the bit's
+# pins. The mirrored banks put a bit's two pins one above the other, so one selected wire leaves along the strip
+# instead of two captured ones.
+if {$capture_select_at_pins} {
+    set firm_boxes {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { lappend firm_boxes [$inst getBBox] }
+    }
+    set selects 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] isBlock]} continue
+        if {[string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+        set drivers {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach source [[$iterm getNet] getITerms] {
+                if {![$source isOutputSignal]} continue
+                set flop [$source getInst]
+                if {[$flop getPlacementStatus] eq "FIRM" && [string match sg13g2_*df* [[$flop getMaster] getName]]} { lappend drivers $flop }
+            }
+        }
+        if {[llength $drivers] != 2} continue
+        lassign [lmap flop $drivers { $flop getBBox }] low high
+        if {[$low yMin] > [$high yMin]} { lassign [list $high $low] low high }
+        if {abs([$low xMin] - [$high xMin]) > 64 * $site_width || [$high yMin] - [$low yMin] > 2 * $capture_rows * $row_height + round(($plan_bank_gap_um + 1) * $dbu)} continue
+        set width [[$inst getMaster] getWidth]
+        set want [expr {[$core xMin] + round(double(([$low xMin] + [$high xMin]) / 2 - [$core xMin]) / $site_width) * $site_width}]
+
+        # Nearest free place in the rows between the two captures, sites outward from under the pins
+        set placed 0
+        for {set reach 0} {$reach <= 64 && !$placed} {incr reach} {
+            foreach offset [list $reach -$reach] {
+                set x0 [expr {$want + $offset * $site_width}]
+                for {set y [expr {[$low yMin] + $row_height}]} {$y < [$high yMin] && !$placed} {incr y $row_height} {
+                    if {![span_free $y $x0 [expr {$x0 + $width}] {}]} continue
+                    set clear 1
+                    foreach box $firm_boxes {
+                        if {$x0 < [$box xMax] && $x0 + $width > [$box xMin] && $y < [$box yMax] && $y + $row_height > [$box yMin]} { set clear 0; break }
+                    }
+                    if {!$clear} continue
+                    $inst setOrient [dict get $row_orient $y]
+                    $inst setLocation $x0 $y
+                    $inst setPlacementStatus FIRM
+                    lappend firm_boxes [$inst getBBox]
+                    incr selects
+                    set placed 1
+                }
+                if {$placed} break
+            }
+        }
+    }
+    puts "place: $selects bank selects tiled between their captures"
+}
 
 # Tile each pair sum's registers at the east end of the band of its two lines, the last one in the region above
 # the stack, so that each pair's single add and the tap slices that feed it stay in their own band

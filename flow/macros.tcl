@@ -185,6 +185,17 @@ set corridor [odb::dbBlockage_create $block $corridor_x0 $core_y0 $corridor_x1 $
 $corridor setSoft
 puts [format "macros: corridor %.2f um wide west of the delay lines" [expr {double($corridor_x1 - $corridor_x0) / $dbu}]]
 
+# Keep the placer out of an apron in front of the west mouth of the strip between two plan banks, where the
+# strip's nets turn and leave, so that the router finds its tracks free of cells' pins there
+if {$plan_banks == 2 && $plan_strip_apron_um > 0} {
+    set apron_y0 [[$plan_high getBBox] yMax]
+    set apron_y1 [[$plan_top getBBox] yMin]
+    set apron_x1 [expr {min([[$plan_top getBBox] xMin], [[$plan_high getBBox] xMin]) - [um $halo_um]}]
+    set apron [odb::dbBlockage_create $block [expr {$apron_x1 - [um $plan_strip_apron_um]}] $apron_y0 $apron_x1 $apron_y1]
+    $apron setSoft
+    puts [format "macros: apron %.2f um wide at the west mouth of the strip" $plan_strip_apron_um]
+}
+
 # Keep the placer out of the corridor east of the stack, which the product buses of every band cross to the sum
 if {$stack_end_soft_blockage} {
     set east_x0 [expr {[[[lindex $lines 0] getBBox] xMax] + [um $halo_um]}]

@@ -46,6 +46,8 @@ set plan_row_channel_um 40.0
 set plan_bank_gap_um 45.0
 # Space between the plan table and the east edge of the core, in the north row
 set plan_east_corridor_um 0.0
+# Width of the soft blockage in front of the west mouth of the strip between two plan banks
+set plan_strip_apron_um 0.0
 set gcell_um 7.2
 
 # Keep the placer out of the corridor at the east end of the stack (1 for a soft blockage there)
@@ -55,6 +57,10 @@ set stack_end_soft_blockage 0
 set tap_band_shares {}
 
 # Global placement
+# Tile a read-data pin's capture flops at the pin even when the pin also drives gates (1)
+set capture_beside_gates 0
+# Tile each gate fed by two banks' captures of one bit between them (1)
+set capture_select_at_pins 0
 # Tile the registers of each line pair's sum at the east end of its own band, across this span, before placement
 set pair_sums_in_bands 0
 set pair_sum_span_um 240.0
