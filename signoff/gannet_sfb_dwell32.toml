@@ -6,3 +6,10 @@ include = ["signoff/gannet_sfb_dwell32.limits.toml", "signoff/parts/gannet_sfb_d
 [[goal]]
 figure = "power_mw"
 max = 122.39
+
+# 3.0's own outline, derived from its synthesis at 54% and 1.3:1 (doc/specification.rst, 32-dwell plan) and frozen
+# at its first full pass: a die of 1662.24 um by 1288.98 um
+[[goal]]
+figure = "die_area_um2"
+min = 2142594
+max = 2142595
