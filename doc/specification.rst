@@ -602,3 +602,111 @@ above 0.1 ns to power on the routed layout. It resizes cells and removes none,
 adds a hold buffer only where a smaller cell sped a hold path up, keeps the
 clock network as it is, reroutes what changed, and stops if setup at the slow
 corner falls below +0.038 ns or hold below its floor.
+
+32-dwell plan (release 3.0)
+---------------------------
+
+Release 3.0 is 2.4's product with a hop plan of 32 dwells, so that one slice
+can follow a hop pattern twice as long before the ring rewrites it. Its
+ports, clocks, modes, pin order, arithmetic, latency of 216 cycles and every
+target are 2.4's. Three things are its own and depart from the requirements'
+text, which describes the 2.x products: the plan table holds 32 dwells in two
+256 x 64 SRAMs instead of 16 dwells in one, the block has eight SRAMs instead
+of seven, and the register map gains the commands and registers of
+*Gannet-SFB interface*, section "32-dwell plan (release 3.0)". Every other
+requirement holds for 3.0 unchanged.
+
+Plan banks
+~~~~~~~~~~
+
+The kit's 512 x 64 SRAM gives its read data 6.42 ns after the clock at the
+slow corner by its Liberty, more than the 6.4 ns period before setup,
+uncertainty or wire, while the 256 x 64 SRAM gives it in 5.15 ns. A 512 x 64
+table read over two cycles would need a multicycle path and its proof, and
+during a ramp the pipeline's 32 reads a frame would hold it for every cycle.
+The plan table is therefore two banks of ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+(``u_bank0`` with dwells 0 to 15, ``u_bank1`` with dwells 16 to 31), each read
+in one cycle.
+
+The pipeline keeps 2.4's read schedule. The dwell's bit 4 selects the bank of
+a pipeline read, and a ring request's command selects its bank. Each read
+enables only its own bank, and both banks take their enables from the one
+advance replica in the plan table. Each bank has its own capture register,
+clocked in the cycle after its read, stalled or not, and a select register
+loaded with the capture picks the capture that the SEC-DED decoder takes.
+The select adds a multiplexer in front of the decoder and no register, so the
+gain stage and the latency are unchanged. Both banks share the word format,
+the injection mask and the error counters. A ring read is held in a
+register of its own bank, at that bank's pins, and the register file takes
+the one that the request named. A multiplexer in front of one shared
+register missed setup by 0.18 ns at global routing in the first layout,
+because the read data leaves a bank about 5.2 ns after the clock.
+
+Each dwell's 16-bit written mask and ready bit sit behind a clock gate of its
+bank, enabled by that bank's own load condition. The RTL's other gates are
+2.4's.
+
+===========  ==========================  ===============================================  =====
+Unit         Gate                        Enable                                           Flops
+===========  ==========================  ===============================================  =====
+Plan table   ``u_bank0_mask_gate``       ``write_go | write_refused | commit_go`` in       272
+                                         bank 0
+Plan table   ``u_bank1_mask_gate``       the same in bank 1                               272
+Plan table   ``u_bank0_capture_gate``    a pipeline read of bank 0 issued                 64
+Plan table   ``u_bank1_capture_gate``    a pipeline read of bank 1 issued                 64
+Plan table   ``u_bank0_response_gate``   a ring read of bank 0 issued                     64
+Plan table   ``u_bank1_response_gate``   a ring read of bank 1 issued                     64
+===========  ==========================  ===============================================  =====
+
+Outline
+~~~~~~~
+
+3.0's synthesis gave 37,045 cells, 5,834 of them registers, with 584,781 um2
+of cells, about 38,500 um2 more than 2.0's (the 16 new written masks and
+ready bits with their write decode, and each bank's capture and ring read
+register). The eight SRAMs take 535,073 um2, 1,119,854 um2 together. At 54%
+the core takes 2,073,800 um2, which at 1.3:1 is about 1,642.0 um by
+1,263.0 um. Rounded up to whole sites and rows, that gives a core of
+1642.08 um by 1266.30 um (1.297:1, 53.86%) at 2.0's margins, in a die of
+1662.24 um by 1288.98 um (2,142,594 um2). The outline is frozen as a goal on
+``die_area_um2`` in 3.0's sign-off configuration. The spare cells and ties
+bring the start to the figure that the floorplan check prints, within its 55%
+bound.
+
+Floorplan
+~~~~~~~~~
+
+The frame buffer and bank 0 keep the north row. Bank 1 has no room beside
+them, and west of the stack it would not fit (about 723 um for a 784 um
+macro), so it stands in the east column mirrored under bank 0 (MX), and both
+banks' pins face one strip between them. The strip holds both captures, the
+bank selects, the decoder and each bank's ring read register, so only
+registered data and decoded entries leave it. Each bit's bank select is
+placed between the bit's two captures, which the mirrored banks put one above
+the other, so one wire a bit runs along the strip instead of two.
+
+The strip is a tunnel: the banks block Metal1 to Metal4 above and below it,
+so its nets leave only at its ends, on the horizontal Metal3 and Metal5. Its
+height is sized from the nets that leave it, about 300 in 3.0's placement.
+With the banks flush with the east edge, a 62.66 um strip had one mouth of
+about 200 usable tracks, and global routing overflowed it by 236 tracks and
+ran nets down the die margin. The banks therefore stand 40 um back from the
+east edge, so that the strip also opens east into a corridor down the east
+side, and the banks are 100.46 um apart, which gives each mouth about 320
+usable tracks. A soft blockage 30 um wide keeps cells out of the apron in
+front of the west mouth, where the strip's nets turn. Bank 1, the gap and
+the halos take about 230 um of the column.
+
+The output region above the stack shrinks from 110 um to 90 um, because the
+captures and the decoder have moved into the strip. The tap bands then take
+192.78 um for each band with two tap slices and 94.50 um plus the output
+region above line 4, against 2.4's 241.92 um and 120.96 um. Line 3 moves
+down five rows to put its pin edge inside a gcell of the global router, so
+the second band is 173.78 um between its macros. Placement keeps the slices
+of lines 0, 1 and 4 in their bands, and places about 8% of the slices of
+lines 2 and 3 (680 um2 and 760 um2) west of the stack beside the second
+band's west mouth. The switch-stream pins move up with the frame buffer and
+the DAC pins down with the output region, each edge keeping 2.4's order.
+
+The clock stage treats the strip as a region of its own, reached only from
+its ends, and gives its loads a buffer at its west mouth.
