@@ -98,3 +98,8 @@ dwell32-power: dwell32
 	    --out $(SIGNOFF_OUT)/power_dwell32_$$view > $(DWELL32_BUILD)/power_$$view.log 2>&1; \
 	  grep -E 'power_mw|SIGNOFF' $(DWELL32_BUILD)/power_$$view.log | tail -n 3; \
 	done
+
+# Picture of the routed layout with the two plan banks and the strip between them marked (doc/images holds a copy)
+dwell32-picture: dwell32
+	@$(PYTHON) scripts/bank_picture.py $(DWELL32_BUILD)/final/$(DESIGN).def $(DWELL32_BUILD)/$(DESIGN)_dwell32.png \
+	  $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef))
