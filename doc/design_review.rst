@@ -505,9 +505,10 @@ the released interface, the plan-table RTL and the 2.4 figures.
        are derived again for that column and shown by placement to hold the
        tap slices before the outline is derived at 54%, and the outline is
        never grown to make room.
-     - 3.0's floorplan record (bank 1's site, band heights and their placed
-       density, start utilization) and the first placement's timing and
-       congestion
+     - 3.0's floorplan record (``039_dwell32_floorplan``: bank 1's site,
+       band heights and their placed density, the strip's congestion), the
+       outline's derivation (``038_dwell32_banks_outline``) and the first
+       sign-off (``040_dwell32_first_signoff``)
    * - DR-D3
      - The requirements name one 256x64 plan table of 16 dwells and seven
        macros, so a 3.0 specification that departs from them silently reads

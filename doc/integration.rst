@@ -508,3 +508,73 @@ What changes for the chip beside the power:
   final DEF has the checksum in ``derivative/low_power/release_2.4.sha256``,
   and a metal-only change on 2.4 starts only from a rebuilt 2.4 with that
   checksum.
+
+Release 3.0
+-----------
+
+Release 3.0 is 2.4 with a hop plan of 32 dwells in two plan-table SRAMs, in
+an outline of its own. Its ports, modes, clocks, latency of 216 cycles and
+the order of its pins on each edge are 2.4's, so its boundary timing and
+power are budgeted as 2.4's, but it needs a larger slot. The build writes the
+same set of views into ``build/gannet_sfb_dwell32/handoff``, from the grade's
+functional SDC.
+
+The die is 1662.24 um by 1288.98 um and the core 1642.08 um by 1266.30 um, at
+2.0's margins. Each edge keeps 2.4's pins on their layers, in their order and
+with their spacing. The switch-stream pins move up with the frame buffer and
+the DAC pins down with the output region:
+
+=====  ======  ====  ==================================================  ====================
+Side   Layer   Pins  Ports                                               Span (um)
+=====  ======  ====  ==================================================  ====================
+West   Metal3  34    ``in_data[31:0]``, ``in_valid``, ``in_ready``       y 1036.56 to 1122.66
+East   Metal3  34    ``out_data[31:0]``, ``out_valid``, ``out_ready``    y 819.42 to 888.72
+South  Metal2  33    as in 2.4                                           x 129.12 to 467.52
+North          0
+=====  ======  ====  ==================================================  ====================
+
+The supply pins are 21 ``VDD`` and 22 ``VSS`` stripes on TopMetal1 at 2.4's
+width and pitch, the last ``VSS`` stripe centred at x = 1617.68 um.
+
+3.0 and 2.x slices share a ring and a payload. A 2.x host sees a 3.0 slice as
+a 16-dwell slice: every command, register and ignored bit behaves as in 2.4,
+``last_dwell`` resets to 15, and only ``IDENT`` differs (0x5FB10104, bit 8 set).
+Dwells 16 to 31 are reached only through commands 0x6 to 0x8 and registers
+0x07 (``LAST_DWELL``) and 0x08 (``READY_HIGH``), which every 2.x slice
+refuses, so a host can send them on a shared ring only to slices whose
+``IDENT`` bit 8 is set (*Gannet-SFB interface*, section "32-dwell plan
+(release 3.0)"). The latency and throughput are 2.x's, so 3.0 and 2.x slices
+switch on the same output sample.
+
+=======================================  =========  ==============
+Power, typical corner, functional mode   2.4        3.0
+=======================================  =========  ==============
+Full load, 2.4's workload                117.14 mW  118.16 mW
+Full load, 3.0's workload                n/a        120.67 mW
+Whole workload run                       23.89 mW   14.01 mW
+Idle part (ring loads, stream stopped)   6.35 mW    5.19 mW
+Static drop at full load, worst rail     0.49%      0.29%
+=======================================  =========  ==============
+
+3.0's own workload ramps through most of its window and reads bank 1 for
+about a third of it, so take 120.67 mW for a slice that follows long hop
+plans, within the 122.39 mW that 2.4's budget allows. Its whole run loads
+many more plan words with the stream stopped than 2.4's, so the whole-run
+figures do not compare. Eight 3.0 slices at full load draw about 965 mW
+from the core supply (``runs/040_dwell32_first_signoff.rst``).
+
+What changes for the chip beside the outline and the power:
+
+- Eight SRAMs: the frame buffer, two 256 x 64 plan banks and five delay
+  lines. The SRAMs' own supply pins are tied to ``VDD`` and ``VSS`` inside the
+  block as before.
+- The clock arrives a little later: insertion 2.277 ns at the slow corner and
+  1.053 ns at the fast one, with a skew of 0.417 and 0.246 ns. Take 3.0's
+  Liberty and SDC.
+- Scan: nine chains as before, the sample chains of 703 or 704 flip-flops and
+  the ring chain of 302, 5,927 scan flip-flops in all, so a 2.4 test program
+  does not fit 3.0.
+- 93 spare clusters of 2.2's kinds, counted from 3.0's netlist and placed
+  before scan stitching, with every one of 3,255 spare pins reachable in
+  metal alone. 3.0's final DEF has the checksum in
+  ``derivative/dwell32/release_3.0.sha256``.

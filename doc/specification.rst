@@ -669,9 +669,9 @@ the core takes 2,073,800 um2, which at 1.3:1 is about 1,642.0 um by
 1,263.0 um. Rounded up to whole sites and rows, that gives a core of
 1642.08 um by 1266.30 um (1.297:1, 53.86%) at 2.0's margins, in a die of
 1662.24 um by 1288.98 um (2,142,594 um2). The outline is frozen as a goal on
-``die_area_um2`` in 3.0's sign-off configuration. The spare cells and ties
-bring the start to the figure that the floorplan check prints, within its 55%
-bound.
+``die_area_um2`` in 3.0's sign-off configuration. The 93 spare clusters
+(1,209 cells and ties, 18,055 um2) bring the start to 54.72%, within the
+floorplan check's 55% bound.
 
 Floorplan
 ~~~~~~~~~

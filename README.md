@@ -19,7 +19,9 @@ the metal layers alone: `SATURATED` counts the bins that the gain stage
 clips. Release 2.4 is 2.3's function laid out anew for power in the same slot:
 rarely loaded registers behind clock gates, the clock tree's leaf drivers
 sized to what they drive, spares placed before scan stitching, and a sizing
-stage after routing.
+stage after routing. Release 3.0 is 2.4 with a hop plan of 32 dwells in two
+plan-table SRAMs, eight SRAMs in all, laid out in its own outline. It shares
+a ring and a payload with 2.x slices.
 
 ![Routed layout](doc/images/gannet_sfb_routed.png)
 
@@ -41,31 +43,55 @@ a fresh clone of commit 26ba194), the 2.1 figures from the release run of
 and 2.3 figures from their release run (`runs/034_release_2_2_2_3.rst`, a
 fresh clone of commit e2dabba), and the 2.4 figures from its release run
 (`runs/037_release_2_4.rst`, a fresh clone of commit ca09703), each built with
-`make signoff`. Release 1.0's own figures are in `runs/017_release.rst`.
+`make signoff`. Release 1.0's own figures are in `runs/017_release.rst`. The
+3.0 figures come from its first full pass (`runs/040_dwell32_first_signoff.rst`,
+commit 6f08c9e), not yet from a release run.
 
-| Target | Specification | 1.1 | 2.0 | 2.1 | 2.2 | 2.3 | 2.4 |
-|---|---|---|---|---|---|---|---|
-| Sample clock, setup at 1.08 V 125 C, 5% OCV, 0.22 ns uncertainty | 137.5 MHz (7.2727 ns); 2.1: 156.25 MHz (6.4 ns) | +0.504 ns (func), +1.480 ns (shift) | +0.521 ns (func), +2.811 ns (shift) | +0.038 ns (func), +3.486 ns (shift) | +0.046 ns (func), +2.766 ns (shift) | +0.041 ns (func), +2.766 ns (shift) | +0.114 ns (func), +0.186 ns (shift, a reset's maximum delay) |
-| Hold, 50 ps uncertainty, slow and fast corners | met | +0.201 ns slow, +0.083 ns fast | +0.098 ns slow, +0.076 ns fast | +0.132 ns slow, +0.096 ns fast | +0.142 ns slow, +0.086 ns fast | +0.142 ns slow, +0.086 ns fast | +0.199 ns slow, +0.097 ns fast |
-| Ring clock, scan shift | 20 MHz, 25 MHz (both 40 ns in shift) | met | met | met | met | met | met |
-| Port delays: switch 3.3 ns, DAC 2.9 ns, strobe 3.6 ns, ring 20 ns | met against the mean clock arrival | met | met | met | met | met | met |
-| Sample-clock insertion delay | at most 2.7 ns | 2.328 ns slow, 1.051 ns fast | 2.106 ns slow, 1.017 ns fast | 2.321 ns slow, 1.075 ns fast | 2.415 ns slow, 1.119 ns fast | the same | 2.137 ns slow, 0.982 ns fast |
-| Sample-clock skew | at most 0.6 ns | 0.498 ns slow, 0.276 ns fast | 0.370 ns slow, 0.247 ns fast, with no repair after routing | 0.428 ns slow, 0.263 ns fast, with no repair, within 0.05 ns of the estimate | 0.440 ns slow, 0.269 ns fast, spare clocks delayed to their regions' median | the same | 0.503 ns slow, 0.258 ns fast, leaf drivers sized to 0.12 ns of slew |
-| Outline | rectangle 1.3:1, 54% starting utilization; 2.1: 2.0's die | die 1491.36 x 1156.68 um, core 1471.20 x 1134.00 um (1.297:1), 53.86% | die 1562.88 x 1209.60 um, core 1542.72 x 1186.92 um (1.300:1), 53.97% | 2.0's die, core and pins, 54.12% | 2.1's, 54.96% with the spares and ties | 2.2's | 2.1's die, core and pins, 54.75% with the spares and ties |
-| Static IR drop | at most 3% per rail | 0.12% (TopMetal2 straps 100 um apart) | 0.15% (the same straps) | 0.17% VDD, 0.16% VSS (the same straps) | 0.20% (the same straps) | 0.20% | 0.49% at full load (the same straps) |
-| Latency, marker to first sample | fixed, at most 220 cycles | 216 | 216 | 216 | 216 | 216 | 216 |
-| Throughput | one sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
-| Bit-exact under random stalls, same switching sample | every run | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL at 6.4 ns, 96 gate-level runs | as 2.1 | 12 runs on the patched RTL at 6.4 ns, 96 gate-level runs | 12 runs on the gated RTL at 6.4 ns, 96 gate-level runs |
-| Size | about 33,000 cells | 31,906 synthesized (three taps), 38,985 placed | 34,655 synthesized (four taps), 42,115 placed | 34,975 synthesized (four taps, 6.4 ns), 42,311 placed | 2.1's netlist with 1,027 spares and ties and 137 buffers, 43,475 placed | 43,475 placed, none added, moved or resized | 34,685 synthesized (981 flops behind 17 new gates), 43,165 placed with 1,014 spares and ties |
-| Power on the workload | not specified | 24.8 mW | 28.3 mW | 31.9 mW | 33.4 mW | 33.4 mW | 23.9 mW |
-| Power at full load, first to last output sample (typical) | 2.4: at most 90% of 2.3's 135.99 mW, 122.39 mW | n/a | n/a | n/a | n/a | 135.99 mW | 117.14 mW (86.1%) |
-| Signals on Metal1 to Metal5 | met | met | met | met | met | met, 23 nets rerouted | met |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| Target | Specification | 1.1 | 2.0 | 2.1 | 2.2 | 2.3 | 2.4 | 3.0 |
+|---|---|---|---|---|---|---|---|---|
+| Sample clock, setup at 1.08 V 125 C, 5% OCV, 0.22 ns uncertainty | 137.5 MHz (7.2727 ns); 2.1: 156.25 MHz (6.4 ns) | +0.504 ns (func), +1.480 ns (shift) | +0.521 ns (func), +2.811 ns (shift) | +0.038 ns (func), +3.486 ns (shift) | +0.046 ns (func), +2.766 ns (shift) | +0.041 ns (func), +2.766 ns (shift) | +0.114 ns (func), +0.186 ns (shift, a reset's maximum delay) | +0.077 ns (func), +2.837 ns (shift) |
+| Hold, 50 ps uncertainty, slow and fast corners | met | +0.201 ns slow, +0.083 ns fast | +0.098 ns slow, +0.076 ns fast | +0.132 ns slow, +0.096 ns fast | +0.142 ns slow, +0.086 ns fast | +0.142 ns slow, +0.086 ns fast | +0.199 ns slow, +0.097 ns fast | +0.110 ns slow, +0.072 ns fast |
+| Ring clock, scan shift | 20 MHz, 25 MHz (both 40 ns in shift) | met | met | met | met | met | met | met |
+| Port delays: switch 3.3 ns, DAC 2.9 ns, strobe 3.6 ns, ring 20 ns | met against the mean clock arrival | met | met | met | met | met | met | met |
+| Sample-clock insertion delay | at most 2.7 ns | 2.328 ns slow, 1.051 ns fast | 2.106 ns slow, 1.017 ns fast | 2.321 ns slow, 1.075 ns fast | 2.415 ns slow, 1.119 ns fast | the same | 2.137 ns slow, 0.982 ns fast | 2.277 ns slow, 1.053 ns fast |
+| Sample-clock skew | at most 0.6 ns | 0.498 ns slow, 0.276 ns fast | 0.370 ns slow, 0.247 ns fast, with no repair after routing | 0.428 ns slow, 0.263 ns fast, with no repair, within 0.05 ns of the estimate | 0.440 ns slow, 0.269 ns fast, spare clocks delayed to their regions' median | the same | 0.503 ns slow, 0.258 ns fast, leaf drivers sized to 0.12 ns of slew | 0.417 ns slow, 0.246 ns fast, the strip a region of its own |
+| Outline | rectangle 1.3:1, 54% starting utilization; 2.1: 2.0's die; 3.0: its own | die 1491.36 x 1156.68 um, core 1471.20 x 1134.00 um (1.297:1), 53.86% | die 1562.88 x 1209.60 um, core 1542.72 x 1186.92 um (1.300:1), 53.97% | 2.0's die, core and pins, 54.12% | 2.1's, 54.96% with the spares and ties | 2.2's | 2.1's die, core and pins, 54.75% with the spares and ties | die 1662.24 x 1288.98 um, core 1642.08 x 1266.30 um (1.297:1), 53.86%, 54.72% with the spares and ties |
+| Static IR drop | at most 3% per rail | 0.12% (TopMetal2 straps 100 um apart) | 0.15% (the same straps) | 0.17% VDD, 0.16% VSS (the same straps) | 0.20% (the same straps) | 0.20% | 0.49% at full load (the same straps) | 0.29% VDD, 0.27% VSS at full load (the same straps) |
+| Latency, marker to first sample | fixed, at most 220 cycles | 216 | 216 | 216 | 216 | 216 | 216 | 216 |
+| Throughput | one sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| Bit-exact under random stalls, same switching sample | every run | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL at 6.4 ns, 96 gate-level runs | as 2.1 | 12 runs on the patched RTL at 6.4 ns, 96 gate-level runs | 12 runs on the gated RTL at 6.4 ns, 96 gate-level runs | 12 runs on the 32-dwell RTL at 6.4 ns, 96 gate-level runs |
+| Size | about 33,000 cells | 31,906 synthesized (three taps), 38,985 placed | 34,655 synthesized (four taps), 42,115 placed | 34,975 synthesized (four taps, 6.4 ns), 42,311 placed | 2.1's netlist with 1,027 spares and ties and 137 buffers, 43,475 placed | 43,475 placed, none added, moved or resized | 34,685 synthesized (981 flops behind 17 new gates), 43,165 placed with 1,014 spares and ties | 37,045 synthesized (eight SRAMs), 46,452 placed with 1,209 spares and ties |
+| Power on the workload | not specified | 24.8 mW | 28.3 mW | 31.9 mW | 33.4 mW | 33.4 mW | 23.9 mW | 14.0 mW (3.0 workload, longer ring load) |
+| Power at full load, first to last output sample (typical) | 2.4: at most 90% of 2.3's 135.99 mW, 122.39 mW; 3.0: 2.4's goal | n/a | n/a | n/a | n/a | 135.99 mW | 117.14 mW (86.1%) | 120.67 mW (goal 122.39 mW), 118.16 mW on 2.4's workload |
+| Signals on Metal1 to Metal5 | met | met | met | met | met | met, 23 nets rerouted | met | met |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
 
 1.1 was an ECO on the 1.0 layout: 148 cells added, none of 1.0 moved or
 removed, and 362 nets of 1.0 rerouted.
 
 ## Releases
+
+**3.0**, commit 6f08c9e, runs `runs/038_dwell32_banks_outline.rst`,
+`runs/039_dwell32_floorplan.rst` and `runs/040_dwell32_first_signoff.rst`.
+2.4's product with a hop plan of 32 dwells in two 256 x 64 plan-table SRAMs
+(`derivative/dwell32/`), because the kit's 512 x 64 SRAM reads in 6.42 ns,
+past the 6.4 ns period. A 2.x host sees a 16-dwell slice, and dwells 16 to 31
+are reached only through new commands and registers that 2.x slices refuse,
+so 3.0 and 2.x slices share a ring and a payload (`make
+dwell32-compatibility`). The outline is derived from 3.0's synthesis at 54%
+and 1.3:1 (die 1662.24 x 1288.98 um) and keeps 2.4's pins in their order.
+Bank 1 stands mirrored under bank 0, both banks' pins facing a 100 um strip
+that holds their captures, bank selects, decoder and ring read registers and
+opens at both ends. At full load it draws 120.67 mW (goal 122.39 mW), and
+118.16 mW on 2.4's workload against 2.4's 117.14 mW. Its figures come from its
+first full pass (run 040), not yet from a release run.
+
+![3.0 routed, plan banks and the strip marked](doc/images/gannet_sfb_dwell32.png)
+
+The two plan banks (teal) stand at the top of the east column, bank 0 in the
+north row and bank 1 mirrored under it, and the cells placed in the strip
+between them are orange, inside its red edge (`make dwell32-picture`). The
+frame buffer is in the north-west and the five delay lines below the banks.
 
 **2.4**, commit ca09703, runs `runs/035_power_baseline.rst`,
 `runs/036_power_recovery.rst` and `runs/037_release_2_4.rst`. 2.3's function
@@ -271,6 +297,23 @@ database: the flow's tool commands moved behind hooks
 
 None of these fails a check.
 
+- 3.0 has had its first full pass and sign-off run (run 040), but not yet a
+  release run: a fresh clone with `make -j3 signoff SIGNOFF_FLAGS=--record`
+  over all eight configurations, `--release` on 3.0 and `make handoff-check`.
+  Its figures in the table come from run 040, and its row in
+  `runs/signoff.csv` is not written yet.
+- 3.0's detailed routing starts from guides with eleven gcell edges one track
+  over (limit 12), all at the banks' west halo edge, and the router left no
+  marker (`runs/039_dwell32_floorplan.rst`). About 8% of the tap slices of
+  lines 2 and 3 sit west of the stack, because line 3's gcell alignment made
+  the second band 173.78 um high.
+- 3.0's cases leave some interface rules unexercised: a `LAST_DWELL` write
+  with data bits above 4, a plan read of a word whose bit 63 the injection mask
+  set, and a bank-1 commit refused for an incomplete mask alone. The
+  specification's table of case timing at other clock ratios is 2.x's. The
+  plan switch bench and the lockstep runs of the gated units were not run on
+  3.0's RTL.
+
 - 2.1 meets 6.4 ns with 38 ps of setup slack. Delay line 3's read capture, the
   inverse FFT's twiddle multiply and line 3's tap multiply all lie within
   0.11 ns of the period. No layout with a wider margin was tried, and the two
@@ -411,12 +454,13 @@ The test command that CI runs is
 
 It checks the locked limits, the model and its cases, runs the testbench,
 coverage and the mutants through the sign-off command for 1.0, 1.1 and 2.0,
-and the testbench at 6.4 ns for 2.1, 2.3 and 2.4, runs the 1.0 layout flow through scan
+and the testbench at 6.4 ns for 2.1, 2.3, 2.4 and 3.0, runs the ring
+compatibility check of 3.0 with 2.4, runs the 1.0 layout flow through scan
 stitching with the floorplan and scan check, proves the stitched netlist equal
 to the RTL, and runs the sign-off command's early checks on the stitched
-layout. On a fresh clone of commit edb7280, with an empty HOME, `.ci/run`
-took about eleven minutes (661 s) on this machine's 15 cores, beside a release
-run's hand-off read-back.
+layout. On a fresh clone of commit 6f08c9e, with an empty HOME, `.ci/run`
+took about thirteen minutes (799 s) on this machine's 15 cores, beside a 3.0
+layout build and sign-off run.
 
 | Target | What it does |
 |---|---|
@@ -427,6 +471,11 @@ run's hand-off read-back.
 | `make saturated` | the 1.1 ECO: the patched sources, the patched RTL's synthesis, the functional and timing ECO on the 1.0 database, and the 1.1 GDS |
 | `make saturated-unit` | the unit benches of the `SATURATED` counter on the patched RTL |
 | `make saturated-picture` | the picture of the cells that the ECO added |
+| `make dwell32` | the 3.0 sources, synthesis and layout to the final GDS (2.4's layout first, for its pins) |
+| `make dwell32-signoff` | 3.0's hand-off views, sign-off run and own checks |
+| `make dwell32-compatibility` | 2.4's bench runs on 3.0's RTL, a 2.x host's ignored bits on both RTLs, and 3.0's new commands refused by 2.4's RTL |
+| `make dwell32-power` | 3.0's power at full load on its own and on 2.4's workload, over the whole run and idle |
+| `make dwell32-picture` | the picture of 3.0 with the plan banks and the strip marked |
 | `make four-taps` | 2.0: the four-tap sources, their synthesis and the layout flow to the final GDS in `build/gannet_sfb_four_taps` |
 | `make four-taps-function` | the 2.0 sign-off groups that need only the sources |
 | `make four-taps-picture` | the picture of the routed 2.0 layout |
