@@ -18,6 +18,25 @@ gannet_sfb,setup_slack_ns,0.511957
 gannet_sfb,synth_cells,31832
 gannet_sfb,timed_endpoints,22998
 gannet_sfb,wire_length_um,1.69058e+06
+gannet_sfb_dwell32,bench_cycles,66979
+gannet_sfb_dwell32,bench_first_delivery_ns,388390
+gannet_sfb_dwell32,bench_last_delivery_ns,426746
+gannet_sfb_dwell32,bench_latency_cycles,216
+gannet_sfb_dwell32,bench_output_samples_per_cycle,1
+gannet_sfb_dwell32,bench_switch_sample_index,256
+gannet_sfb_dwell32,cell_area_um2,764245
+gannet_sfb_dwell32,core_area_um2,2.07937e+06
+gannet_sfb_dwell32,die_area_um2,2.14259e+06
+gannet_sfb_dwell32,excepted_endpoints,3393
+gannet_sfb_dwell32,exceptions,13
+gannet_sfb_dwell32,hold_slack_ns,0.072332
+gannet_sfb_dwell32,max_delays_ns,13.6727
+gannet_sfb_dwell32,period_ns,6.4
+gannet_sfb_dwell32,power_mw,120.674
+gannet_sfb_dwell32,setup_slack_ns,0.077334
+gannet_sfb_dwell32,synth_cells,37045
+gannet_sfb_dwell32,timed_endpoints,27088
+gannet_sfb_dwell32,wire_length_um,2.17917e+06
 gannet_sfb_four_taps,bench_cycles,11972
 gannet_sfb_four_taps,bench_first_delivery_ns,67360.5
 gannet_sfb_four_taps,bench_last_delivery_ns,84878.8

@@ -83,8 +83,11 @@ and 1.3:1 (die 1662.24 x 1288.98 um) and keeps 2.4's pins in their order.
 Bank 1 stands mirrored under bank 0, both banks' pins facing a 100 um strip
 that holds their captures, bank selects, decoder and ring read registers and
 opens at both ends. At full load it draws 120.67 mW (goal 122.39 mW), and
-118.16 mW on 2.4's workload against 2.4's 117.14 mW. Its figures come from its
-first full pass (run 040), not yet from a release run.
+118.16 mW on 2.4's workload against 2.4's 117.14 mW. On that layout
+`signoff run signoff/gannet_sfb_dwell32.toml --record` gave **SIGNOFF PASS**
+(30 checks), every own check of 3.0 passed and its hand-off views read back.
+These figures come from its first full pass (run 040), not yet from a release
+run.
 
 ![3.0 routed, plan banks and the strip marked](doc/images/gannet_sfb_dwell32.png)
 
