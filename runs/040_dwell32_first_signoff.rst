@@ -131,3 +131,14 @@ stuck at 1 for ``write_dwell``, ``register_step`` stuck at 1 in
 ``014_surviving_mutants`` and ``029_open_verification_items``. The plan
 switch bench that kills ``start_take`` was not run on 3.0's RTL, whose dwell
 ports are five bits wide.
+
+Earlier releases
+----------------
+
+The flow changes of 3.0 are settings that are off for the earlier releases,
+and the ECO's port check finds no port on their routed layouts. With the flow
+as committed at 47349ff, ``make -j3 saturated spares gain-clip low-power``
+rebuilt 1.0 to 2.4 in the working build folders at five threads, and
+``release-checksums``, ``four-taps-checksum``, ``four-taps-156-checksum``,
+``spares-checksum``, ``gain-clip-checksum`` and ``low-power-checksum`` all
+printed OK. Their sign-off runs were not repeated.

@@ -303,8 +303,10 @@ None of these fails a check.
 - 3.0 has had its first full pass and sign-off run (run 040), but not yet a
   release run: a fresh clone with `make -j3 signoff SIGNOFF_FLAGS=--record`
   over all eight configurations, `--release` on 3.0 and `make handoff-check`.
-  Its figures in the table come from run 040, and its row in
-  `runs/signoff.csv` is not written yet.
+  Its figures in the table come from run 040. With the flow as committed at
+  47349ff, `make -j3 saturated spares gain-clip low-power` rebuilt 1.0 to 2.4
+  in the working build folders, and each final DEF equals its release
+  checksum. Their sign-off runs were not repeated.
 - 3.0's detailed routing starts from guides with eleven gcell edges one track
   over (limit 12), all at the banks' west halo edge, and the router left no
   marker (`runs/039_dwell32_floorplan.rst`). About 8% of the tap slices of
