@@ -463,9 +463,8 @@ and the testbench at 6.4 ns for 2.1, 2.3, 2.4 and 3.0, runs the ring
 compatibility check of 3.0 with 2.4, runs the 1.0 layout flow through scan
 stitching with the floorplan and scan check, proves the stitched netlist equal
 to the RTL, and runs the sign-off command's early checks on the stitched
-layout. On a fresh clone of commit 6f08c9e, with an empty HOME, `.ci/run`
-took about thirteen minutes (799 s) on this machine's 15 cores, beside a 3.0
-layout build and sign-off run.
+layout. On a fresh clone of commit 0727a38, with an empty HOME, `.ci/run`
+took about ten minutes (622 s) on this machine's 15 cores.
 
 | Target | What it does |
 |---|---|
