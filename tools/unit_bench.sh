@@ -70,6 +70,15 @@ plan_switch_files=(verification/plan_switch_tb.sv tb/models/sg13g2_slgcp_1.sv
   "$rtl_dir/sfb_sram_1p_256x64.sv" "$rtl_dir/sfb_plan_table.sv")
 run_bench plan_switch plan_switch_tb "-nospecify" "${plan_switch_files[@]}" || failed=1
 
+# The same on release 3.0's 32 dwells, whose plan table holds both banks in two instances of the one wrapper. It
+# runs only when named, because its ports do not fit 1.0 to 2.4.
+plan_switch_dwell32_files=(verification/plan_switch_dwell32_tb.sv tb/models/sg13g2_slgcp_1.sv
+  "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+  "$rtl_dir/sfb_clock_gate.sv" "$rtl_dir/sfb_advance.sv" "$rtl_dir/sfb_stream_in.sv"
+  "$rtl_dir/sfb_dwell_sequencer.sv" "$rtl_dir/sfb_secded_encode.sv" "$rtl_dir/sfb_secded_decode.sv"
+  "$rtl_dir/sfb_sram_1p_256x64.sv" "$rtl_dir/sfb_plan_table.sv")
+run_bench plan_switch_dwell32 plan_switch_dwell32_tb "-nospecify" "${plan_switch_dwell32_files[@]}" || failed=1
+
 # Release 2.3's clip count, from the gain stage into the register file, also from random unreset contents
 gain_clip_files=(eco/gain_clip/gain_clip_tb.sv tb/models/sg13g2_slgcp_1.sv
   "$rtl_dir/sfb_clock_gate.sv" "$rtl_dir/sfb_gain.sv" "$rtl_dir/sfb_registers.sv")
