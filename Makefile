@@ -50,7 +50,7 @@ early: $(FLOW_BUILD)/7_scan_stitch.odb
 # What CI runs on every landing, the source checks of releases 1.1, 2.0, 2.1, 2.3, 2.4 and 3.0 included, and the
 # ring compatibility of 3.0 with 2.4
 ci: check-tools check-model function flow-ci early saturated-function four-taps-function four-taps-156-function \
-    gain-clip-function low-power-function dwell32-function dwell32-compatibility
+    gain-clip-function low-power-function dwell32-function dwell32-compatibility dwell32-units
 
 # Four-state run: no control output unknown after reset
 FOUR_STATE_OUT ?= build/four_state

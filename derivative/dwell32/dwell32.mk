@@ -24,7 +24,7 @@ $(DWELL32_SOURCE)/patched: $(DWELL32_BUILD)/source.hash
 
 .PHONY: dwell32-source dwell32-synth dwell32 dwell32-handoff dwell32-handoff-check dwell32-function \
         dwell32-equivalence dwell32-picture dwell32-own-checks dwell32-signoff dwell32-checksum dwell32-spare-access \
-        dwell32-power dwell32-proofs
+        dwell32-power dwell32-proofs dwell32-units
 dwell32-source: $(DWELL32_SOURCE)/patched
 
 # Synthesis, and the layout to GDS. The pin stage takes 2.4's pins from its final DEF, so the 2.4 layout comes first.
@@ -55,13 +55,17 @@ dwell32-equivalence: dwell32
 dwell32-spare-access: dwell32
 	@$(DWELL32_MAKE) check-spare-access
 
+# Plan switch bench over 3.0's 32 dwells, and its two mutants
+dwell32-units: dwell32-source
+	@verification/check_units_dwell32.sh $(DWELL32_BUILD)/units $(DWELL32_SOURCE)/rtl
+
 # Crossing proofs on 3.0's crossing
 dwell32-proofs: dwell32-source
 	@verification/run_proofs.sh $(DWELL32_BUILD)/proofs $(DWELL32_SOURCE)/rtl
 
 # Own checks of 3.0: the four-state run on its RTL, scan shift through every chain, the clock at both corners, the
-# floorplan and scan, the routed netlist's equivalence to its RTL, the reach of every spare pin, the crossing proofs
-# and the ring compatibility with 2.4
+# floorplan and scan, the routed netlist's equivalence to its RTL, the reach of every spare pin, the crossing proofs,
+# the plan switch bench and the ring compatibility with 2.4
 dwell32-own-checks: dwell32
 	@status=0; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_OUT=$(DWELL32_BUILD)/four_state \
@@ -73,6 +77,7 @@ dwell32-own-checks: dwell32
 	$(MAKE) --no-print-directory dwell32-equivalence || status=1; \
 	$(MAKE) --no-print-directory dwell32-spare-access || status=1; \
 	$(MAKE) --no-print-directory dwell32-proofs || status=1; \
+	$(MAKE) --no-print-directory dwell32-units || status=1; \
 	$(MAKE) --no-print-directory dwell32-compatibility || status=1; \
 	exit $$status
 
