@@ -373,14 +373,20 @@ and by 192 at 7.2727 ns. In ``errors`` each parity write is placed by the arriva
 last nibble, 21 ``ring_clk`` cycles after its trigger.
 
 The bench was run over a range of ``clk`` periods with ``ring_clk`` at 50 ns
-(run ``028_clock_ratio_cases``):
+(run ``028_clock_ratio_cases``, and for 3.0 run ``041_release_3_0`` with
+``verification/clock_period.sh``):
 
 =================  ============  ====================  ================================================
 Cases              Generated at  All twelve runs pass  First failures outside that range
 =================  ============  ====================  ================================================
 1.0, 1.1 and 2.0   7.2727 ns     6.75 to 9.0 ns        ``reset_sample`` at 6.72 ns, ``errors`` at 9.5 ns
 2.1                6.4 ns        6.0 to 7.8 ns         ``reset_sample`` at 5.8 ns, ``errors`` at 8.0 ns
+3.0                6.4 ns        6.2 to 7.8 ns         ``reset_sample`` at 6.0 ns, ``errors`` at 8.0 ns
 =================  ============  ====================  ================================================
+
+3.0's ``reset_sample`` carries 351 ring events against 2.1's 67. At 6.0 ns its
+ring packet 331 reports the packet before it refused, the same kind of failure
+as 2.1's at 5.8 ns, so its band ends 0.2 ns higher.
 
 Only the ratio matters. The 2.0 cases at 7.2727 ns pass with ``ring_clk`` from
 45 to 53 ns and fail ``reset_sample`` at 54 ns. Note that the cases of 1.0, 1.1
