@@ -10,6 +10,7 @@ include eco/gain_clip/gain_clip.mk
 include derivative/low_power/low_power.mk
 include derivative/dwell32/dwell32.mk
 include verification/compatibility/compatibility.mk
+include verification/dwell32_cases/dwell32_cases.mk
 include verification/verification.mk
 
 PYTHON ?= python3
@@ -48,9 +49,9 @@ early: $(FLOW_BUILD)/7_scan_stitch.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/7_scan_stitch.def --out $(SIGNOFF_OUT)/early
 
 # What CI runs on every landing, the source checks of releases 1.1, 2.0, 2.1, 2.3, 2.4 and 3.0 included, and the
-# ring compatibility of 3.0 with 2.4
+# ring compatibility of 3.0 with 2.4, its plan switch bench and its ring edge cases
 ci: check-tools check-model function flow-ci early saturated-function four-taps-function four-taps-156-function \
-    gain-clip-function low-power-function dwell32-function dwell32-compatibility dwell32-units
+    gain-clip-function low-power-function dwell32-function dwell32-compatibility dwell32-units dwell32-edge-cases
 
 # Four-state run: no control output unknown after reset
 FOUR_STATE_OUT ?= build/four_state

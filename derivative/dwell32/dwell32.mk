@@ -65,7 +65,7 @@ dwell32-proofs: dwell32-source
 
 # Own checks of 3.0: the four-state run on its RTL, scan shift through every chain, the clock at both corners, the
 # floorplan and scan, the routed netlist's equivalence to its RTL, the reach of every spare pin, the crossing proofs,
-# the plan switch bench and the ring compatibility with 2.4
+# the plan switch bench, the ring edge cases with their mutants and the ring compatibility with 2.4
 dwell32-own-checks: dwell32
 	@status=0; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_OUT=$(DWELL32_BUILD)/four_state \
@@ -78,6 +78,7 @@ dwell32-own-checks: dwell32
 	$(MAKE) --no-print-directory dwell32-spare-access || status=1; \
 	$(MAKE) --no-print-directory dwell32-proofs || status=1; \
 	$(MAKE) --no-print-directory dwell32-units || status=1; \
+	$(MAKE) --no-print-directory dwell32-edge-cases-mutants || status=1; \
 	$(MAKE) --no-print-directory dwell32-compatibility || status=1; \
 	exit $$status
 
