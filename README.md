@@ -312,12 +312,27 @@ None of these fails a check.
   marker (`runs/039_dwell32_floorplan.rst`). About 8% of the tap slices of
   lines 2 and 3 sit west of the stack, because line 3's gcell alignment made
   the second band 173.78 um high.
-- 3.0's cases leave some interface rules unexercised: a `LAST_DWELL` write
-  with data bits above 4, a plan read of a word whose bit 63 the injection mask
-  set, and a bank-1 commit refused for an incomplete mask alone. The
-  specification's table of case timing at other clock ratios is 2.x's. The
-  plan switch bench and the lockstep runs of the gated units were not run on
-  3.0's RTL.
+- Three interface rules that 3.0's twelve cases leave out, a `LAST_DWELL`
+  write with data bits above 4, a plan read of a word whose bit 63 the
+  injection mask set and a bank-1 commit refused for an incomplete mask alone,
+  are sent by an own check on the RTL (`make dwell32-edge-cases`, in CI), whose
+  five mutants each fail their own rule. The sign-off command's bench does not
+  run these cases. Bit 63 is injected only through `INJECT_HIGH`, and the
+  refused bank-1 commits are sent only while bank-0 dwells play
+  (`verification/dwell32_cases/README.rst`).
+- The plan switch bench now runs on 3.0's RTL over 32 dwells (`make
+  dwell32-units`, in CI) and kills `start_take` stuck at 1 for `write_dwell`,
+  but sign-off's draw still lists it. Its writes to another dwell are always
+  in the other bank, it sends no plan read, and `last_dwell` changes only
+  between rounds. The lockstep runs of the gated units were not run on 3.0:
+  the units that 3.0 changed have five-bit dwell ports, so no earlier unit can
+  run beside them, and only the top-level runs (2.4's twelve on 3.0's RTL in
+  `make dwell32-compatibility`, 3.0's own twelve) check them with the gates
+  in place.
+- 3.0's cases pass from 6.2 to 7.8 ns of `clk` and with `ring_clk` at 48.5 and
+  51.5 ns, a band 0.2 ns narrower than 2.1's at its low end because
+  `reset_sample` carries more ring traffic (`make verify-clock-period`,
+  specification, "Test cases and clock ratio").
 
 - 2.1 meets 6.4 ns with 38 ps of setup slack. Delay line 3's read capture, the
   inverse FFT's twiddle multiply and line 3's tap multiply all lie within
@@ -381,7 +396,7 @@ None of these fails a check.
   `saturated` case without stalls (seed 0), which fails with the 137.5 MHz
   cases at 6.4 ns, was run only in `runs/028_clock_ratio_cases.rst`.
 - The bench's `ring_clk` is fixed at 50 ns. A wrapper top outside `tb/` sets it
-  (`make verify-ring-period`, 2.0 and 2.1 at 48.5 and 51.5 ns), and the sweep
+  (`make verify-ring-period`, 2.0, 2.1 and 3.0 at 48.5 and 51.5 ns), and the sweep
   from 45 to 55 ns is in `runs/028_clock_ratio_cases.rst`. The sign-off
   command's bench does not run it.
 - Metal density is not checked, because the blocks are not filled. Fill and
@@ -460,7 +475,8 @@ The test command that CI runs is
 It checks the locked limits, the model and its cases, runs the testbench,
 coverage and the mutants through the sign-off command for 1.0, 1.1 and 2.0,
 and the testbench at 6.4 ns for 2.1, 2.3, 2.4 and 3.0, runs the ring
-compatibility check of 3.0 with 2.4, runs the 1.0 layout flow through scan
+compatibility check of 3.0 with 2.4, 3.0's plan switch bench and its ring
+edge cases, runs the 1.0 layout flow through scan
 stitching with the floorplan and scan check, proves the stitched netlist equal
 to the RTL, and runs the sign-off command's early checks on the stitched
 layout. On a fresh clone of commit 0727a38, with an empty HOME, `.ci/run`
@@ -478,6 +494,8 @@ took about ten minutes (622 s) on this machine's 15 cores.
 | `make dwell32` | the 3.0 sources, synthesis and layout to the final GDS (2.4's layout first, for its pins) |
 | `make dwell32-signoff` | 3.0's hand-off views, sign-off run and own checks |
 | `make dwell32-compatibility` | 2.4's bench runs on 3.0's RTL, a 2.x host's ignored bits on both RTLs, and 3.0's new commands refused by 2.4's RTL |
+| `make dwell32-edge-cases`, `make dwell32-edge-cases-mutants` | 3.0's cases for `LAST_DWELL` bits above 4, plan reads with bit 63 injected and bank-1 commits refused for an incomplete mask, and the same with each of its five mutants, which must fail |
+| `make dwell32-units` | the plan switch bench over 3.0's 32 dwells, and its two mutants |
 | `make dwell32-power` | 3.0's power at full load on its own and on 2.4's workload, over the whole run and idle |
 | `make dwell32-picture` | the picture of 3.0 with the plan banks and the strip marked |
 | `make four-taps` | 2.0: the four-tap sources, their synthesis and the layout flow to the final GDS in `build/gannet_sfb_four_taps` |
@@ -488,7 +506,8 @@ took about ten minutes (622 s) on this machine's 15 cores.
 | `make four-taps-156-function`, `make four-taps-156-picture`, `make four-taps-156-stage-STAGE` | as for 2.0, in the 2.1 build |
 | `make path-classes` | the worst setup path of each path class at a stage (`CLASSES_STAGE`, `CLASSES_SPEF`) |
 | `make verify-units` | the plan switch bench on 1.0, 1.1 and 2.0 and on the mutant of each, and the crossing's property checks |
-| `make verify-ring-period` | the 2.0 and 2.1 bench runs with `ring_clk` at 48.5 and 51.5 ns |
+| `make verify-ring-period` | the 2.0, 2.1 and 3.0 bench runs with `ring_clk` at 48.5 and 51.5 ns |
+| `make verify-clock-period` | the 3.0 bench runs at 6.2 and 7.8 ns of `clk`, and at 6.0 and 8.0 ns, where `reset_sample` and `errors` must fail |
 | `make handoff`, `make saturated-handoff`, `make four-taps-handoff`, `make four-taps-156-handoff`, `make spares-handoff`, `make gain-clip-handoff` | the hand-off views of 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3, each timing view compared with its block |
 | `make spares` | 2.2: the spare stage on 2.1's routed database, the timing ECO and the final GDS in `build/gannet_sfb_spares`, after 2.1's layout |
 | `make spares-picture`, `make spares-stage-STAGE` | the picture of 2.2's clusters, and one stage or target of the flow in the 2.2 build |
