@@ -553,6 +553,8 @@ The installed sign-off command `signoff` judges the block, and only its
 verdict SIGNOFF PASS signs the block off. Synthesis, place and route, the
 four-state simulator and the equivalence checker are the installed tools that
 `tools/README.rst` lists. OpenROAD (extraction of routed layouts, pictures),
-OpenSTA, Verilator, KLayout, SymbiYosys with Yosys and Yices (the crossing's
-property checks), Python 3.11 with NumPy, GNU make, `patch` and the IHP SG13G2
-PDK under `$PDK_ROOT` are needed too.
+OpenSTA, Verilator 5.046 or later, KLayout, SymbiYosys with Yosys and Yices
+(the crossing's property checks), Python 3.11 with NumPy, GNU make, `patch` and
+the IHP SG13G2 PDK under `$PDK_ROOT` are needed too. Under Verilator 5.032, the
+Debian package, the testbench builds and then delivers no output sample, so CI
+stops before the tests when it finds no newer Verilator on the path.
