@@ -517,7 +517,10 @@ an outline of its own. Its ports, modes, clocks, latency of 216 cycles and
 the order of its pins on each edge are 2.4's, so its boundary timing and
 power are budgeted as 2.4's, but it needs a larger slot. The build writes the
 same set of views into ``build/gannet_sfb_dwell32/handoff``, from the grade's
-functional SDC.
+functional SDC. Its figures come from its first full pass
+(``runs/040_dwell32_first_signoff.rst``), and its release run
+(``runs/041_release_3_0.rst``) rebuilt the same layout and gave the same
+sign-off figures.
 
 The die is 1662.24 um by 1288.98 um and the core 1642.08 um by 1266.30 um, at
 2.0's margins. Each edge keeps 2.4's pins on their layers, in their order and

@@ -65,4 +65,6 @@ Run                                        Stage reached     WNS (ns)   TNS     
 ``039_dwell32_floorplan``, 100.5 um strip  3.0 global route  +0.164     0        +0.122, +0.100   11        n/a      n/a
 ``040_dwell32_first_signoff``, flow        3.0 13_final      +0.076     0        +0.111, +0.072   11        0        764,245 (62.49%)
 ``040_dwell32_first_signoff``              3.0 sign-off      +0.077     0        +0.110, +0.072   11        0        764,245 (62.49%)
+``041_release_3_0``, clean clone           3.0 sign-off      +0.077     0        +0.110, +0.072   11        0        764,245 (62.49%)
+``041_release_3_0``, 3.0 cases             bench, periods    n/a        n/a      n/a              n/a       n/a      n/a
 =========================================  ================  =========  =======  ===============  ========  =======  =========================

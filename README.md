@@ -44,8 +44,9 @@ and 2.3 figures from their release run (`runs/034_release_2_2_2_3.rst`, a
 fresh clone of commit e2dabba), and the 2.4 figures from its release run
 (`runs/037_release_2_4.rst`, a fresh clone of commit ca09703), each built with
 `make signoff`. Release 1.0's own figures are in `runs/017_release.rst`. The
-3.0 figures come from its first full pass (`runs/040_dwell32_first_signoff.rst`,
-commit 6f08c9e), not yet from a release run.
+3.0 figures come from its release run (`runs/041_release_3_0.rst`, a fresh
+clone of commit 8037f3d), whose layout and figures equal those of its first
+full pass (`runs/040_dwell32_first_signoff.rst`).
 
 | Target | Specification | 1.1 | 2.0 | 2.1 | 2.2 | 2.3 | 2.4 | 3.0 |
 |---|---|---|---|---|---|---|---|---|
@@ -71,8 +72,9 @@ removed, and 362 nets of 1.0 rerouted.
 
 ## Releases
 
-**3.0**, commit 6f08c9e, runs `runs/038_dwell32_banks_outline.rst`,
-`runs/039_dwell32_floorplan.rst` and `runs/040_dwell32_first_signoff.rst`.
+**3.0**, commit 8037f3d, runs `runs/038_dwell32_banks_outline.rst`,
+`runs/039_dwell32_floorplan.rst`, `runs/040_dwell32_first_signoff.rst` and
+`runs/041_release_3_0.rst`.
 2.4's product with a hop plan of 32 dwells in two 256 x 64 plan-table SRAMs
 (`derivative/dwell32/`), because the kit's 512 x 64 SRAM reads in 6.42 ns,
 past the 6.4 ns period. A 2.x host sees a 16-dwell slice, and dwells 16 to 31
@@ -83,11 +85,13 @@ and 1.3:1 (die 1662.24 x 1288.98 um) and keeps 2.4's pins in their order.
 Bank 1 stands mirrored under bank 0, both banks' pins facing a 100 um strip
 that holds their captures, bank selects, decoder and ring read registers and
 opens at both ends. At full load it draws 120.67 mW (goal 122.39 mW), and
-118.16 mW on 2.4's workload against 2.4's 117.14 mW. On that layout
-`signoff run signoff/gannet_sfb_dwell32.toml --record` gave **SIGNOFF PASS**
-(30 checks), every own check of 3.0 passed and its hand-off views read back.
-These figures come from its first full pass (run 040), not yet from a release
-run.
+118.16 mW on 2.4's workload against 2.4's 117.14 mW. From a fresh clone
+of 8037f3d, `make -j3 signoff SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS**
+for all eight configurations (3.0 with 30 checks), every rebuilt final DEF
+equal to its checksum and every own check passing, `signoff run
+signoff/gannet_sfb_dwell32.toml --release` gave **SIGNOFF PASS** with 31
+checks (the recorded figures included), and `make handoff-check` passed
+for all eight releases.
 
 ![3.0 routed, plan banks and the strip marked](doc/images/gannet_sfb_dwell32.png)
 
@@ -300,13 +304,12 @@ database: the flow's tool commands moved behind hooks
 
 None of these fails a check.
 
-- 3.0 has had its first full pass and sign-off run (run 040), but not yet a
-  release run: a fresh clone with `make -j3 signoff SIGNOFF_FLAGS=--record`
-  over all eight configurations, `--release` on 3.0 and `make handoff-check`.
-  Its figures in the table come from run 040. With the flow as committed at
-  47349ff, `make -j3 saturated spares gain-clip low-power` rebuilt 1.0 to 2.4
-  in the working build folders, and each final DEF equals its release
-  checksum. Their sign-off runs were not repeated.
+- The own checks added after 3.0's release commit (`make dwell32-units`,
+  `make dwell32-edge-cases-mutants`, `make verify-clock-period`) were run on
+  the working build, not in the release run (`runs/041_release_3_0.rst`).
+- Sign-off's mutant draw differs from run to run. On 3.0 the recorded run left
+  four survivors and the `--release` run five, with `start_take` stuck at 1
+  for `write_dwell` the fifth.
 - 3.0's detailed routing starts from guides with eleven gcell edges one track
   over (limit 12), all at the banks' west halo edge, and the router left no
   marker (`runs/039_dwell32_floorplan.rst`). About 8% of the tap slices of
@@ -479,8 +482,9 @@ compatibility check of 3.0 with 2.4, 3.0's plan switch bench and its ring
 edge cases, runs the 1.0 layout flow through scan
 stitching with the floorplan and scan check, proves the stitched netlist equal
 to the RTL, and runs the sign-off command's early checks on the stitched
-layout. On a fresh clone of commit 0727a38, with an empty HOME, `.ci/run`
-took about ten minutes (622 s) on this machine's 15 cores.
+layout. On a fresh clone of commit 7bee2dc, with an empty HOME, `.ci/run`
+took about 14 minutes (854 s) on this machine's 15 cores, while the 3.0
+release run went on beside it.
 
 | Target | What it does |
 |---|---|
