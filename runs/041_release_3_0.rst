@@ -96,16 +96,25 @@ settings, so the layout and the sign-off runs above stand for them. Each was
 run on the working build of the same sources.
 
 ``make dwell32-units`` runs the plan switch bench over 32 dwells
-(``verification/plan_switch_dwell32_tb.sv``) on 3.0's RTL and on two 3.0
-mutants, in 6 s::
+(``verification/plan_switch_dwell32_tb.sv``) on 3.0's RTL and on five 3.0
+mutants, in 14 s::
 
    check_units_dwell32: dwell32_start_take_write_dwell caught, BENCH FAIL 64 errors, first at the top of the log
-     ERROR at cycle 184631: held switch into dwell 1 by realignment: status dwell 1 after 1 advance cycles, expected 0 until the frame start
    check_units_dwell32: PASS
 
-The bench made 833 switches at each of seeds 1, 2 and 3, 26 of them from
-dwell 15 to 16, 23 wraps from 31 to 0 and 6 wraps at a lowered ``last_dwell``,
-and every kind of request met every dwell on the switch edge (96 of 96 pairs).
+Each request kind (writes to the new dwell, to another dwell of either bank,
+commits, and plan reads of the new dwell and of another) is placed at every
+offset from two cycles before to two after the edge that accepts a flagged
+marker, for every dwell, also with pipeline reads of both banks delaying the
+ring. At each of seeds 1, 2 and 3 the bench made 1,505 switches, 47 of them
+from dwell 15 to 16, 44 wraps from 31 to 0 and 6 wraps at a lowered
+``last_dwell``, and every kind met every dwell on the switch edge (192 of
+192 pairs). It also decodes every word that a pipeline read fetches and
+requires exactly the matching corrected or uncorrectable event, so a plan
+read that counts an error fails it. Its mutants are ``start_take`` stuck for
+``write_dwell``, bit 22 of ``ready_next`` cleared on every write, a plan read
+of a dwell in progress acting as a write, a write refused while dwell ^ 8 is
+in progress, and a ring read counted as a pipeline read.
 
 ``make dwell32-edge-cases-mutants`` sends the three rules that 3.0's twelve
 cases leave out (``LAST_DWELL`` bits above 4, plan reads of words with bit 63

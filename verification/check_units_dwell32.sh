@@ -25,6 +25,9 @@ fi
 mutants=(
   "dwell32_ready_next_bit_22:switch into dwell 22, write to another dwell.*mute 1, expected dwell 22 mute 0"
   "dwell32_start_take_write_dwell:held switch into dwell [0-9]* by realignment: status dwell .* until the frame start"
+  "dwell32_read_busy_clears_ready:plan read of the new dwell, offset .*: ready bits .*, expected"
+  "dwell32_write_busy_dwell_xor_8:write to another dwell in the same bank, offset .*: refused 1, expected 0"
+  "dwell32_ring_read_counted:corrected and uncorrectable events .*, expected 00 from the pipeline read"
 )
 
 # Copy the RTL and apply patches, stopping on any that does not apply

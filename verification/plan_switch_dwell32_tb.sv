@@ -14,14 +14,19 @@ module plan_switch_dwell32_tb;
   localparam int NEAREST = -3;
   localparam int FARTHEST = 3;
   localparam int HOLD_CYCLES = 12;
+  localparam int KINDS = 6;
   localparam logic [3:0] PLAN_WRITE = 4'h3;
+  localparam logic [3:0] PLAN_READ = 4'h4;
   localparam logic [3:0] COMMIT = 4'h5;
   localparam logic [3:0] PLAN_WRITE_HIGH = 4'h6;
+  localparam logic [3:0] PLAN_READ_HIGH = 4'h7;
   localparam logic [3:0] COMMIT_HIGH = 4'h8;
 
-  typedef enum int {OTHER_WRITE, OWN_WRITE, OWN_COMMIT} kind_t;
+  typedef enum int {OTHER_WRITE, OWN_WRITE, OWN_COMMIT, BANK_WRITE, OWN_READ, OTHER_READ} kind_t;
 
-  string kind_names [3] = '{"write to another dwell", "write to the new dwell", "commit of the new dwell"};
+  string kind_names [KINDS] = '{"write to another dwell", "write to the new dwell", "commit of the new dwell",
+                                "write to another dwell in the same bank", "plan read of the new dwell",
+                                "plan read of another dwell"};
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -212,6 +217,7 @@ module plan_switch_dwell32_tb;
   // Events seen at the unit's outputs, each with the edge that registered it
   int unsigned done_edge = 0;
   logic        done_refused = 1'b0;
+  logic [63:0] done_word = '0;
   int unsigned done_count = 0;
   int unsigned switch_edge = 0;
   int unsigned switch_count = 0;
@@ -231,6 +237,50 @@ module plan_switch_dwell32_tb;
   int          ring_bank = 0;
   int unsigned expected_done_edge = 0;
   int unsigned delays [2][2];
+
+  // Staged ring request, and the words that accepted plan writes stored in both banks
+  logic [3:0]  staged_command = '0;
+  logic [7:0]  staged_address = '0;
+  logic [63:0] staged_word = '0;
+  bit   [63:0] stored [DWELLS][WORDS];
+
+  // Pipeline counter events expected for each edge, indexed by edge modulo 4. A pipeline read at edge n is
+  // captured at n + 1 and counted at n + 2.
+  bit          events_checked = 1'b0;
+  bit   [1:0]  expected_events [4];
+  int unsigned pipeline_reads = 0;
+  int unsigned corrected_count = 0;
+  int unsigned uncorrectable_count = 0;
+
+  // Decode a stored word as the interface defines the code, giving {corrected, uncorrectable}
+  function automatic bit [1:0] decode_events(input bit [63:0] word);
+    bit [5:0] syndrome = '0;
+    int       data_bit = 0;
+    int       check_bit = 0;
+    bit       value;
+    for (int position = 1; position <= 62; position++) begin
+      if ((position & (position - 1)) == 0) begin
+        value = word[56 + check_bit];
+        check_bit++;
+      end else begin
+        value = word[data_bit];
+        data_bit++;
+      end
+      if (value)
+        syndrome ^= 6'(position);
+    end
+    if (^word[62:0])
+      return {syndrome != 6'd63, syndrome == 6'd63};
+    return {1'b0, syndrome != 6'd0};
+  endfunction
+
+  function automatic bit is_read(input logic [3:0] command);
+    return command == PLAN_READ || command == PLAN_READ_HIGH;
+  endfunction
+
+  function automatic bit is_high(input logic [3:0] command);
+    return command == PLAN_WRITE_HIGH || command == PLAN_READ_HIGH || command == COMMIT_HIGH;
+  endfunction
 
   // Status watch around a held switch. While holding, and until the frame start may have been reached, STATUS
   // must show the old dwell.
@@ -255,15 +305,33 @@ module plan_switch_dwell32_tb;
       word_index++;
     if (plan_request === 1'b1) begin
       ring_pending = 1'b1;
-      ring_bank = int'(plan_command == PLAN_WRITE_HIGH || plan_command == COMMIT_HIGH);
+      ring_bank = int'(is_high(plan_command));
       expected_done_edge = 0;
+      staged_command = plan_command;
+      staged_address = plan_address;
+      staged_word = plan_word;
     end
 
+    // Note the response, and store the word of an accepted plan write
     if (plan_done === 1'b1) begin
       done_edge = cycle;
       done_refused = plan_refused;
+      done_word = plan_read_word;
       done_count++;
+      if ((staged_command == PLAN_WRITE || staged_command == PLAN_WRITE_HIGH) && plan_refused === 1'b0)
+        stored[{is_high(staged_command), staged_address[7:4]}][staged_address[3:0]] = staged_word;
     end
+
+    // Check the pipeline counter events against the words read
+    if (events_checked && {event_corrected, event_uncorrectable} !== expected_events[cycle % 4])
+      fail($sformatf("corrected and uncorrectable events %b%b, expected %b from the pipeline read two edges before",
+                     event_corrected, event_uncorrectable, expected_events[cycle % 4]));
+    if (event_corrected === 1'b1)
+      corrected_count++;
+    if (event_uncorrectable === 1'b1)
+      uncorrectable_count++;
+    expected_events[cycle % 4] = 2'b00;
+
     if (event_unready_switch === 1'b1) begin
       unready_edge = cycle;
       unready_count++;
@@ -300,11 +368,17 @@ module plan_switch_dwell32_tb;
     read_request = random_reads && cycle[0] == 1'b0 && $urandom_range(0, 1) == 1;
     read_address = 9'($urandom);
 
-    // Predict the ring request's done edge from this cycle's pipeline read
+    // Predict the events of this cycle's pipeline read
+    if (advance_seen === 1'b1 && read_request) begin
+      expected_events[(cycle + 3) % 4] = decode_events(stored[{read_address[8], read_address[7:4]}][read_address[3:0]]);
+      pipeline_reads++;
+    end
+
+    // Predict the ring request's done edge from this cycle's pipeline read. A plan read answers one edge later.
     if (ring_pending && advance_seen === 1'b1 && read_request) begin
       delays[ring_bank][read_address[8]]++;
     end else if (ring_pending) begin
-      expected_done_edge = cycle + 1;
+      expected_done_edge = cycle + 1 + int'(is_read(staged_command));
       ring_pending = 1'b0;
     end
     #1;
@@ -328,6 +402,10 @@ module plan_switch_dwell32_tb;
     return dwell >= BANK_DWELLS ? COMMIT_HIGH : COMMIT;
   endfunction
 
+  function automatic logic [3:0] read_command(input int dwell);
+    return dwell >= BANK_DWELLS ? PLAN_READ_HIGH : PLAN_READ;
+  endfunction
+
   function automatic bit is_commit(input logic [3:0] command);
     return command == COMMIT || command == COMMIT_HIGH;
   endfunction
@@ -337,7 +415,9 @@ module plan_switch_dwell32_tb;
   bit [15:0] mask_reference [DWELLS];
 
   function automatic void apply(input logic [3:0] command, input int dwell, input int word, input bit refused);
-    if (!is_commit(command) && !refused) begin
+    if (is_read(command)) begin
+      return;
+    end else if (!is_commit(command) && !refused) begin
       ready_reference[dwell] = 1'b0;
       mask_reference[dwell][word] = 1'b1;
     end else if (!is_commit(command)) begin
@@ -404,7 +484,7 @@ module plan_switch_dwell32_tb;
   endtask
 
   // Coverage of the distance from the request's edge to the switch edge, for each kind and new dwell
-  int unsigned covered [3][DWELLS][FARTHEST - NEAREST + 1];
+  int unsigned covered [KINDS][DWELLS][FARTHEST - NEAREST + 1];
   int          current_dwell = 0;
   int          previous_dwell = 0;
   int          last_switch_frame = 0;
@@ -424,6 +504,19 @@ module plan_switch_dwell32_tb;
     while (other == dwell || other == current_dwell || other == previous_dwell)
       other = (other + 1) % DWELLS;
     return other;
+  endfunction
+
+  // Write a dwell of the new dwell's own bank, turning through the bank from one round to the next. The dwell
+  // being left may be picked, and its write must be refused. The new dwell and the one left before are skipped.
+  int          bank_turn = 0;
+  int unsigned bank_edge_writes [2];
+
+  function automatic int bank_dwell(input int dwell);
+    int base = dwell - dwell % BANK_DWELLS;
+    int index = (dwell % BANK_DWELLS + 1 + bank_turn % (BANK_DWELLS - 1)) % BANK_DWELLS;
+    while (base + index == dwell || base + index == previous_dwell)
+      index = (index + 1) % BANK_DWELLS;
+    return base + index;
   endfunction
 
   function automatic void note_switch(input int dwell);
@@ -447,11 +540,12 @@ module plan_switch_dwell32_tb;
   // One switch into the next dwell with one plan request placed at an offset from it. An offset of 0 puts
   // the request's edge on the edge that accepts the flagged marker.
   task automatic round(input kind_t kind, input int offset);
+    int          old = current_dwell;
     int          dwell = next_dwell(current_dwell);
     int          other = other_dwell(dwell);
-    int          target = kind == OTHER_WRITE ? other : dwell;
+    int          target = kind == OTHER_WRITE || kind == OTHER_READ ? other : dwell;
     int          word = $urandom_range(0, WORDS - 1);
-    logic [3:0]  command = kind == OWN_COMMIT ? commit_command(target) : write_command(target);
+    logic [3:0]  command;
     string       plan = last_dwell == 5'(DWELLS - 1) ? ""
                         : $sformatf(" from dwell %0d at last_dwell %0d", current_dwell, last_dwell);
     string       label = $sformatf("switch into dwell %0d%s, %s, offset %0d", dwell, plan, kind_names[kind], offset);
@@ -469,11 +563,29 @@ module plan_switch_dwell32_tb;
     bit [31:0]   ready_at_switch;
     bit          expect_mute;
 
+    // Pick the request
+    if (kind == BANK_WRITE) begin
+      target = bank_dwell(dwell);
+      bank_turn++;
+    end
+    if (kind == OWN_COMMIT)
+      command = commit_command(target);
+    else if (kind == OWN_READ || kind == OTHER_READ)
+      command = read_command(target);
+    else
+      command = write_command(target);
+    if (kind == BANK_WRITE)
+      label = $sformatf("%s, dwell %0d", label, target);
+
     // Prepare the new dwell
     if (kind == OWN_COMMIT)
       write_dwell_words(dwell, label);
     else if (!ready_reference[dwell])
       prepare(dwell, label);
+
+    // Leave the other dwell written in full and not committed, so that the commit after the round shows its mask
+    if (kind == OTHER_READ)
+      write_dwell_words(target, label);
 
     // Flag a frame that may take the switch, far enough ahead to arm the strobe first
     frame = (word_index + 40) / FRAME + 1;
@@ -508,15 +620,18 @@ module plan_switch_dwell32_tb;
     if (!seen)
       return;
 
-    // Expected outcome. A request on the switch edge acts first, and the new dwell is in progress after it.
-    distance = int'(done_edge) - int'(switch_edge);
-    expect_refused = target == dwell && distance > 0;
+    // Expected outcome. A request on the switch edge acts first, and the new dwell is in progress after it. The
+    // dwell being left is in progress throughout, and a plan read is never refused.
+    distance = int'(done_edge) - int'(switch_edge) - int'(is_read(command));
+    expect_refused = !is_read(command) && (target == old || (target == dwell && distance > 0));
     ready_at_switch = ready_reference;
-    if (distance <= 0)
+    if (distance <= 0 && !is_read(command) && !expect_refused)
       ready_at_switch[target] = is_commit(command);
     expect_mute = !ready_at_switch[dwell];
     if (distance >= NEAREST && distance <= FARTHEST)
       covered[kind][dwell][distance - NEAREST]++;
+    if (kind == BANK_WRITE && distance == 0)
+      bank_edge_writes[expect_refused]++;
 
     // Compare the unit's outputs
     if (done_refused !== expect_refused)
@@ -534,11 +649,19 @@ module plan_switch_dwell32_tb;
       fail($sformatf("%s, request %0d cycles from the switch: frame record dwell %0d mute %b, expected dwell %0d mute %b",
                      label, distance, record_dwell, record_mute, dwell, expect_mute));
 
+    if (is_read(command) && done_word !== stored[target][word])
+      fail($sformatf("%s, request %0d cycles from the switch: plan read of dwell %0d word %0d gave %h, expected %h",
+                     label, distance, target, word, done_word, stored[target][word]));
+
     apply(command, target, word, done_refused === 1'b1);
     if (ready_bits !== ready_reference)
       fail($sformatf("%s: ready bits %h, expected %h", label, ready_bits, ready_reference));
     note_switch(dwell);
     last_switch_frame = frame;
+
+    // Commit the other dwell, which needs the mask that the plan read must have left complete
+    if (kind == OTHER_READ)
+      request(commit_command(target), target, 0, $sformatf("%s, commit of dwell %0d after the read", label, target));
   endtask
 
   // Plan write to a dwell in progress, which must be refused
@@ -665,7 +788,7 @@ module plan_switch_dwell32_tb;
     int          rounds = 0;
 
     while (current_dwell != start && rounds < 2 * DWELLS) begin
-      round(kind_t'(rounds % 3), $urandom_range(0, 4) - 2);
+      round(kind_t'(rounds % KINDS), $urandom_range(0, 4) - 2);
       rounds++;
     end
     if (current_dwell != start)
@@ -675,7 +798,7 @@ module plan_switch_dwell32_tb;
     round(kind, 0);
     rounds = 0;
     while (current_dwell != last && rounds < 2 * DWELLS) begin
-      round(kind_t'(rounds % 3), $urandom_range(0, 4) - 2);
+      round(kind_t'(rounds % KINDS), $urandom_range(0, 4) - 2);
       rounds++;
     end
     round(kind, 0);
@@ -704,6 +827,7 @@ module plan_switch_dwell32_tb;
     #1;
     rst_n = 1'b1;
     idle(2);
+    events_checked = 1'b1;
 
     // Write and commit every dwell of both banks before the first marker
     $display("[plan_switch_dwell32_tb] cycle %0d: write and commit all dwells before traffic", cycle);
@@ -715,7 +839,7 @@ module plan_switch_dwell32_tb;
       fail($sformatf("first frame: dwell %0d mute %b, %0d unready switches", write_dwell, write_mute, unready_count));
 
     // Sweep the request from two cycles before the switch edge to two after, for each kind and every dwell
-    for (int kind = OTHER_WRITE; kind <= OWN_COMMIT; kind++) begin
+    for (int kind = OTHER_WRITE; kind < KINDS; kind++) begin
       for (offset = -2; offset <= 2; offset++) begin
         errors_before = error_count;
         switches_before = switch_count;
@@ -729,7 +853,7 @@ module plan_switch_dwell32_tb;
     // Repeat with pipeline reads of either bank in random cycles, which delay the ring's request by one cycle
     random_reads = 1'b1;
     for (int pass = 0; pass < 2; pass++) begin
-      for (int kind = OTHER_WRITE; kind <= OWN_COMMIT; kind++) begin
+      for (int kind = OTHER_WRITE; kind < KINDS; kind++) begin
         errors_before = error_count;
         switches_before = switch_count;
         for (int index = 0; index < DWELLS; index++)
@@ -758,7 +882,7 @@ module plan_switch_dwell32_tb;
 
     // Every dwell must have met a request of each kind on its switch edge
     missing = 0;
-    for (int kind = OTHER_WRITE; kind <= OWN_COMMIT; kind++)
+    for (int kind = OTHER_WRITE; kind < KINDS; kind++)
       for (int dwell = 0; dwell < DWELLS; dwell++)
         if (covered[kind][dwell][-NEAREST] == 0) begin
           missing++;
@@ -770,13 +894,22 @@ module plan_switch_dwell32_tb;
           fail($sformatf("not covered: a bank-%0d request delayed by a bank-%0d pipeline read", bank, read_bank));
     $display("[plan_switch_dwell32_tb] cycle %0d: ring request cycles lost to pipeline reads (request bank by read bank): %0d %0d %0d %0d",
              cycle, delays[0][0], delays[0][1], delays[1][0], delays[1][1]);
+    if (corrected_count == 0 || uncorrectable_count == 0)
+      fail($sformatf("not covered: %0d corrected and %0d uncorrectable events", corrected_count, uncorrectable_count));
+    $display("[plan_switch_dwell32_tb] cycle %0d: %0d pipeline reads, %0d corrected and %0d uncorrectable events as decoded",
+             cycle, pipeline_reads, corrected_count, uncorrectable_count);
+    if (bank_edge_writes[0] == 0 || bank_edge_writes[1] == 0)
+      fail($sformatf("not covered: %0d same-bank writes on the switch edge to a dwell not in progress, %0d to the dwell being left",
+                     bank_edge_writes[0], bank_edge_writes[1]));
+    $display("[plan_switch_dwell32_tb] cycle %0d: same-bank writes on the switch edge, %0d to a dwell not in progress and %0d to the dwell being left",
+             cycle, bank_edge_writes[0], bank_edge_writes[1]);
     if (bank_crossings == 0 || full_wraps == 0 || lowered_wraps == 0)
       fail($sformatf("not covered: %0d switches from 15 to 16, %0d from 31 to 0, %0d wraps below last_dwell 31",
                      bank_crossings, full_wraps, lowered_wraps));
     $display("[plan_switch_dwell32_tb] cycle %0d: %0d switches (%0d from 15 to 16, %0d from 31 to 0, %0d wraps at a lowered last_dwell)",
              cycle, switch_count, bank_crossings, full_wraps, lowered_wraps);
     $display("[plan_switch_dwell32_tb] cycle %0d: %0d of %0d kind and dwell pairs met on the switch edge", cycle,
-             3 * DWELLS - missing, 3 * DWELLS);
+             KINDS * DWELLS - missing, KINDS * DWELLS);
 
     if (error_count == 0) begin
       $display("BENCH PASS");

@@ -55,7 +55,7 @@ dwell32-equivalence: dwell32
 dwell32-spare-access: dwell32
 	@$(DWELL32_MAKE) check-spare-access
 
-# Plan switch bench over 3.0's 32 dwells, and its two mutants
+# Plan switch bench over 3.0's 32 dwells, and its mutants
 dwell32-units: dwell32-source
 	@verification/check_units_dwell32.sh $(DWELL32_BUILD)/units $(DWELL32_SOURCE)/rtl
 

@@ -325,9 +325,10 @@ None of these fails a check.
   (`verification/dwell32_cases/README.rst`).
 - The plan switch bench now runs on 3.0's RTL over 32 dwells (`make
   dwell32-units`, in CI) and kills `start_take` stuck at 1 for `write_dwell`,
-  but sign-off's draw still lists it. Its writes to another dwell are always
-  in the other bank, it sends no plan read, and `last_dwell` changes only
-  between rounds. The lockstep runs of the gated units were not run on 3.0:
+  but sign-off's draw may still list it. Its rounds with pipeline reads never
+  stall the stream, so a ring read waiting in the holding register is not
+  placed at a switch edge. Held switches and the wraps of lowered plans carry
+  only writes and commits, and `last_dwell` changes only between rounds. The lockstep runs of the gated units were not run on 3.0:
   the units that 3.0 changed have five-bit dwell ports, so no earlier unit can
   run beside them, and only the top-level runs (2.4's twelve on 3.0's RTL in
   `make dwell32-compatibility`, 3.0's own twelve) check them with the gates
@@ -499,7 +500,7 @@ release run went on beside it.
 | `make dwell32-signoff` | 3.0's hand-off views, sign-off run and own checks |
 | `make dwell32-compatibility` | 2.4's bench runs on 3.0's RTL, a 2.x host's ignored bits on both RTLs, and 3.0's new commands refused by 2.4's RTL |
 | `make dwell32-edge-cases`, `make dwell32-edge-cases-mutants` | 3.0's cases for `LAST_DWELL` bits above 4, plan reads with bit 63 injected and bank-1 commits refused for an incomplete mask, and the same with each of its five mutants, which must fail |
-| `make dwell32-units` | the plan switch bench over 3.0's 32 dwells, and its two mutants |
+| `make dwell32-units` | the plan switch bench over 3.0's 32 dwells, and its five mutants |
 | `make dwell32-power` | 3.0's power at full load on its own and on 2.4's workload, over the whole run and idle |
 | `make dwell32-picture` | the picture of 3.0 with the plan banks and the strip marked |
 | `make four-taps` | 2.0: the four-tap sources, their synthesis and the layout flow to the final GDS in `build/gannet_sfb_four_taps` |
