@@ -118,9 +118,10 @@ in progress, and a ring read counted as a pipeline read.
 
 ``make dwell32-edge-cases-mutants`` sends the three rules that 3.0's twelve
 cases leave out (``LAST_DWELL`` bits above 4, plan reads of words with bit 63
-injected, bank-1 commits refused for an incomplete mask alone) through 3.0's
-testbench at seeds 0, 1 and 2, then runs five RTL mutants, each of which must
-fail its own rule (268 s)::
+injected or with data bits 63:56 written, bank-1 commits refused for an
+incomplete mask alone, also while another bank-1 dwell plays) through 3.0's
+testbench at seeds 0, 1 and 2, then runs seven RTL mutants, each of which must
+fail its own rule (352 s)::
 
    edge_cases: rule 1 (LAST_DWELL write with bits above 4) PASS
    edge_cases: rule 2 (plan read of a word with bit 63 injected) PASS

@@ -199,41 +199,63 @@ def case_bit63_read(cases, model):
     # Bit 63 alone in dwell 0 word 5 and dwell 16 word 9, bit 63 with one data error in dwell 1 word 6 and dwell 17
     # word 2. Only the data error may be counted.
     injected = {(0, 5): 1 << 63, (1, 6): 1 << 63 | 1 << 20, (16, 9): 1 << 63, (17, 2): 1 << 63 | 1 << 3}
-    for (dwell, word), mask in injected.items():
-        case.inject(None, mask)
-        case.write_dwell(None, dwell, plans[dwell], commit=False, words=[word])
+
+    # Data bits 63:56 set, which a plan write ignores in either bank. Where the mask has bit 63 too, the stored
+    # bit 63 is the mask's alone.
+    high_data = {(2, 3): (0xFF, 0), (3, 12): (0x80, 1 << 63), (16, 14): (0x7F, 0), (17, 8): (0xA5, 1 << 63)}
+
+    # Write the special words of a dwell first, then the rest of it and the commit
+    special = [(place, 0, mask) for place, mask in injected.items()]
+    special += [(place, top, mask) for place, (top, mask) in high_data.items()]
+    for dwell in sorted({dwell for (dwell, _), _, _ in special}):
+        own = [(word, top, mask) for (number, word), top, mask in special if number == dwell]
+        for word, top, mask in own:
+            case.inject(None, mask)
+            if top:
+                command = PLAN_WRITE_HIGH if dwell >= 16 else PLAN_WRITE
+                data = model.plan_data(plans[dwell][4 * word:4 * word + 4]) | top << 56
+                intents.packet(None, command, 16 * (dwell % 16) + word, data,
+                               note=f"bank-{dwell // 16} plan write of dwell {dwell} word {word} "
+                                    f"with data bits 63:56 at {top:#x}")
+            else:
+                case.write_dwell(None, dwell, plans[dwell], commit=False, words=[word])
         case.inject(None, 0)
-        case.write_dwell(None, dwell, plans[dwell], words=[other for other in range(16) if other != word])
-    case.write_plan(None, {dwell: plans[dwell] for dwell in plans if dwell not in (0, 1, 16, 17)})
+        rest = [word for word in range(16) if word not in [word for word, _, _ in own]]
+        case.write_dwell(None, dwell, plans[dwell], words=rest)
+    case.write_plan(None, {dwell: plans[dwell] for dwell in plans if dwell not in (0, 1, 2, 3, 16, 17)})
     intents.packet(None, REGISTER_WRITE, LAST_DWELL, 17, note="LAST_DWELL write of 17")
 
     reads = []
-    for (dwell, word), mask in injected.items():
+    for (dwell, word), _, mask in special:
         command = PLAN_READ_HIGH if dwell >= 16 else PLAN_READ
         address = 16 * (dwell % 16) + word
         value = stored(model, plans[dwell][4 * word:4 * word + 4], mask)
         reads.append((command, address, value, f"bank-{dwell // 16} plan read of dwell {dwell} word {word}"))
 
-    def send_reads(trigger, when):
+    in_traffic = []
+
+    def send_reads(trigger, when, bank=None):
         for command, address, value, note in reads:
-            intents.packet(trigger, command, address, ALL_ONES, value=value, note=f"{note} {when}")
+            number = intents.packet(trigger, command, address, ALL_ONES, value=value, note=f"{note} {when}")
+            if bank is not None:
+                in_traffic.append((case.events[number][2], bank, f"{note} {when}"))
 
     send_reads(None, "before traffic")
     intents.packet(None, REGISTER_READ, CORRECTED, value=0, note="CORRECTED read before traffic")
     intents.packet(None, REGISTER_READ, UNCORRECTABLE, value=0, note="UNCORRECTABLE read before traffic")
     case.filler(20)
 
-    # Dwell 0 for four frames, up through both banks to dwell 17 for 28 frames, then back to dwell 0
+    # Dwell 0 for four frames, up through both banks to dwell 17 for 60 frames, then back to dwell 0
     for _ in range(4):
         case.frame(shuffle=True)
-    starts = [0] + climb(case, 16) + climb(case, 1, every=28) + climb(case, 1, every=8)
+    starts = [0] + climb(case, 16) + climb(case, 1, every=60) + climb(case, 1, every=8)
     case.frame()
     last_frame = len(case.frames) - 1
 
-    # The same reads while the pipeline reads bank 0 (dwells 1 to 6), and while it reads bank 1 (dwell 17). The
-    # eight packets of each group take about 24 frames.
-    send_reads(case.frames[5], "while bank 0 plays")
-    send_reads(case.frames[starts[16] + 3], "while bank 1 plays")
+    # The same reads while the pipeline reads bank 0 (dwells 1 to 13), and while it reads bank 1 (dwell 17). The
+    # 16 packets of each group take about 48 frames.
+    send_reads(case.frames[5], "while bank 0 plays", bank=0)
+    send_reads(case.frames[starts[17] + 5], "while bank 1 plays", bank=1)
 
     # Every frame reads its own dwell, and ramp steps 1 to 3 also the dwell left. The last frame has made no
     # read when the stream stops.
@@ -254,11 +276,18 @@ def case_bit63_read(cases, model):
     case.packet(trigger, model.NOOP)
 
     def confirm(runs):
-        for variant, (_, slice_model) in enumerate(runs):
+        for variant, (effects, slice_model) in enumerate(runs):
             muted = [new for _, new, mute in switches_of(slice_model) if mute]
             if muted:
                 intents.problem(f"the model mutes dwells {muted} in timing variant {variant}")
                 return
+
+            # Each read in traffic must meet pipeline reads of its own bank alone
+            for payload, bank, note in in_traffic:
+                time = acting_time(slice_model, effects, intents.number_of(payload))
+                dwells = slice_model.in_progress(time)
+                if not dwells or any(dwell // 16 != bank for dwell in dwells):
+                    intents.problem(f"{note} meets dwells {sorted(dwells)} in timing variant {variant}")
 
     return case, intents, confirm
 
@@ -273,11 +302,14 @@ def case_incomplete_commit(cases, model):
     plans = {0: base}
     plans.update(cases.plan_chain(case.random, base, range(1, 19)))
     mask_only = []
+    amid_bank1 = []
 
-    def refused_commit(trigger, command, address, note):
+    def refused_commit(trigger, command, address, note, bank1_playing=False):
         number = intents.packet(trigger, command, address, ALL_ONES, refused=True, note=note)
         dwell = 16 * (command == COMMIT_HIGH) + (address & 0xF)
         mask_only.append((case.events[number][2], dwell, note))
+        if bank1_playing:
+            amid_bank1.append((case.events[number][2], dwell, note))
 
     intents.packet(None, REGISTER_WRITE, LAST_DWELL, 18, note="LAST_DWELL write of 18")
 
@@ -304,6 +336,9 @@ def case_incomplete_commit(cases, model):
     case.write_dwell(None, 18, plans[18], commit=False, words=[13])
     intents.packet(None, COMMIT_HIGH, 0x02, ALL_ONES, note="bank-1 commit of dwell 18 with word 13 added")
 
+    # Dwell 20 short of word 9. It lies above the last dwell, so it never plays and takes its commits in traffic.
+    case.write_dwell(None, 20, base, commit=False, words=[word for word in range(16) if word != 9])
+
     ready_low = 0xFFFF & ~(1 << 2)
     ready_high = 1 << 2
     intents.packet(None, REGISTER_READ, READY, value=ready_low, note="READY read before traffic")
@@ -311,10 +346,11 @@ def case_incomplete_commit(cases, model):
     intents.packet(None, REGISTER_READ, REFUSED_WRITE, value=0, note="REFUSED_WRITE read before traffic")
     case.filler(20)
 
-    # Dwell 0 for 28 frames, up through dwells 2, 16 and 17 (all muted) and 18, then back to dwell 0
+    # Dwell 0 for 28 frames, up through dwells 2, 16 and 17 (all muted) and 18, which plays for 28 frames, then back
+    # to dwell 0
     for _ in range(28):
         case.frame(shuffle=True)
-    starts = climb(case, 18) + climb(case, 1, every=8)
+    starts = climb(case, 17) + climb(case, 1, every=28) + climb(case, 1, every=8)
     case.frame()
 
     # The refused commits again in traffic, while the pipeline reads dwell 0. The eight packets take about 24
@@ -325,6 +361,17 @@ def case_incomplete_commit(cases, model):
                                    (COMMIT_HIGH, 0x01, "bank-1 commit of dwell 17")):
         refused_commit(trigger, command, address, f"{note} in traffic")
     intents.packet(trigger, REGISTER_READ, READY_HIGH, value=ready_high, note="READY_HIGH read in traffic")
+
+    # Refused commits of dwells 17 and 20 while dwell 18 plays, once the ramp from dwell 17 has ended. Word 9 then
+    # completes the mask of dwell 20, which the refusals kept, and its commit must be done.
+    trigger = case.frames[starts[17] + 8]
+    refused_commit(trigger, COMMIT_HIGH, 0x01, "bank-1 commit of dwell 17 while dwell 18 plays", True)
+    refused_commit(trigger, COMMIT_HIGH, 0x04, "bank-1 commit of dwell 20 without word 9 while dwell 18 plays", True)
+    refused_commit(trigger, COMMIT_HIGH, 0xF4, "bank-1 commit of dwell 20 as 0xf4 while dwell 18 plays", True)
+    case.write_dwell(trigger, 20, base, commit=False, words=[9])
+    intents.packet(trigger, COMMIT_HIGH, 0x04, ALL_ONES, note="bank-1 commit of dwell 20 with word 9 added")
+    ready_high |= 1 << 4
+    intents.packet(trigger, REGISTER_READ, READY_HIGH, value=ready_high, note="READY_HIGH read with dwell 20 committed")
 
     # Counters and ready bits once the stream has stopped
     trigger = len(case.words) - 1
@@ -345,6 +392,13 @@ def case_incomplete_commit(cases, model):
                 time = acting_time(slice_model, effects, number)
                 if dwell in slice_model.in_progress(time):
                     intents.problem(f"{note} meets dwell {dwell} in progress in timing variant {variant}")
+
+            # Those sent while dwell 18 plays must meet another bank-1 dwell in progress
+            for payload, dwell, note in amid_bank1:
+                time = acting_time(slice_model, effects, intents.number_of(payload))
+                others = [other for other in slice_model.in_progress(time) if other >= 16 and other != dwell]
+                if not others:
+                    intents.problem(f"{note} meets no other bank-1 dwell in progress in timing variant {variant}")
             taken = switches_of(slice_model)
             if taken != expected:
                 intents.problem(f"the model switches {taken} in timing variant {variant}, not {expected}")

@@ -319,10 +319,10 @@ None of these fails a check.
   write with data bits above 4, a plan read of a word whose bit 63 the
   injection mask set and a bank-1 commit refused for an incomplete mask alone,
   are sent by an own check on the RTL (`make dwell32-edge-cases`, in CI), whose
-  five mutants each fail their own rule. The sign-off command's bench does not
-  run these cases. Bit 63 is injected only through `INJECT_HIGH`, and the
-  refused bank-1 commits are sent only while bank-0 dwells play
-  (`verification/dwell32_cases/README.rst`).
+  seven mutants each fail their own rule. The sign-off command's bench does
+  not run these cases. Plan writes with data bits 63:56 set are sent only
+  before traffic, and a commit refused both for an incomplete mask and for its
+  own dwell in progress is not sent (`verification/dwell32_cases/README.rst`).
 - The plan switch bench now runs on 3.0's RTL over 32 dwells (`make
   dwell32-units`, in CI) and kills `start_take` stuck at 1 for `write_dwell`,
   but sign-off's draw may still list it. Its rounds with pipeline reads never
@@ -499,7 +499,7 @@ release run went on beside it.
 | `make dwell32` | the 3.0 sources, synthesis and layout to the final GDS (2.4's layout first, for its pins) |
 | `make dwell32-signoff` | 3.0's hand-off views, sign-off run and own checks |
 | `make dwell32-compatibility` | 2.4's bench runs on 3.0's RTL, a 2.x host's ignored bits on both RTLs, and 3.0's new commands refused by 2.4's RTL |
-| `make dwell32-edge-cases`, `make dwell32-edge-cases-mutants` | 3.0's cases for `LAST_DWELL` bits above 4, plan reads with bit 63 injected and bank-1 commits refused for an incomplete mask, and the same with each of its five mutants, which must fail |
+| `make dwell32-edge-cases`, `make dwell32-edge-cases-mutants` | 3.0's cases for `LAST_DWELL` bits above 4, plan reads with bit 63 injected and bank-1 commits refused for an incomplete mask, and the same with each of its seven mutants, which must fail |
 | `make dwell32-units` | the plan switch bench over 3.0's 32 dwells, and its five mutants |
 | `make dwell32-power` | 3.0's power at full load on its own and on 2.4's workload, over the whole run and idle |
 | `make dwell32-picture` | the picture of 3.0 with the plan banks and the strip marked |
