@@ -306,7 +306,9 @@ None of these fails a check.
 
 - The own checks added after 3.0's release commit (`make dwell32-units`,
   `make dwell32-edge-cases-mutants`, `make verify-clock-period`) were run on
-  the working build, not in the release run (`runs/041_release_3_0.rst`).
+  the working build, not in the release run (`runs/041_release_3_0.rst`),
+  and CI runs `dwell32-units` and `dwell32-edge-cases`. They touch no RTL,
+  flow or setting.
 - Sign-off's mutant draw differs from run to run. On 3.0 the recorded run left
   four survivors and the `--release` run five, with `start_take` stuck at 1
   for `write_dwell` the fifth.
@@ -328,11 +330,12 @@ None of these fails a check.
   but sign-off's draw may still list it. Its rounds with pipeline reads never
   stall the stream, so a ring read waiting in the holding register is not
   placed at a switch edge. Held switches and the wraps of lowered plans carry
-  only writes and commits, and `last_dwell` changes only between rounds. The lockstep runs of the gated units were not run on 3.0:
-  the units that 3.0 changed have five-bit dwell ports, so no earlier unit can
-  run beside them, and only the top-level runs (2.4's twelve on 3.0's RTL in
-  `make dwell32-compatibility`, 3.0's own twelve) check them with the gates
-  in place.
+  only writes and commits, and `last_dwell` changes only between rounds.
+- The lockstep runs of the gated units were not run on 3.0. The units that
+  3.0 changed have five-bit dwell ports, so no earlier unit can run beside
+  them, and only the top-level runs (2.4's twelve on 3.0's RTL in `make
+  dwell32-compatibility`, 3.0's own twelve and its gate-level runs) check
+  them with the gates in place.
 - 3.0's cases pass from 6.2 to 7.8 ns of `clk` and with `ring_clk` at 48.5 and
   51.5 ns, a band 0.2 ns narrower than 2.1's at its low end because
   `reset_sample` carries more ring traffic (`make verify-clock-period`,
