@@ -170,6 +170,9 @@ CI
    edge_cases: PASS
    ci: make ci exited 0 after 853 s
 
+After the bench and the edge cases grew, ``.ci/run`` passed again on a fresh
+clone of commit 8d58e4b with an empty HOME, in 945 s, with nothing beside it.
+
 Not done
 --------
 

@@ -486,9 +486,8 @@ compatibility check of 3.0 with 2.4, 3.0's plan switch bench and its ring
 edge cases, runs the 1.0 layout flow through scan
 stitching with the floorplan and scan check, proves the stitched netlist equal
 to the RTL, and runs the sign-off command's early checks on the stitched
-layout. On a fresh clone of commit 7bee2dc, with an empty HOME, `.ci/run`
-took about 14 minutes (854 s) on this machine's 15 cores, while the 3.0
-release run went on beside it.
+layout. On a fresh clone of commit 8d58e4b, with an empty HOME, `.ci/run`
+took about 16 minutes (945 s) on this machine's 15 cores.
 
 | Target | What it does |
 |---|---|
