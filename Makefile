@@ -9,6 +9,7 @@ include eco/spares/spares.mk
 include eco/gain_clip/gain_clip.mk
 include derivative/low_power/low_power.mk
 include derivative/dwell32/dwell32.mk
+include derivative/five_taps/five_taps.mk
 include verification/compatibility/compatibility.mk
 include verification/dwell32_cases/dwell32_cases.mk
 include verification/verification.mk
