@@ -111,7 +111,7 @@ proc stack_regions {} {
     set top [[lindex $lines end] yMax]
     set lowest_bank [lindex $banks 0]
     lappend regions [list $top [$lowest_bank yMin] $mouth_x [expr {$top + [um_dbu 20.0]}]]
-    if {[llength $banks] == 2} {
+    if {[llength $banks] == 2 && !$::plan_banks_in_row} {
         set low [$lowest_bank yMax]
         set high [[lindex $banks 1] yMin]
         set strip_x [expr {[$lowest_bank xMin] - [um_dbu $::halo_um] - [um_dbu 5.0] - [[$::db findMaster $::clock_band_buffer] getWidth]}]

@@ -176,6 +176,16 @@ picture: $(FLOW_BUILD)/8_detail_place.odb
 	$(RUN_PICTURE) scripts/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/picture.log; exit 1; }
 	@grep '^picture:' $(FLOW_BUILD)/picture.log
 
+# Picture of one area of a stage, such as a macro's pins and supply grid: PICTURE_AREA is x0 y0 x1 y1 in um
+PICTURE_STAGE ?= 5_pdn
+PICTURE_AREA ?=
+.PHONY: picture-area
+picture-area: $(FLOW_BUILD)/$(PICTURE_STAGE).odb
+	@$(FLOW_ENV) PICTURE_DEF=$(FLOW_BUILD)/$(PICTURE_STAGE).def PICTURE_AREA="$(PICTURE_AREA)" \
+	PICTURE_PNG=$(FLOW_BUILD)/$(DESIGN)_$(PICTURE_STAGE)_area.png \
+	$(RUN_PICTURE) scripts/area_picture.tcl > $(FLOW_BUILD)/picture_area.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/picture_area.log; exit 1; }
+	@grep '^picture:' $(FLOW_BUILD)/picture_area.log
+
 # Picture of the routed layout
 .PHONY: picture-final
 picture-final: $(FLOW_BUILD)/13_final.odb
@@ -226,6 +236,14 @@ power-sources: $(FLOW_BUILD)/13_final.odb
 	STRAP_PITCH_UM=$(STRAP_PITCH_UM) STRAP_WIDTH_UM=$(STRAP_WIDTH_UM) \
 	$(RUN_CHECK) scripts/power_sources.tcl > $(FLOW_BUILD)/power_sources.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/power_sources.log; exit 1; }
 	@grep '^power:' $(FLOW_BUILD)/power_sources.log
+
+# Floorplan trial figures at a stage: band heights, tap slices outside their bands, nets across the frame
+# buffer's level
+TRIAL_STAGE ?= 6_global_place
+.PHONY: floorplan-trial
+floorplan-trial: $(FLOW_BUILD)/$(TRIAL_STAGE).odb
+	@$(FLOW_ENV) TRIAL_STAGE=$(TRIAL_STAGE) $(RUN_CHECK) scripts/floorplan_trial.tcl > $(FLOW_BUILD)/floorplan_trial_$(TRIAL_STAGE).log 2>&1; \
+	status=$$?; grep '^trial:' $(FLOW_BUILD)/floorplan_trial_$(TRIAL_STAGE).log || tail -n 20 $(FLOW_BUILD)/floorplan_trial_$(TRIAL_STAGE).log; exit $$status
 
 # Worst setup path of each class at a stage, on placement wires or on the SPEF of each corner
 CLASSES_STAGE ?= 8_detail_place

@@ -65,6 +65,41 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set pins_down [expr {[$inst getOrient] eq "R0"}]
+
+    # A macro standing with its pins east: each flop in the rows at its pin, from the keep-out eastward
+    if {[$inst getOrient] eq "R90"} {
+        set edge [expr {[$core xMin] + int(ceil(double([$box xMax] + round($pin_halo_um * $dbu) - [$core xMin]) / $site_width)) * $site_width}]
+        set taken {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            set pin_row [expr {[$core yMin] + int(floor(double($y - [$core yMin]) / $row_height)) * $row_height}]
+            foreach flop [capture_flops $iterm] {
+                if {[$flop getPlacementStatus] eq "FIRM"} continue
+                set width [[$flop getMaster] getWidth]
+                set placed 0
+                for {set column 0} {$column < 8 && !$placed} {incr column} {
+                    foreach rows {0 1 -1 2 -2} {
+                        set row_y [expr {$pin_row + $rows * $row_height}]
+                        set row_spans [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
+                        set x0 [expr {$edge + $column * $width}]
+                        if {[dict exists $row_orient $row_y] && [span_free $row_y $x0 [expr {$x0 + $width}] $row_spans]} {
+                            $flop setOrient [dict get $row_orient $row_y]
+                            $flop setLocation $x0 $row_y
+                            $flop setPlacementStatus FIRM
+                            dict lappend taken $row_y [list $x0 [expr {$x0 + $width}]]
+                            set moved_um [expr {$moved_um + abs($row_y + $row_height / 2 - $y) / double($dbu)}]
+                            incr tiled
+                            set placed 1
+                            break
+                        }
+                    }
+                }
+                if {!$placed} { puts "place: no room for [$flop getName] at its pin" }
+            }
+        }
+        continue
+    }
     if {$pins_down} {
         set first [expr {[$core yMin] + int(floor(double([$box yMin] - round($pin_halo_um * $dbu) - [$core yMin]) / $row_height) - 1) * $row_height}]
         set step [expr {-$row_height}]

@@ -60,16 +60,24 @@ proc put {inst x y orient} {
 proc width_of {inst} { [$inst getMaster] getWidth }
 proc height_of {inst} { [$inst getMaster] getHeight }
 
-# Frame buffer in the north-west corner, pins facing south
+# Frame buffer in the north-west corner, pins facing south, unless it goes to the west region below the plan row
 set fb_x $core_x0
 set fb_y [snap_y [expr {$core_y1 - [height_of $frame_buffer]}]]
-put $frame_buffer $fb_x $fb_y R0
+if {$frame_buffer_site eq "north_west"} {
+    put $frame_buffer $fb_x $fb_y R0
+} elseif {$frame_buffer_site ni {west_flat west_column} || !$plan_banks_in_row} {
+    error "macros: frame buffer site $frame_buffer_site needs the plan banks in the north row"
+}
 
 # Plan table in the north row, or at the top of the delay-line column where the core is narrow
 set core_width_um [expr {double($core_x1 - $core_x0) / $dbu}]
 set stack_x [snap_x [expr {$core_x1 - [um $stack_end_corridor_um] - [width_of [lindex $lines 0]]}]]
 set plan_top [lindex $plan_table 0]
-if {$core_width_um >= $plan_row_min_core_um} {
+if {$plan_banks_in_row} {
+    set plan_x [snap_x [expr {$core_x1 - [um $plan_east_corridor_um] - [width_of $plan_top]}]]
+    set plan_y [snap_y [expr {$core_y1 - [height_of $plan_top]}]]
+    set plan_place north_row
+} elseif {$core_width_um >= $plan_row_min_core_um} {
     set plan_x [snap_x [expr {$core_x1 - [um $plan_east_corridor_um] - [width_of $plan_top]}]]
     set plan_y [snap_y [expr {$core_y1 - [height_of $plan_top]}]]
     set plan_place north_row
@@ -84,7 +92,14 @@ puts "macros: plan table in the $plan_place, core $core_width_um um wide"
 # Second bank mirrored under the first, pins facing up, so that both banks' pins face one strip between them that
 # holds their captures, the bank select and the decoder
 set plan_floor $plan_y
-if {$plan_banks == 2} {
+if {$plan_banks == 2 && $plan_banks_in_row} {
+    set plan_high [lindex $plan_table 1]
+    set high_x [snap_x [expr {$plan_x - [um $plan_row_gap_um] - [width_of $plan_high]}]]
+    if {$high_x < $core_x0} { error "macros: the north row does not hold both plan banks" }
+    put $plan_high $high_x $plan_y R0
+    puts [format "macros: plan banks side by side %.2f um apart, pins facing south onto one strip" \
+        [expr {double($plan_x - $high_x - [width_of $plan_high]) / $dbu}]]
+} elseif {$plan_banks == 2} {
     if {$plan_place ne "north_row"} { error "macros: two plan-table banks need the north row" }
     set plan_high [lindex $plan_table 1]
     set plan_floor [snap_y [expr {$plan_y - [um $plan_bank_gap_um] - [height_of $plan_high]}]]
@@ -98,7 +113,20 @@ set count [llength $lines]
 set bands [expr {($count + 1) / 2}]
 set backs [expr {($count - 1) / 2}]
 set line_height [height_of [lindex $lines 0]]
-set stack_top [expr {$plan_floor - [um $halo_um] - [um $output_region_um]}]
+set strip_floor [expr {$plan_floor - [um $pin_halo_um] - ($plan_banks_in_row ? [um $plan_strip_um] : 0)}]
+set stack_top [expr {$plan_floor - [um $halo_um] - ($plan_banks_in_row ? [um $plan_strip_um] : 0) - [um $output_region_um]}]
+
+# Frame buffer in the west region, its pin edge facing the strip, flat (pins north) or standing along the west
+# edge (pins east)
+if {$frame_buffer_site eq "west_flat"} {
+    set fb_x [snap_x [expr {$core_x0 + [um $frame_buffer_west_um]}]]
+    set fb_y [snap_y [expr {$strip_floor - [um $frame_buffer_gap_um] - [height_of $frame_buffer]}]]
+    put $frame_buffer $fb_x $fb_y MX
+} elseif {$frame_buffer_site eq "west_column"} {
+    set fb_x [snap_x [expr {$core_x0 + [um $frame_buffer_west_um]}]]
+    set fb_y [snap_y [expr {$strip_floor - [um $frame_buffer_gap_um] - [width_of $frame_buffer]}]]
+    put $frame_buffer $fb_x $fb_y R90
+}
 set band [expr {($stack_top - $core_y0 - $count * $line_height - $backs * [um $back_to_back_um]) / $bands}]
 if {$band < 10 * $row_height} { error "macros: the tap bands are only [expr {double($band) / $dbu}] um high" }
 
@@ -156,10 +184,11 @@ cut_rows -halo_width_x $halo_um -halo_width_y 1.0
 foreach inst [concat $frame_buffer $plan_table $lines] {
     set box [$inst getBBox]
     set pins_down [expr {[$inst getOrient] eq "R0"}]
-    set below [um [expr {$pins_down ? $pin_halo_um : $halo_um}]]
-    set above [um [expr {$pins_down ? $halo_um : $pin_halo_um}]]
+    set pins_east [expr {[$inst getOrient] eq "R90"}]
+    set below [um [expr {$pins_east ? $halo_um : $pins_down ? $pin_halo_um : $halo_um}]]
+    set above [um [expr {$pins_east || $pins_down ? $halo_um : $pin_halo_um}]]
     set x0 [expr {max($core_x0, [$box xMin] - [um $halo_um])}]
-    set x1 [expr {min($core_x1, [$box xMax] + [um $halo_um])}]
+    set x1 [expr {min($core_x1, [$box xMax] + [um [expr {$pins_east ? $pin_halo_um : $halo_um}]])}]
     set y0 [expr {max($core_y0, [$box yMin] - $below)}]
     set y1 [expr {min($core_y1, [$box yMax] + $above)}]
     odb::dbBlockage_create $block $x0 $y0 $x1 $y1
@@ -181,13 +210,14 @@ if {$plan_place eq "column"} {
 set corridor_x1 [expr {$stack_x - [um $halo_um]}]
 set corridor_x0 [expr {$corridor_x1 - [um $west_corridor_um]}]
 set corridor_y1 [expr {min($core_y1, [[[lindex $plan_table 0] getBBox] yMax] + [um $halo_um])}]
+if {$plan_banks_in_row} { set corridor_y1 [expr {[[[lindex $lines end] getBBox] yMax] + [um $halo_um]}] }
 set corridor [odb::dbBlockage_create $block $corridor_x0 $core_y0 $corridor_x1 $corridor_y1]
 $corridor setSoft
 puts [format "macros: corridor %.2f um wide west of the delay lines" [expr {double($corridor_x1 - $corridor_x0) / $dbu}]]
 
 # Keep the placer out of an apron in front of the west mouth of the strip between two plan banks, where the
 # strip's nets turn and leave, so that the router finds its tracks free of cells' pins there
-if {$plan_banks == 2 && $plan_strip_apron_um > 0} {
+if {$plan_banks == 2 && !$plan_banks_in_row && $plan_strip_apron_um > 0} {
     set apron_y0 [[$plan_high getBBox] yMax]
     set apron_y1 [[$plan_top getBBox] yMin]
     set apron_x1 [expr {min([[$plan_top getBBox] xMin], [[$plan_high getBBox] xMin]) - [um $halo_um]}]

@@ -47,6 +47,19 @@ foreach inst [$block getInsts] {
     if {![$master isBlock]} continue
     set name [$inst getName]
     set height [expr {double([$master getHeight]) / $dbu}]
+
+    # Standing macro: its Metal4 supply bars run north and south, so Metal5 straps of both nets cross all of them
+    if {[$inst getOrient] in {R90 R270}} {
+        regsub -all {[][\\.*+?(){}^$|]} $name {\\&} pattern
+        define_pdn_grid -macro -name sram_$macros -instances [list "^$pattern\$"] -voltage_domains CORE -grid_over_boundary
+        add_pdn_stripe -grid sram_$macros -layer Metal5 -width 3.0 -spacing 6.0 -pitch 18.0 -offset 3.0 -nets {VDD VSS}
+        add_pdn_connect -grid sram_$macros -layers {Metal4 Metal5}
+        add_pdn_connect -grid sram_$macros -layers [list Metal5 $strap_layer]
+        puts "grid: $name stands, Metal5 straps of both nets across its Metal4 bars"
+        incr macros
+        continue
+    }
+
     set mirrored [expr {[$inst getOrient] in {MX R180}}]
     set width 3.0
     set pitch 18.0

@@ -44,6 +44,7 @@ if {$pins_from_def ne ""} {
     # south edge keeps its distances from the south-west corner
     set shift_west 0.0
     set shift_east 0.0
+    set pin_west_gap_um 8.0
     if {$pins_follow_macros} {
         set released_plan_floor ""
         foreach {entry component master x y} [regexp -all -inline -- {- (\S+) (RM_IHPSG13_\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $text] {
@@ -57,6 +58,35 @@ if {$pins_from_def ne ""} {
         }
         set shift_west [expr {[um [$frame_buffer yMin]] - $released_frame_buffer}]
         set shift_east [expr {$plan_floor - $released_plan_floor}]
+
+        # With both plan banks in the north row, the switch stream goes just above the frame buffer's pin edge,
+        # which faces the strip, and the DAC stream to the middle of the output region above the stack
+        if {$plan_banks_in_row} {
+            set west_low inf
+            set east_low inf
+            set east_high -inf
+            foreach {entry name x0 y0 x1 y1 x y} [regexp -all -inline -- \
+                    {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} \
+                    $pins_section] {
+                set pin_y [expr {($y + ($y0 + $y1) / 2.0) / $units}]
+                if {($x + ($x0 + $x1) / 2.0) / $units < 1.0} {
+                    set west_low [expr {min($west_low, $pin_y)}]
+                } elseif {$pin_y > 1.0} {
+                    set east_low [expr {min($east_low, $pin_y)}]
+                    set east_high [expr {max($east_high, $pin_y)}]
+                }
+            }
+            set stack_top 0
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} { set stack_top [expr {max($stack_top, [um [[$inst getBBox] yMax]])}] }
+            }
+            set region_low [expr {$stack_top + $halo_um}]
+            set region_high [expr {$plan_floor - $pin_halo_um - $plan_strip_um}]
+            set shift_west [expr {[um [$frame_buffer yMax]] + $pin_halo_um + $pin_west_gap_um - $west_low}]
+            set shift_east [expr {($region_low + $region_high) / 2.0 - ($east_low + $east_high) / 2.0}]
+            puts [format "pins: switch stream from %.2f um, DAC stream centred in the output region %.2f to %.2f um" \
+                [expr {$west_low + $shift_west}] $region_low $region_high]
+        }
         puts [format "pins: west edge moved %.2f um, east edge %.2f um, with the macros" $shift_west $shift_east]
     }
     set die_width [um [[$block getDieArea] xMax]]

@@ -48,6 +48,17 @@ set plan_bank_gap_um 45.0
 set plan_east_corridor_um 0.0
 # Width of the soft blockage in front of the west mouth of the strip between two plan banks
 set plan_strip_apron_um 0.0
+# Both plan banks side by side in the north row, pins facing south onto one strip of this height (1), or bank 1
+# mirrored under bank 0 (0)
+set plan_banks_in_row 0
+set plan_row_gap_um 40.0
+set plan_strip_um 100.0
+# Frame buffer site: north_west (pins south), or with the banks in the row west_flat (pins north) or west_column
+# (standing along the west edge, pins east), its pin edge this far below the strip and its west end this far
+# from the core edge
+set frame_buffer_site north_west
+set frame_buffer_gap_um 200.0
+set frame_buffer_west_um 0.0
 set gcell_um 7.2
 
 # Keep the placer out of the corridor at the east end of the stack (1 for a soft blockage there)

@@ -65,13 +65,28 @@ foreach inst [$block getInsts] {
 }
 set lines [lmap pair [lsort -integer -index 0 $lines] { lindex $pair 1 }]
 set fb [$frame_buffer getBBox]
-verdict frame_buffer [expr {[$frame_buffer getOrient] eq "R0" && [$fb xMin] == [$core xMin] && [$core yMax] - [$fb yMax] < $row_height}] \
-    "[$frame_buffer getOrient] at [um [$fb xMin]] [um [$fb yMin]], north-west corner, pins south"
 set plan_banks [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $plan_banks]
+if {$plan_banks_in_row} { set plan_banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $plan_banks] }
 set plan_table [lindex $plan_banks 0]
 set pt [$plan_table getBBox]
 set first_line [[lindex $lines 0] getBBox]
-if {[$core dx] >= $plan_row_min_core_um * $dbu} {
+set strip_floor [expr {[$pt yMin] - round(($pin_halo_um + $plan_strip_um) * $dbu)}]
+if {$frame_buffer_site eq "north_west"} {
+    verdict frame_buffer [expr {[$frame_buffer getOrient] eq "R0" && [$fb xMin] == [$core xMin] && [$core yMax] - [$fb yMax] < $row_height}] \
+        "[$frame_buffer getOrient] at [um [$fb xMin]] [um [$fb yMin]], north-west corner, pins south"
+} else {
+    # Frame buffer in the west region, its pin edge facing the strip within the gap that the settings give
+    set want [expr {$frame_buffer_site eq "west_flat" ? "MX" : "R90"}]
+    set pin_edge_gap [expr {$strip_floor - [$fb yMax]}]
+    set ok [expr {[$frame_buffer getOrient] eq $want && [$fb xMin] - [$core xMin] < round($frame_buffer_west_um * $dbu) + $row_height
+                  && $pin_edge_gap >= round($frame_buffer_gap_um * $dbu) && $pin_edge_gap < round($frame_buffer_gap_um * $dbu) + $row_height
+                  && [$fb xMax] < [$first_line xMin]}]
+    verdict frame_buffer $ok "[$frame_buffer getOrient] at [um [$fb xMin]] [um [$fb yMin]], west region, [um $pin_edge_gap] um below the strip"
+}
+if {$plan_banks_in_row} {
+    set ok [expr {[$core yMax] - [$pt yMax] < $row_height && [$pt xMin] > [$first_line xMin] - round($halo_um * $dbu)}]
+    set place "north row, east"
+} elseif {[$core dx] >= $plan_row_min_core_um * $dbu} {
     set ok [expr {[$core yMax] - [$pt yMax] < $row_height && [$pt xMin] > [$fb xMax]}]
     set place "north row east of the frame buffer"
 } else {
@@ -79,7 +94,12 @@ if {[$core dx] >= $plan_row_min_core_um * $dbu} {
     set place "top of the delay-line column, below the frame buffer"
 }
 verdict plan_table [expr {$ok && [$plan_table getOrient] eq "R0"}] "[$plan_table getOrient] at [um [$pt xMin]] [um [$pt yMin]], $place"
-if {[llength $plan_banks] == 2} {
+if {[llength $plan_banks] == 2 && $plan_banks_in_row} {
+    set bank [lindex $plan_banks 1]
+    set bb [$bank getBBox]
+    set ok [expr {[$bank getOrient] eq "R0" && [$bb yMin] == [$pt yMin] && [$bb xMax] < [$pt xMin]}]
+    verdict plan_bank_1 $ok "[$bank getOrient] at [um [$bb xMin]] [um [$bb yMin]], west of bank 0, pins facing the strip"
+} elseif {[llength $plan_banks] == 2} {
     set bank [lindex $plan_banks 1]
     set bb [$bank getBBox]
     set ok [expr {[$bank getOrient] eq "MX" && [$bb xMin] == [$pt xMin] && [$bb yMax] < [$pt yMin]}]
@@ -141,7 +161,7 @@ proc pin_of {name} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [[$box getTechLayer] getName]
 }
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
-set output_top [expr {[$pt yMin] - round($halo_um * $dbu)}]
+set output_top [expr {$plan_banks_in_row ? $strip_floor : [$pt yMin] - round($halo_um * $dbu)}]
 set output_bottom [[[lindex $lines end] getBBox] yMax]
 set wrong {}
 foreach bterm [$block getBTerms] {
@@ -153,7 +173,13 @@ foreach bterm [$block getBTerms] {
     set east [expr {$x >= [$die xMax] - $dbu}]
     set south [expr {$y <= [$die yMin] + $dbu}]
     switch -glob $name {
-        in_* { set ok [expr {$west && $y < [$fb yMin] && $y > [$fb yMin] - round(200 * $dbu)}] }
+        in_* {
+            if {$frame_buffer_site eq "north_west"} {
+                set ok [expr {$west && $y < [$fb yMin] && $y > [$fb yMin] - round(200 * $dbu)}]
+            } else {
+                set ok [expr {$west && $y > [$fb yMax] && $y < $strip_floor}]
+            }
+        }
         out_* { set ok [expr {$east && $y > $output_bottom && $y < $output_top}] }
         scan_* - test_mode { set ok [expr {$south && $x < [$die xMin] + [$die dx] / 2}] }
         default {
