@@ -523,6 +523,103 @@ Noted without a fault: the 512x64 macro gives its read data 6.42 ns after the
 clock at the slow corner, so it cannot be read in one 6.4 ns cycle. The two
 256x64 banks keep 2.4's read schedule, capture timing and latency.
 
+Findings on the five-tap filter
+-------------------------------
+
+The plan's section on the five-tap derivative (release 4.0) was reviewed once,
+before any work on it, by a reviewer who had the requirements, the whole plan,
+the locked limits and 3.0's released sources, interface and run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-F1
+     - With the frame buffer lying flat below the two plan banks, the strip's
+       nets have too narrow a way past it. West of the stack's halo about
+       825 um remain, and the macro with its halo takes about 713 um, which
+       leaves about 112 um at its two ends, some 320 usable tracks a layer.
+       3.0's strip sends 295 nets out, and a strip with about 400 usable
+       tracks at its mouths still overflowed 26 gcell edges
+       (``039_dwell32_floorplan``). The bank select drives the decoder
+       directly, so its 825 um span is not a register-to-register path.
+     - high
+     - Every unit that trades wide buses with the strip sits on the strip's
+       side of the frame buffer, so only narrow buses pass its ends. The nets
+       crossing the frame buffer's level are counted against the opening
+       before the outline is derived, and the macro in R90 along the west
+       edge is one of the trials. Capture, select, decoder and the wire to
+       the gain stage are budgeted as one cycle.
+     - 4.0's floorplan record (``043_five_taps_floorplan``: net count at the
+       frame buffer's level, overflow, setup by class at trial placement and
+       global route)
+   * - DR-F2
+     - The frame buffer's pins cannot face two ways. All pins of the
+       256 x 32 two-port macro lie on one 702.83 um edge, write and read data
+       alternating bit by bit, so its write pins cannot face the west edge
+       while its read pins face the gain stage. 3.0's pin step also puts the
+       DAC pins level with the lowest plan bank, which in 4.0 is the strip's
+       level, far from the output region.
+     - medium
+     - The input skid, write register, read capture and gain stage sit on the
+       frame buffer's pin side, with the switch-stream pins at that level.
+       The DAC pins follow the output region, and the floorplan check holds
+       both stream edges against the regions that they serve.
+     - 4.0's pin report and floorplan check (``043_five_taps_floorplan``,
+       ``044_five_taps_first_signoff``)
+   * - DR-F3
+     - ``PARITY_INJECT`` is not 3.0's. It holds bits ``TAPS``:0, so on 4.0
+       bit 5 inverts line 5's parity where 3.0 ignores the bit, and a 3.0
+       host or a compatibility check that writes all ones sees a difference.
+     - medium
+     - ``PARITY_INJECT`` bits 5:0 stand beside ``IDENT`` as 4.0's own
+       differences, as 2.0 widened the register from 1.x's, and the
+       compatibility check expects exactly these two.
+     - ``make five-taps-compatibility`` on 4.0's RTL, and *Gannet-SFB
+       interface*, section "Five-tap filter (release 4.0)"
+   * - DR-F4
+     - Equal latency does not keep 4.0's signal in step with four-tap
+       slices. The linear-phase prototype is centred at 127.5 samples at four
+       taps and 159.5 at five, so a 4.0 slice's signal and ramps are centred
+       32 samples (0.20 us) later than a 2.x or 3.0 slice's, although the
+       first sample of the new dwell leaves at cycle 216 in both.
+     - medium
+     - The specification and the integration notes give each product's
+       group delay and the rule by which a payload that mixes products in one
+       hop group takes up the offset. The testbench's first-sample latency
+       check stays.
+     - *Gannet-SFB specification*, section "Five-tap filter (release 4.0)",
+       the integration notes' section on release 4.0, and
+       ``make five-taps-group-delay``
+   * - DR-F5
+     - The rotation index reaches six slices, and its remedy would find no
+       room once the outline is set. Each of the six lines has its own
+       slice, so the index feeds six ROMs and six multiplier pairs over about
+       991 um, against 942 um in 2.1, where this class limited one layout at
+       +0.032 ns. 2.1's per-band broadcast registers cost 9,388 um2 and its
+       per-slice registers 18,771 um2, 0.4 to 1.0 point of 4.0's core, with
+       the start already about 54.8% with spares.
+     - medium
+     - Six slices, not five multipliers. The class is judged at the first
+       trial placement, and any per-band broadcast registers go into the RTL
+       before the outline is derived, so that the 54% includes them.
+     - 4.0's trial placement (``043_five_taps_floorplan``) and sign-off
+       timing by class (``044_five_taps_first_signoff``)
+
+Noted without a fault: about 40,000 cells and 628,000 um2, nine SRAMs of
+585,562 um2, a core of about 1,709.76 x 1,315.44 um (a die of about
+2.31 mm2), both plan banks in 1,609 to 1,630 um of the north row, tap bands of
+about 197 um, insertion near 2.3 to 2.4 ns, the advance enable's farthest
+replica about 2.05 mm from ``in_valid`` against 2.18 mm in 3.0, about 131 mW
+at full load against the 135.99 mW goal, a latency of 216 cycles, a 3-bit
+rotation index that wraps at 5, and a largest branch magnitude sum of 11,272,
+which keeps the output within about 14,550, so step 11 cannot clip.
+
 Figures found within budget
 ---------------------------
 

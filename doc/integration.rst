@@ -581,3 +581,55 @@ What changes for the chip beside the outline and the power:
   before scan stitching, with every one of 3,255 spare pins reachable in
   metal alone. 3.0's final DEF has the checksum in
   ``derivative/dwell32/release_3.0.sha256``.
+
+Release 4.0
+-----------
+
+Release 4.0 is 3.0 at five taps: six delay-line SRAMs, nine SRAMs in all, and
+a polyphase prototype of 320 coefficients, in an outline of its own. Its
+ports, modes, clocks and the order of its pins on each edge are 3.0's. The
+build writes the same set of views into ``build/gannet_sfb_five_taps/handoff``,
+from the grade's functional SDC.
+
+The stream function is 3.0's apart from the filter:
+
+==================================  ===========================================
+Figure                              Release 4.0
+==================================  ===========================================
+Latency, frame marker to sample 0   216 cycles (1,382.4 ns at 156.25 MHz)
+Throughput                          one sample per cycle at full load
+Filter group delay                  159.5 samples (1,020.8 ns), against 127.5
+                                    samples (816.0 ns) for 2.1 to 3.0
+Power at full load, typical corner  at most 135.99 mW (goal)
+==================================  ===========================================
+
+Every release delivers the first sample of a new dwell 216 cycles after its
+frame marker, so 4.0, 3.0 and 2.x slices switch on the same output sample. The
+longer filter, however, centres a 4.0 slice's signal and gain ramps 32 samples
+(0.20 us) later than a four-tap slice's, and 64 samples later than a three-tap
+slice's. Where one hop group mixes products on one sample clock, delay each
+slice's output stream after the slice by 32 x (*T* - ``TAPS``) samples, where
+*T* is the largest tap count in the group: 32 samples for each 2.1 to 3.0
+slice beside 4.0 slices. A hop group of one product needs no delay. The
+group delays of every product are in *Gannet-SFB specification*, section
+"Five-tap filter (release 4.0)", from ``scripts/prototype_figures.py``.
+
+The register map is 3.0's with two differences (*Gannet-SFB interface*,
+section "Five-tap filter (release 4.0)"):
+
+- ``IDENT`` reads 0x5FB10105 (3.0 reads 0x5FB10104, 2.x 0x5FB10004), with
+  ``TAPS`` in bits 7:0.
+- ``PARITY_INJECT`` holds bits 5:0, and bit 5 inverts the parity of line 5,
+  which 3.0 ignores. A test program that writes all ones to it on a 4.0 slice
+  also corrupts line 5.
+
+A 2.x or 3.0 host drives a 4.0 slice as it drives a 3.0 slice in every other
+respect.
+
+The power at full load (first to last output sample of the workload, typical
+corner, functional mode) is held to at most 135.99 mW, a goal in 4.0's sign-off
+configuration. That is 2.3's figure in the same window
+(``runs/035_power_baseline.rst``), so a 4.0 slice fits the supply and thermal
+budget of a 2.1 to 2.3 slot, though not the 122.39 mW that 2.4 and 3.0 are
+held to. Eight 4.0 slices at that goal draw at most 1,088 mW from the core
+supply.

@@ -496,3 +496,34 @@ A 3.0 slice and 2.x slices can share a ring and a payload: the latency stays
 216 cycles and the throughput one sample per cycle, so all switch on the same
 output sample. A host finds 3.0 slices by ``IDENT`` bit 8 and sends them
 commands 0x6 to 0x8 and addresses 0x07 and 0x08 only.
+
+Five-tap filter (release 4.0)
+-----------------------------
+
+Release 4.0 is 3.0 with ``TAPS`` = 5: six delay lines, so inverse-FFT frame
+*g* fills line (*g* + 1) mod 6. The ports, the packet, the status nibble, the
+32-dwell plan and every command, register, field and ignored bit behave as on
+3.0, with exactly two differences:
+
+=========  ====================  ====  ====================================================
+Address    Name                  Type  Fields in release 4.0
+=========  ====================  ====  ====================================================
+0x00       ``IDENT``             RO    31:16 0x5FB1, 8 plan of 32 dwells (1), 7:0 ``TAPS``
+                                       (5), so 0x5FB10105
+0x06       ``PARITY_INJECT``     RW    5:0, one bit a delay line, bit 5 for line 5
+                                       (reset 0)
+=========  ====================  ====  ====================================================
+
+``IDENT`` reads 0x5FB10104 on 3.0 and 0x5FB10004 on 2.x, so a host tells 4.0
+from 3.0 by bits 7:0. ``PARITY_INJECT`` widens as it did from 1.x (bits 3:0)
+to 2.0 (bits 4:0). On 4.0 bit 5 inverts the parity bit of every word written
+into line 5 while it is set, and line 5's parity errors count in ``PARITY``
+as the other lines' do. On 3.0 bit 5 is ignored. A write of 0xFFFFFFFF
+therefore reads back as 0x3F on 4.0 and 0x1F on 3.0. Bits above the top line
+are ignored on writes and read as 0 on both.
+
+A 4.0 slice shares a ring and a payload with 3.0 and 2.x slices. Its latency
+stays 216 cycles and its throughput one sample per cycle, so it switches on
+the same output sample, but its filter centres the signal 32 samples later
+than a four-tap slice's (*Gannet-SFB specification*, section "Five-tap filter
+(release 4.0)").

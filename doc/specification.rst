@@ -716,3 +716,185 @@ the DAC pins down with the output region, each edge keeping 2.4's order.
 
 The clock stage treats the strip as a region of its own, reached only from
 its ends, and gives its loads a buffer at its west mouth.
+
+Five-tap filter (release 4.0)
+-----------------------------
+
+Release 4.0 is 3.0's product with ``TAPS`` = 5, the top of the range that the
+architecture accepts, for beam ports that need a longer polyphase filter than
+four taps give. Its ports, clocks, modes, pin order, arithmetic, 32-dwell plan,
+latency of 216 cycles and targets are 3.0's, apart from the outline, which is
+its own, and the power at full load, held to at most 135.99 mW (2.3's figure
+in the same window) where 3.0 is held to 122.39 mW. Its register map is 3.0's
+with the two differences given in *Gannet-SFB interface*, section "Five-tap
+filter (release 4.0)". What 3.0's section states as its own holds
+for 4.0 as well (the 32-dwell plan table in two banks, with its commands and
+registers). Beside that, 4.0 has nine SRAMs where the requirements count
+seven. Every other requirement holds for 4.0 unchanged.
+
+Delay lines and sum
+~~~~~~~~~~~~~~~~~~~
+
+The filter keeps six delay lines of ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+(``g_line[0]`` to ``g_line[5]``), each with its own tap slice at its pins, so
+the block holds nine SRAMs:
+
+=============================  ======  ================  ==============
+Macro                          Number  Size (um)         Area (um2)
+=============================  ======  ================  ==============
+Frame buffer (256 x 32, 2P)    1       702.83 x 136.97   96,267
+Plan bank (256 x 64, 1P)       2       784.48 x 118.78   93,180 each
+Delay line (64 x 64, 1P)       6       784.48 x 64.36    50,489 each
+All SRAMs                      9                         585,562
+=============================  ======  ================  ==============
+
+The rotation index is 3 bits wide and counts from 0 to 5, wrapping after 5. It
+names the line being filled and is broadcast to all six lines and all six tap
+slices. The other five lines are read at the output branch index, and each
+slice addresses its coefficient ROM by its line's age and the branch. The
+slice of the line being filled contributes zero.
+
+The sum of step 10 adds the lines of each band in pairs (lines 0 and 1, 2 and
+3, 4 and 5) into three registered partial sums, and then adds the three
+partial sums into one registered total. At four taps the third band holds
+line 4 alone, so the second level is a three-term sum there too. Step 10
+therefore keeps its two cycles, no other step depends on ``TAPS``, and the
+latency stays 216 cycles. A 4.0 slice delivers the first sample of a new dwell
+in the same cycle as a 2.x or 3.0 slice.
+
+Prototype
+~~~~~~~~~
+
+The prototype has 320 coefficients from the generator beside the model: a
+sinc cut off at 1/128 of the sample rate under a Kaiser window of beta 4.5,
+the same window as at three and four taps. At five taps the scale is limited
+by the 14-bit coefficient range (peak 8,191), so the branch sums lie slightly
+below 8,192 on average. ``scripts/prototype_figures.py`` computes the figures
+below from the generator of the first source tree that you give it, at 3, 4
+and 5 taps, checks that the coefficients committed in every tree given equal
+the generator's at that tree's ``TAPS``, and with ``--check`` compares its
+output with the committed copy (``doc/prototype_figures.txt``). Run on 4.0's
+tree with the trees of 1.0, 1.1, 2.0, 2.1, 2.3, 2.4 and 3.0, it finds every
+release's coefficients equal to 4.0's generator (2.2 uses 2.1's sources).
+
+===================================================  ========  ========  ========
+Figure                                               3 taps    4 taps    5 taps
+===================================================  ========  ========  ========
+Coefficients                                         192       256       320
+Lowest branch sum                                    8,146     8,161     8,096
+Highest branch sum                                   8,204     8,228     8,193
+Worst branch-sum deviation from 8,192 (%)            0.56      0.44      1.17
+Largest branch magnitude sum                         8,712     10,104    11,272
+Output bound, magnitude                              11,246    13,042    14,550
+Largest response at \|f\| >= 1/64 (dB)               -49.73    -53.64    -51.66
+Response at f = 1/64 (dB)                            -65.38    -53.64    -51.66
+Energy at \|f\| >= 1/64 over \|f\| < 1/128 (dB)      -46.98    -57.59    -51.54
+Start of the -50 dB stopband (channel spacings)      1.088     0.969     0.790
+===================================================  ========  ========  ========
+
+The model's own check holds the branch sums within 1.2% of 8,192 at five taps,
+against 1% at three and four. The output bound is worked out as in the model's
+check: full-scale bins keep the inverse FFT output within 10,574 in magnitude,
+so the filter output stays within 10,574 x 11,272 / 8,192, rounded up, plus
+one LSB for rounding, which is 14,550. Step 11 saturates at 32,767, so it
+cannot clip at five taps either.
+
+The stopband is measured on the response \|H(f)\| of the 14-bit prototype
+against its response at DC, with f in units of the output sample rate. The
+channel spacing is 1/64, so \|f\| >= 1/64 is the stopband from the adjacent
+channel's centre outwards, and the -50 dB stopband starts at the lowest f
+above which \|H\| stays below -50 dB. Note that with the generator's window
+five taps do not deepen the stopband. The largest response at and beyond
+one channel spacing is -51.66 dB against -53.64 dB at four taps, 1.98 dB less
+rejection, and the energy there is 6.05 dB higher. What five taps give is a
+narrower transition: the response stays below -50 dB from 0.790 channel
+spacings outwards, against 0.969 at four taps. At an odd tap count the window
+ends where the sinc is near a peak (2.5 of its zero spacings from the centre
+at five taps), while at four taps it ends near a zero, so the five-tap
+response keeps a larger truncation step and sidelobes that fall by only about
+6 dB an octave. The response at exactly f = 1/64 depends on the branch sums
+alone, because equal sums would put a null at every multiple of 1/64. The
+1.17% spread of the five-tap sums sets the -51.66 dB there.
+
+Group delay
+~~~~~~~~~~~
+
+Every prototype is symmetric, so each product's filter delays its signal by
+(64 x ``TAPS`` - 1) / 2 output samples at every frequency, given here also in
+nanoseconds at the product's ``clk`` period:
+
+==========  ====  ==========  =====================  ==================  =========================
+Releases    TAPS  ``clk``     Group delay (samples)  Group delay (ns)    Against four taps
+==========  ====  ==========  =====================  ==================  =========================
+1.0, 1.1    3     137.5 MHz   95.5                   694.5               32 samples earlier
+2.0         4     137.5 MHz   127.5                  927.3
+2.1 to 3.0  4     156.25 MHz  127.5                  816.0
+4.0         5     156.25 MHz  159.5                  1,020.8             32 samples later
+==========  ====  ==========  =====================  ==================  =========================
+
+The first sample of a new dwell leaves every product 216 cycles after its
+frame marker, but the filter spreads the switch over ``TAPS`` frames and
+centres it on its group delay. A 4.0 slice's signal and its gain ramps are
+therefore centred 32 samples (0.20 us at 156.25 MHz) later than those of a
+2.1 to 3.0 slice fed with the same frames.
+
+Where one hop group mixes products on one sample clock, the payload delays
+each slice's output stream by 32 x (*T* - ``TAPS``) samples after the slice,
+where *T* is the largest tap count in the group, so that every slice of the
+group has the group delay of the longest filter. Beside 4.0 slices, each 2.1
+to 3.0 slice is delayed by 32 samples (204.8 ns). You can instead keep every
+hop group to one product, which needs no delay. The slices themselves still
+switch on the same output sample, and the testbench's first-sample latency
+check is unchanged.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+4.0's synthesis gave 40,161 cells, 6,051 of them registers, with 619,861 um2
+of cells, 35,080 um2 more than 3.0's (the sixth tap slice with its ROM and
+captures, and the sum's third pair). The nine SRAMs take 585,562 um2,
+1,205,423 um2 together. At 54% the core takes 2,232,265 um2, which at 1.3:1
+is about 1,703.5 um by 1,310.4 um. Rounded up to whole sites and rows, that
+gives a core of 1703.52 um by 1311.66 um (1.299:1, 53.95%) at 3.0's margins,
+in a die of 1723.68 um by 1334.34 um (2,299,975 um2), frozen as a goal on
+``die_area_um2`` in 4.0's sign-off configuration. The spare clusters (1,287
+cells and ties, 19,220 um2) bring the start to 54.81%, within the floorplan
+check's 55% bound.
+
+3.0's east column cannot hold six lines with both plan banks: with bank 1
+mirrored under bank 0 the three tap bands shrink to about 150 um, and a trial
+placement put 47,000 um2 of tap slices west of the stack. 4.0 therefore moves
+the frame buffer out of the north row:
+
+=====================  ===============================  =============================================
+Region                 Place                            Contents
+=====================  ===============================  =============================================
+North row              both plan banks side by side,    ``u_bank1`` west, ``u_bank0`` east, 40 um
+                       R0, pins south                   apart and 40 um from the east edge
+Strip                  100 um under the north row,      both banks' captures, the bank selects, the
+                       across the core                  decoder, the ring read registers
+West region            frame buffer flat at the west    the input skid, write register, read capture,
+                       edge, MX, its pin edge 180 um    gain stage, register file, ring and dwell
+                       below the strip                  sequencer between it and the strip, the
+                                                        inverse FFT below it
+East column            six delay lines from the south   three two-slice tap bands, the output region
+                       edge, MX below R0                (120 um) above line 5
+=====================  ===============================  =============================================
+
+Lying flat, the frame buffer blocks Metal1 to Metal4 and Metal5 across its
+702.83 um, so every unit that exchanges wide buses with the strip sits on
+the strip's side of it. Only narrow buses (the gain stage's samples to the
+inverse FFT, the ring nibbles and event flags) pass the opening between its
+east end and the stack's west corridor, 86 um or 179 tracks on each
+vertical layer, which about 100 nets cross at placement. The two banks'
+captures of a bit lie about 825 um apart, so the bank select sits between
+them and feeds the decoder directly, and the first register after the
+decoder is the gain stage's entry register. Capture, wire, select, decoder
+and the wire to the gain stage are one cycle.
+
+The switch-stream pins sit on the west edge just above the frame buffer's
+pin edge, and the DAC pins on the east edge in the middle of the output
+region, each edge in 3.0's order. The floorplan check holds both edges to
+those regions. The three tap bands are 186.47 um each before each line's
+pin edge is aligned with the global router's gcells. The trials, their
+figures and the choice are in ``runs/043_five_taps_floorplan.rst``.
