@@ -12,6 +12,7 @@ include derivative/dwell32/dwell32.mk
 include derivative/five_taps/five_taps.mk
 include verification/compatibility/compatibility.mk
 include verification/dwell32_cases/dwell32_cases.mk
+include verification/five_taps/five_taps_checks.mk
 include verification/verification.mk
 
 PYTHON ?= python3
@@ -49,10 +50,12 @@ function:
 early: $(FLOW_BUILD)/7_scan_stitch.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/7_scan_stitch.def --out $(SIGNOFF_OUT)/early
 
-# What CI runs on every landing, the source checks of releases 1.1, 2.0, 2.1, 2.3, 2.4 and 3.0 included, and the
-# ring compatibility of 3.0 with 2.4, its plan switch bench and its ring edge cases
+# What CI runs on every landing, the source checks of releases 1.1, 2.0, 2.1, 2.3, 2.4, 3.0 and 4.0 included, the
+# ring compatibility of 3.0 with 2.4, its plan switch bench and its ring edge cases, and 4.0's case coverage, plan
+# switch bench, group delay and prototype figures
 ci: check-tools check-model function flow-ci early saturated-function four-taps-function four-taps-156-function \
-    gain-clip-function low-power-function dwell32-function dwell32-compatibility dwell32-units dwell32-edge-cases
+    gain-clip-function low-power-function dwell32-function dwell32-compatibility dwell32-units dwell32-edge-cases \
+    five-taps-function five-taps-case-coverage five-taps-units five-taps-group-delay five-taps-prototype-figures
 
 # Four-state run: no control output unknown after reset
 FOUR_STATE_OUT ?= build/four_state
@@ -128,6 +131,8 @@ handoff-check:
 	$(MAKE) --no-print-directory low-power-handoff-check || status=1; \
 	echo "handoff: release 3.0 in $(DWELL32_BUILD)/handoff"; \
 	$(MAKE) --no-print-directory dwell32-handoff-check || status=1; \
+	echo "handoff: release 4.0 in $(FIVE_TAPS_BUILD)/handoff"; \
+	$(MAKE) --no-print-directory five-taps-handoff-check || status=1; \
 	exit $$status
 handoff-check-release:
 	@status=0; \
@@ -165,13 +170,13 @@ release-checksums:
 	@sha256sum -c eco/saturated/release_1.0.sha256 eco/saturated/release_1.1.sha256
 
 # The whole flow from a clean checkout, the hand-off views, the full sign-off run and the own checks: 1.0 and then
-# 1.1, 2.0, 2.1, 2.2, 2.3, 2.4 and 3.0 beside them (make -j3 signoff runs three at a time), and the unit bench and
-# proofs.
+# 1.1, 2.0, 2.1, 2.2, 2.3, 2.4, 3.0 and 4.0 beside them (make -j3 signoff runs three at a time), and the unit bench
+# and proofs.
 # SIGNOFF_FLAGS=--record writes each run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-1.x
 signoff: signoff-1.x four-taps-signoff four-taps-156-signoff spares-signoff gain-clip-signoff low-power-signoff \
-         dwell32-signoff verify-units
+         dwell32-signoff five-taps-signoff verify-units
 signoff-1.x: handoff power-sources saturated-handoff
 	@status=0; \
 	$(MAKE) --no-print-directory release-checksums || status=1; \

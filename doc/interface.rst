@@ -522,6 +522,12 @@ as the other lines' do. On 3.0 bit 5 is ignored. A write of 0xFFFFFFFF
 therefore reads back as 0x3F on 4.0 and 0x1F on 3.0. Bits above the top line
 are ignored on writes and read as 0 on both.
 
+Note that the ``PARITY`` counter behaves as on 3.0 but counts more for the
+same fault, because it counts every tap read of a word whose parity fails and
+the filter reads each frame at ``TAPS`` ages: a frame written with inverted
+parity counts 320 errors on 4.0 against 256 on 3.0. On 3.0's errors case the
+counter therefore reads 0x500 on 4.0 where 3.0 reads 0x400.
+
 A 4.0 slice shares a ring and a payload with 3.0 and 2.x slices. Its latency
 stays 216 cycles and its throughput one sample per cycle, so it switches on
 the same output sample, but its filter centres the signal 32 samples later

@@ -25,7 +25,7 @@ $(FIVE_TAPS_SOURCE)/patched: $(FIVE_TAPS_BUILD)/source.hash
 
 .PHONY: five-taps-source five-taps-synth five-taps five-taps-handoff five-taps-handoff-check five-taps-function \
         five-taps-equivalence five-taps-picture five-taps-own-checks five-taps-signoff five-taps-checksum \
-        five-taps-spare-access five-taps-power five-taps-proofs five-taps-units
+        five-taps-spare-access five-taps-power five-taps-proofs five-taps-units five-taps-prototype-figures
 five-taps-source: $(FIVE_TAPS_SOURCE)/patched
 
 # Synthesis, and the layout to GDS. The pin stage takes 3.0's pins from its final DEF, so the 3.0 layout comes first.
@@ -65,8 +65,9 @@ five-taps-proofs: five-taps-source
 	@verification/run_proofs.sh $(FIVE_TAPS_BUILD)/proofs $(FIVE_TAPS_SOURCE)/rtl
 
 # Own checks of 4.0: the four-state run on its RTL, scan shift through every chain, the clock at both corners, the
-# floorplan and scan, the routed netlist's equivalence to its RTL, the reach of every spare pin, the crossing proofs
-# and 3.0's plan switch bench on 4.0's RTL
+# floorplan and scan, the routed netlist's equivalence to its RTL, the reach of every spare pin, the crossing proofs,
+# 3.0's plan switch bench on 4.0's RTL, the case coverage at five taps, the ring compatibility with 3.0, 3.0's ring
+# edge cases with their mutants, the group delay and the prototype figures
 five-taps-own-checks: five-taps
 	@status=0; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_OUT=$(FIVE_TAPS_BUILD)/four_state \
@@ -79,6 +80,11 @@ five-taps-own-checks: five-taps
 	$(MAKE) --no-print-directory five-taps-spare-access || status=1; \
 	$(MAKE) --no-print-directory five-taps-proofs || status=1; \
 	$(MAKE) --no-print-directory five-taps-units || status=1; \
+	$(MAKE) --no-print-directory five-taps-case-coverage || status=1; \
+	$(MAKE) --no-print-directory five-taps-compatibility || status=1; \
+	$(MAKE) --no-print-directory five-taps-edge-cases-mutants || status=1; \
+	$(MAKE) --no-print-directory five-taps-group-delay FIVE_TAPS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/five_taps/report.json || status=1; \
+	$(MAKE) --no-print-directory five-taps-prototype-figures || status=1; \
 	exit $$status
 
 # The whole of 4.0: layout, hand-off views, the full sign-off run and the own checks. The configuration freezes
@@ -86,6 +92,7 @@ five-taps-own-checks: five-taps
 five-taps-signoff: five-taps-handoff dwell32
 	@$(FIVE_TAPS_MAKE) power-sources
 	@status=0; \
+	$(MAKE) --no-print-directory five-taps-checksum || status=1; \
 	$(SIGNOFF) run $(FIVE_TAPS_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/five_taps || status=1; \
 	$(MAKE) --no-print-directory five-taps-own-checks || status=1; \
 	exit $$status
@@ -94,3 +101,22 @@ five-taps-signoff: five-taps-handoff dwell32
 five-taps-picture: five-taps
 	@$(PYTHON) scripts/bank_picture.py $(FIVE_TAPS_BUILD)/final/$(DESIGN).def $(FIVE_TAPS_BUILD)/$(DESIGN)_five_taps.png \
 	  $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef))
+
+# The rebuilt 4.0 layout against the final DEF of its release
+five-taps-checksum:
+	@sha256sum -c derivative/five_taps/release_4.0.sha256
+
+# Power figures of 4.0: at full load on its own workload, whose stimulus is 3.0's, over the whole run and in its
+# idle part
+FIVE_TAPS_POWER_VIEWS = full_load whole_run idle
+five-taps-power: five-taps
+	@for view in $(FIVE_TAPS_POWER_VIEWS); do \
+	  $(SIGNOFF) run signoff/power/gannet_sfb_five_taps_$$view.toml --only power -j $(THREADS) \
+	    --out $(SIGNOFF_OUT)/power_five_taps_$$view > $(FIVE_TAPS_BUILD)/power_$$view.log 2>&1; \
+	  grep -E 'power_mw|SIGNOFF' $(FIVE_TAPS_BUILD)/power_$$view.log | tail -n 3; \
+	done
+
+# Prototype figures of the specification (window, branch sums, stopband, output bound, group delay) against the
+# generator at three, four and five taps
+five-taps-prototype-figures: five-taps-source dwell32-source
+	@$(PYTHON) scripts/prototype_figures.py $(FIVE_TAPS_SOURCE) $(DWELL32_SOURCE) --check doc/prototype_figures.txt
