@@ -132,6 +132,17 @@ proc region_of {iterm stack_x regions} {
         if {$y >= [lindex $region 0] && $y <= [lindex $region 1]} { return $index }
         incr index
     }
+
+    # A delay line's clock pin lies on its pin edge, just inside the macro, so it belongs to the band that its
+    # pins face, beside its captures
+    if {$::clock_band_macro_pins && [[[$iterm getInst] getMaster] isBlock]} {
+        set reach [um_dbu $::pin_halo_um]
+        set index 0
+        foreach region $regions {
+            if {$y >= [lindex $region 0] - $reach && $y <= [lindex $region 1] + $reach} { return $index }
+            incr index
+        }
+    }
     return -1
 }
 
@@ -143,8 +154,24 @@ proc split_by_region {net stack_x regions} {
         dict lappend groups [region_of $iterm $stack_x $regions] $iterm
     }
     if {[dict size $groups] < 2} { return {} }
-    set new_nets {}
+
+    # Split a region's loads from west to east among as many mouth buffers as keep each one's tree within the
+    # kit's fanout limit at its root, where the settings give a bound
+    set parts {}
     dict for {index iterms} $groups {
+        set count [llength $iterms]
+        if {$index < 0 || !$::clock_band_max_loads || $count <= $::clock_band_max_loads} {
+            lappend parts $index $iterms
+            continue
+        }
+        set pieces [expr {($count + $::clock_band_max_loads - 1) / $::clock_band_max_loads}]
+        set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $iterms]
+        for {set piece 0} {$piece < $pieces} {incr piece} {
+            lappend parts $index [lrange $sorted [expr {$piece * $count / $pieces}] [expr {($piece + 1) * $count / $pieces - 1}]]
+        }
+    }
+    set new_nets {}
+    foreach {index iterms} $parts {
         if {$index < 0} continue
         lassign [lindex $regions $index] low high x y
         set name clock_band_[llength $::band_buffers]

@@ -226,6 +226,20 @@ if {$plan_banks == 2 && !$plan_banks_in_row && $plan_strip_apron_um > 0} {
     puts [format "macros: apron %.2f um wide at the west mouth of the strip" $plan_strip_apron_um]
 }
 
+# Keep the placer out of the openings at both ends of a flat frame buffer in the west region, which every net
+# between the strip's side of it and the south passes, so that the router finds their tracks free of cells' pins
+if {$frame_buffer_site eq "west_flat" && $frame_buffer_openings_soft_blockage} {
+    set box [$frame_buffer getBBox]
+    set level_y0 [expr {[$box yMin] - [um $halo_um]}]
+    set level_y1 [expr {[$box yMax] + [um $pin_halo_um]}]
+    foreach {x0 x1} [list $core_x0 [expr {[$box xMin] - [um $halo_um]}] [expr {[$box xMax] + [um $halo_um]}] $corridor_x0] {
+        if {$x1 - $x0 < [um 1.0]} continue
+        set opening [odb::dbBlockage_create $block $x0 $level_y0 $x1 $level_y1]
+        $opening setSoft
+        puts [format "macros: opening %.2f um wide beside the frame buffer kept free of placed cells" [expr {double($x1 - $x0) / $dbu}]]
+    }
+}
+
 # Keep the placer out of the corridor east of the stack, which the product buses of every band cross to the sum
 if {$stack_end_soft_blockage} {
     set east_x0 [expr {[[[lindex $lines 0] getBBox] xMax] + [um $halo_um]}]

@@ -59,6 +59,8 @@ set plan_strip_um 100.0
 set frame_buffer_site north_west
 set frame_buffer_gap_um 200.0
 set frame_buffer_west_um 0.0
+# Keep placed cells out of the openings at the ends of a flat frame buffer in the west region (1)
+set frame_buffer_openings_soft_blockage 0
 set gcell_um 7.2
 
 # Keep the placer out of the corridor at the east end of the stack (1 for a soft blockage there)
@@ -109,6 +111,11 @@ set clock_wire_layers {}
 # first band's sinks of release 2.0 about 0.16 ns later than estimated. Off for releases 1.x and 2.0.
 set clock_band_buffers 0
 set clock_band_buffer sg13g2_buf_8
+# Count each delay line's clock pin in the band that its pins face, with its captures (1), or leave it on the
+# trunk's tree outside the stack's regions (0)
+set clock_band_macro_pins 0
+# Most loads of one clock net that one mouth buffer takes in a region; 0 for no bound
+set clock_band_max_loads 0
 # Further options of the tree builder, such as the cells it may use; empty for releases 1.0 to 2.3
 set clock_tree_options {}
 # Size the tree's buffers down to what they drive, once every tree is built, within this slew at their loads
