@@ -7,6 +7,7 @@ import sys
 from eco_picture import BACKGROUND, CELL, MACRO, read_components, read_sizes, write_png
 
 BANK = (0, 120, 130)
+FRAME_BUFFER = (150, 60, 150)
 STRIP_CELL = (230, 130, 0)
 STRIP_EDGE = (200, 30, 30)
 
@@ -17,6 +18,8 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--strip-um", type=float, default=100.0, help="strip height under banks side by side")
+    parser.add_argument("--pin-halo-um", type=float, default=7.56)
     options = parser.parse_args()
 
     sizes = read_sizes(options.lef)
@@ -27,11 +30,18 @@ def main():
         sys.exit(f"picture: {len(banks)} plan banks in {options.def_file}, not 2")
     macros = sum(1 for _, master, _, _, _ in components if not master.startswith("sg13g2_"))
 
-    # Strip between the banks, from bank 1's top to bank 0's bottom
-    strip_x0 = banks[0][1]
-    strip_x1 = strip_x0 + sizes[banks[0][2]][0]
-    strip_y0 = banks[0][0] + sizes[banks[0][2]][1]
-    strip_y1 = banks[1][0]
+    # Strip between the banks, from bank 1's top to bank 0's bottom, or under both banks side by side in a row
+    in_row = abs(banks[0][0] - banks[1][0]) < 1.0
+    if in_row:
+        strip_x0 = min(bank[1] for bank in banks)
+        strip_x1 = max(bank[1] + sizes[bank[2]][0] for bank in banks)
+        strip_y1 = banks[0][0] - options.pin_halo_um
+        strip_y0 = strip_y1 - options.strip_um
+    else:
+        strip_x0 = banks[0][1]
+        strip_x1 = strip_x0 + sizes[banks[0][2]][0]
+        strip_y0 = banks[0][0] + sizes[banks[0][2]][1]
+        strip_y1 = banks[1][0]
 
     right = max(x / units_per_um + sizes.get(master, (0, 0))[0] for _, master, x, _, _ in components)
     top = max(y / units_per_um + sizes.get(master, (0, 0))[1] for _, master, _, y, _ in components)
@@ -65,6 +75,8 @@ def main():
             continue
         width, height_um = sizes[master]
         colour = BANK if "u_plan_table" in name else MACRO
+        if in_row and "u_frame_buffer" in name:
+            colour = FRAME_BUFFER
         fill(x / units_per_um, y / units_per_um, x / units_per_um + width, y / units_per_um + height_um, colour)
 
     # Outline the strip
@@ -74,7 +86,8 @@ def main():
         fill(x0, y0, x1, y1, STRIP_EDGE)
     write_png(options.png, options.width, height, pixels)
     print(f"picture: {options.png}, {macros} macros, the banks in rgb{BANK}, {in_strip} cells in the strip in "
-          f"rgb{STRIP_CELL} with its edge in rgb{STRIP_EDGE}")
+          f"rgb{STRIP_CELL} with its edge in rgb{STRIP_EDGE}"
+          + (f", the frame buffer in rgb{FRAME_BUFFER}" if in_row else ""))
 
 
 if __name__ == "__main__":

@@ -19,13 +19,20 @@ set plan_strip_um 100.0
 # The DAC stream's 35 pins span 73 um and must lie level with the output region above the stack. At 90 um the
 # region left 56 um between the top line's halo and the strip, too little for them.
 set output_region_um 120.0
-set stack_end_corridor_um 90.0
+# The stack stands 86.5 um from the east edge, which puts its west edge on a gcell line of the global router
+# (842.40 um). At 90 um the edge fell inside a gcell, which kept half its vertical tracks, and the nets running
+# past the west ends of lines 1 and 5 overflowed that column of gcells by one track each.
+set stack_end_corridor_um 86.5
 set stack_end_soft_blockage 1
-# Frame buffer flat against the west edge, its pin edge 180 um below the strip, so that the gain stage, the
-# register file, the ring and the dwell sequencer sit between it and the strip and only narrow buses pass its ends
+# Frame buffer flat in the west region, its pin edge 180 um below the strip, so that the gain stage, the
+# register file, the ring and the dwell sequencer sit between it and the strip and only narrow buses pass its ends.
+# It stands 40 um in from the west edge, so that its level opens at both ends, and both openings are kept free of
+# placed cells. Flush with the west edge, with cells in its one opening, global routing overflowed by 289 tracks
+# along the 10 um die margin west of it and at the opening's north end (runs/044_five_taps_first_signoff.rst).
 set frame_buffer_site west_flat
 set frame_buffer_gap_um 180.0
-set frame_buffer_west_um 0.0
+set frame_buffer_west_um 40.0
+set frame_buffer_openings_soft_blockage 1
 
 # Three two-slice bands of equal height
 set tap_band_shares {}
@@ -52,3 +59,18 @@ set clock_band_buffers 1
 set clock_buffer_sizing 1
 set clock_buffer_leaves_only 1
 set clock_buffer_slew_ns 0.12
+# Each delay line's clock pin joins the tree of the band that its pins face. Left on the trunk's tree, line 4's
+# clock reached its SRAM 0.38 ns after its captures' clock reached them, and the read capture missed setup by
+# 0.090 ns on the routed layout, beyond what the clock ECO repairs.
+set clock_band_macro_pins 1
+# A mouth buffer takes at most 64 loads of one net, eight clusters of eight. The 89 loads of the output region's
+# gated clock under one buffer gave it a tree of twelve leaf buffers at its root, over the kit's fanout of 8.
+set clock_band_max_loads 64
+
+# Routing
+# Five gcell edges are overfull by one track each after the repairs at global route: three at the west end of
+# band 1 under line 3, one under bank 1's east end at the strip's top and one at the stack's east edge beside
+# line 5. Standing the frame buffer in from the west edge, aligning the stack's west edge with the gcells and
+# widening the west corridor did not clear the overflow (runs/044_five_taps_first_signoff.rst). Detailed routing
+# starts from those guides, and the stage stops on any marker that the router leaves.
+set route_overflow_limit 5
