@@ -633,3 +633,48 @@ configuration. That is 2.3's figure in the same window
 budget of a 2.1 to 2.3 slot, though not the 122.39 mW that 2.4 and 3.0 are
 held to. Eight 4.0 slices at that goal draw at most 1,088 mW from the core
 supply.
+
+Layout
+~~~~~~
+
+4.0's figures come from its first full pass
+(``runs/044_five_taps_first_signoff.rst``) and its power record
+(``runs/045_five_taps_power.rst``). The die is 1723.68 um by 1334.34 um and
+the core 1703.52 um by 1311.66 um, at 3.0's margins. Each edge keeps 3.0's
+pins on their layers, in their order and with their spacing. The
+switch-stream pins sit just above the frame buffer's pin edge and the DAC
+pins in the middle of the output region above the delay lines:
+
+=====  ======  ====  ==================================================  ====================
+Side   Layer   Pins  Ports                                               Span (um)
+=====  ======  ====  ==================================================  ====================
+West   Metal3  34    ``in_data[31:0]``, ``in_valid``, ``in_ready``       y 927.43 to 1013.53
+East   Metal3  34    ``out_data[31:0]``, ``out_valid``, ``out_ready``    y 999.59 to 1068.89
+South  Metal2  33    as in 3.0                                           x 129.12 to 467.52
+North          0
+=====  ======  ====  ==================================================  ====================
+
+=======================================  =========  ==============
+Power, typical corner, functional mode   3.0        4.0
+=======================================  =========  ==============
+Full load, 3.0's stimulus                120.67 mW  131.25 mW
+Whole workload run                       14.01 mW   14.66 mW
+Idle part (ring loads, stream stopped)   5.19 mW    5.32 mW
+Static drop at full load, worst rail     0.29%      0.28%
+=======================================  =========  ==============
+
+Eight 4.0 slices at full load draw about 1,050 mW from the core supply.
+
+What changes for the chip beside the outline and the power:
+
+- Nine SRAMs: the frame buffer, two 256 x 64 plan banks and six delay lines,
+  their own supply pins tied to ``VDD`` and ``VSS`` inside the block.
+- The clock: insertion 2.172 ns at the slow corner and 0.997 ns at the fast
+  one, with a skew of 0.514 and 0.262 ns. Take 4.0's Liberty and SDC from
+  ``build/gannet_sfb_five_taps/handoff``.
+- Scan: nine chains, the sample chains of 730 or 731 flip-flops and the ring
+  chain of 302, 6,148 scan flip-flops in all.
+- 97 spare clusters of 2.2's kinds, counted from 4.0's netlist and placed
+  before scan stitching, with every one of 3,395 spare pins reachable in
+  metal alone. 4.0's final DEF has the checksum in
+  ``derivative/five_taps/release_4.0.sha256``.

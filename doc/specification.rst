@@ -857,8 +857,8 @@ captures, and the sum's third pair). The nine SRAMs take 585,562 um2,
 is about 1,703.5 um by 1,310.4 um. Rounded up to whole sites and rows, that
 gives a core of 1703.52 um by 1311.66 um (1.299:1, 53.95%) at 3.0's margins,
 in a die of 1723.68 um by 1334.34 um (2,299,975 um2), frozen as a goal on
-``die_area_um2`` in 4.0's sign-off configuration. The spare clusters (1,287
-cells and ties, 19,220 um2) bring the start to 54.81%, within the floorplan
+``die_area_um2`` in 4.0's sign-off configuration. The 97 spare clusters (1,261
+cells and ties, 18,832 um2) bring the start to 54.80%, within the floorplan
 check's 55% bound.
 
 3.0's east column cannot hold six lines with both plan banks: with bank 1

@@ -49,6 +49,7 @@ trial placement, so no broadcast registers went into the RTL, and the
 outline stands as derived. It is frozen as a goal on ``die_area_um2`` in
 ``signoff/gannet_sfb_five_taps.toml``.
 
-With the spares of 2.2's kinds placed (1,287 cells, 19,220 um2), the
-floorplan check counts a start of 54.81% against its bound of 55%
+With the spares of 2.2's kinds placed (97 clusters, 1,261 cells and ties,
+18,832 um2, in the released layout of ``044_five_taps_first_signoff``), the
+floorplan check counts a start of 54.80% against its bound of 55%
 (``build/gannet_sfb_five_taps/floorplan.txt``).

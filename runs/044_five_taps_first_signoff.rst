@@ -154,3 +154,64 @@ band 2, so the captured word goes round the line's west end. The rotation
 broadcast (DR-F5) keeps +0.391 ns. The bank select path (capture, select,
 decoder, the gain stage's entry register) is in the gain stage class and
 keeps +0.469 ns or more.
+
+First sign-off
+--------------
+
+``signoff run signoff/gannet_sfb_five_taps.toml -j 8`` on pass 5's layout
+(final DEF ``9d2e8c04``, in the working build, 45 minutes beside the release
+run's first stages)::
+
+    PASS  electrical   19 of 19 items passed, 163 s
+    PASS  slack        39 of 39 items passed, 167 s
+    PASS  power        4 of 4 items passed, 470 s
+    PASS  ir           2 of 2 items passed, 697 s
+    PASS  lvs          12 of 12 items passed, 891 s
+    PASS  drc          3 of 3 items passed, 2714 s
+    PASS  goals        5 of 5 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for gannet_sfb_five_taps: run once with --record, and commit it
+    SIGNOFF FAIL gannet_sfb_five_taps (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Every check passed but ``record``, which needs a row of figures that only a
+run with ``--record`` writes. That row comes from the release run
+(``046_release_4_0``), which rebuilds this layout from a fresh clone.
+
+====================================  ===========================  ===========================
+Figure (sign-off)                     Slow corner                  Fast corner
+====================================  ===========================  ===========================
+Setup, func                           +0.057 ns (floor +0.038 ns)  +1.859 ns
+Hold, func                            +0.172 ns                    +0.061 ns
+Setup, shift                          +1.190 ns                    +4.912 ns
+Hold, shift                           +0.172 ns                    +0.061 ns
+====================================  ===========================  ===========================
+
+At the typical corner setup keeps +1.376 ns and hold +0.117 ns. The power at
+full load is 131.25 mW against the goal of 135.99 mW, and the static drop at
+that power 0.28% on ``VDD`` and 0.26% on ``VSS``. DRC, LVS, antennas and the
+router's own check are clean, the routed netlist is equal to 4.0's RTL
+(``equiv``, and ``rtl`` with 725 of 20,731 compare points resting on 20,000
+random cycles), and the gate-level group passes (24 of 24 items). Sign-off's mutant draw left four survivors: the crossing's
+``request_toggle_sample`` and ``u_sync_request.meta`` inverted, a delay line's
+gated clock inverted at the frame buffer's clock pin, and ``start_take`` stuck
+at 1 for ``write_dwell``. They are 3.0's (``041_release_3_0``): the first
+three are answered for 2.x in runs 014 and 029 and 4.0 does not change those
+lines, and the plan switch bench on 4.0's RTL (``make five-taps-units``)
+kills the fourth.
+
+Own checks on this layout, at two threads: the clock at both corners (above),
+the floorplan and scan (every check passed, 9 chains of 6,148 scan flops,
+sample chains of 730 or 731), scan shift through every chain, the routed
+netlist's equivalence to 4.0's RTL, and the reach of all 3,395 spare pins
+(0 unreachable). On 4.0's RTL: the four-state run, the crossing proofs, 3.0's
+plan switch bench (1,505 switches), the case coverage, the ring
+compatibility with 3.0, 3.0's ring edge cases with their seven mutants and
+the prototype figures, each passing.
+
+Left unchecked
+--------------
+
+The record check, until the release run. Routing congestion was judged from
+the global router's report, not from the detailed router's own congestion.
+The gcell alignment of lines 2 and 3 was out of the search's reach, as in
+every earlier release, and the router left no marker at their pins.

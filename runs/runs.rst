@@ -7,7 +7,8 @@ Figures before the clock tree use ideal clocks and placement wires, those of
 the final stage the flow's own extraction (from ``012_two_mode_repair`` on, the
 same extraction and corner scaling as sign-off's), and those of a sign-off run its own
 extraction at its worst mode and corner. Area is the standard cells' area with
-the utilization of the core, macros included.
+the utilization of the core, macros included. An overflow marked (a) is the
+global route's before its repairs, the others after them.
 
 =========================================  ================  =========  =======  ===============  ========  =======  =========================
 Run                                        Stage reached     WNS (ns)   TNS      Hold (ns)        Overflow  DRC      Area (um2)
@@ -67,4 +68,12 @@ Run                                        Stage reached     WNS (ns)   TNS     
 ``040_dwell32_first_signoff``              3.0 sign-off      +0.077     0        +0.110, +0.072   11        0        764,245 (62.49%)
 ``041_release_3_0``, clean clone           3.0 sign-off      +0.077     0        +0.110, +0.072   11        0        764,245 (62.49%)
 ``041_release_3_0``, 3.0 cases             bench, periods    n/a        n/a      n/a              n/a       n/a      n/a
+``042_five_taps_synthesis_outline``        4.0 synthesis     n/a        n/a      n/a              n/a       n/a      619,861 synthesized
+``043_five_taps_floorplan``, trial A       4.0 global route  -0.168     n/a      +0.136, +0.100   17 (a)    n/a      817,678 (62.80%)
+``043_five_taps_floorplan``, trial B       4.0 global route  -0.012     n/a      +0.158, +0.100   14 (a)    n/a      n/a (62.50%)
+``043_five_taps_floorplan``, trial C       4.0 global route  -0.411     n/a      +0.206, +0.100   3 (a)     n/a      n/a (62.78%)
+``044_five_taps_first_signoff``, pass 1    4.0 global route  -0.226     n/a      n/a              289       n/a      n/a
+``044_five_taps_first_signoff``, pass 3    4.0 12_eco        -0.088     n/a      +0.175, +0.084   9         0        n/a
+``044_five_taps_first_signoff``, pass 5    4.0 13_final      +0.058     0        +0.172, +0.062   5         0        806,094 (62.28%)
+``044_five_taps_first_signoff``            4.0 sign-off      +0.057     0        +0.172, +0.061   5         0        806,094 (62.28%)
 =========================================  ================  =========  =======  ===============  ========  =======  =========================

@@ -21,7 +21,10 @@ rarely loaded registers behind clock gates, the clock tree's leaf drivers
 sized to what they drive, spares placed before scan stitching, and a sizing
 stage after routing. Release 3.0 is 2.4 with a hop plan of 32 dwells in two
 plan-table SRAMs, eight SRAMs in all, laid out in its own outline. It shares
-a ring and a payload with 2.x slices.
+a ring and a payload with 2.x slices. Release 4.0 is 3.0 at five taps: a
+320-coefficient prototype, six delay lines and nine SRAMs, laid out in an
+outline of its own with both plan banks in the north row and the frame
+buffer in the west region.
 
 ![Routed layout](doc/images/gannet_sfb_routed.png)
 
@@ -46,31 +49,65 @@ fresh clone of commit e2dabba), and the 2.4 figures from its release run
 `make signoff`. Release 1.0's own figures are in `runs/017_release.rst`. The
 3.0 figures come from its release run (`runs/041_release_3_0.rst`, a fresh
 clone of commit 8037f3d), whose layout and figures equal those of its first
-full pass (`runs/040_dwell32_first_signoff.rst`).
+full pass (`runs/040_dwell32_first_signoff.rst`). The 4.0 figures come from
+its first full pass (`runs/044_five_taps_first_signoff.rst`, built from commit
+49245ee in the working build), whose final DEF was rebuilt to the same
+checksum in a second build folder; its release run is recorded in
+`runs/046_release_4_0.rst`.
 
-| Target | Specification | 1.1 | 2.0 | 2.1 | 2.2 | 2.3 | 2.4 | 3.0 |
-|---|---|---|---|---|---|---|---|---|
-| Sample clock, setup at 1.08 V 125 C, 5% OCV, 0.22 ns uncertainty | 137.5 MHz (7.2727 ns); 2.1: 156.25 MHz (6.4 ns) | +0.504 ns (func), +1.480 ns (shift) | +0.521 ns (func), +2.811 ns (shift) | +0.038 ns (func), +3.486 ns (shift) | +0.046 ns (func), +2.766 ns (shift) | +0.041 ns (func), +2.766 ns (shift) | +0.114 ns (func), +0.186 ns (shift, a reset's maximum delay) | +0.077 ns (func), +2.837 ns (shift) |
-| Hold, 50 ps uncertainty, slow and fast corners | met | +0.201 ns slow, +0.083 ns fast | +0.098 ns slow, +0.076 ns fast | +0.132 ns slow, +0.096 ns fast | +0.142 ns slow, +0.086 ns fast | +0.142 ns slow, +0.086 ns fast | +0.199 ns slow, +0.097 ns fast | +0.110 ns slow, +0.072 ns fast |
-| Ring clock, scan shift | 20 MHz, 25 MHz (both 40 ns in shift) | met | met | met | met | met | met | met |
-| Port delays: switch 3.3 ns, DAC 2.9 ns, strobe 3.6 ns, ring 20 ns | met against the mean clock arrival | met | met | met | met | met | met | met |
-| Sample-clock insertion delay | at most 2.7 ns | 2.328 ns slow, 1.051 ns fast | 2.106 ns slow, 1.017 ns fast | 2.321 ns slow, 1.075 ns fast | 2.415 ns slow, 1.119 ns fast | the same | 2.137 ns slow, 0.982 ns fast | 2.277 ns slow, 1.053 ns fast |
-| Sample-clock skew | at most 0.6 ns | 0.498 ns slow, 0.276 ns fast | 0.370 ns slow, 0.247 ns fast, with no repair after routing | 0.428 ns slow, 0.263 ns fast, with no repair, within 0.05 ns of the estimate | 0.440 ns slow, 0.269 ns fast, spare clocks delayed to their regions' median | the same | 0.503 ns slow, 0.258 ns fast, leaf drivers sized to 0.12 ns of slew | 0.417 ns slow, 0.246 ns fast, the strip a region of its own |
-| Outline | rectangle 1.3:1, 54% starting utilization; 2.1: 2.0's die; 3.0: its own | die 1491.36 x 1156.68 um, core 1471.20 x 1134.00 um (1.297:1), 53.86% | die 1562.88 x 1209.60 um, core 1542.72 x 1186.92 um (1.300:1), 53.97% | 2.0's die, core and pins, 54.12% | 2.1's, 54.96% with the spares and ties | 2.2's | 2.1's die, core and pins, 54.75% with the spares and ties | die 1662.24 x 1288.98 um, core 1642.08 x 1266.30 um (1.297:1), 53.86%, 54.72% with the spares and ties |
-| Static IR drop | at most 3% per rail | 0.12% (TopMetal2 straps 100 um apart) | 0.15% (the same straps) | 0.17% VDD, 0.16% VSS (the same straps) | 0.20% (the same straps) | 0.20% | 0.49% at full load (the same straps) | 0.29% VDD, 0.27% VSS at full load (the same straps) |
-| Latency, marker to first sample | fixed, at most 220 cycles | 216 | 216 | 216 | 216 | 216 | 216 | 216 |
-| Throughput | one sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
-| Bit-exact under random stalls, same switching sample | every run | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL at 6.4 ns, 96 gate-level runs | as 2.1 | 12 runs on the patched RTL at 6.4 ns, 96 gate-level runs | 12 runs on the gated RTL at 6.4 ns, 96 gate-level runs | 12 runs on the 32-dwell RTL at 6.4 ns, 96 gate-level runs |
-| Size | about 33,000 cells | 31,906 synthesized (three taps), 38,985 placed | 34,655 synthesized (four taps), 42,115 placed | 34,975 synthesized (four taps, 6.4 ns), 42,311 placed | 2.1's netlist with 1,027 spares and ties and 137 buffers, 43,475 placed | 43,475 placed, none added, moved or resized | 34,685 synthesized (981 flops behind 17 new gates), 43,165 placed with 1,014 spares and ties | 37,045 synthesized (eight SRAMs), 46,452 placed with 1,209 spares and ties |
-| Power on the workload | not specified | 24.8 mW | 28.3 mW | 31.9 mW | 33.4 mW | 33.4 mW | 23.9 mW | 14.0 mW (3.0 workload, longer ring load) |
-| Power at full load, first to last output sample (typical) | 2.4: at most 90% of 2.3's 135.99 mW, 122.39 mW; 3.0: 2.4's goal | n/a | n/a | n/a | n/a | 135.99 mW | 117.14 mW (86.1%) | 120.67 mW (goal 122.39 mW), 118.16 mW on 2.4's workload |
-| Signals on Metal1 to Metal5 | met | met | met | met | met | met, 23 nets rerouted | met | met |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| Target | Specification | 1.1 | 2.0 | 2.1 | 2.2 | 2.3 | 2.4 | 3.0 | 4.0 |
+|---|---|---|---|---|---|---|---|---|---|
+| Sample clock, setup at 1.08 V 125 C, 5% OCV, 0.22 ns uncertainty | 137.5 MHz (7.2727 ns); 2.1: 156.25 MHz (6.4 ns) | +0.504 ns (func), +1.480 ns (shift) | +0.521 ns (func), +2.811 ns (shift) | +0.038 ns (func), +3.486 ns (shift) | +0.046 ns (func), +2.766 ns (shift) | +0.041 ns (func), +2.766 ns (shift) | +0.114 ns (func), +0.186 ns (shift, a reset's maximum delay) | +0.077 ns (func), +2.837 ns (shift) | +0.057 ns (func), +1.190 ns (shift) |
+| Hold, 50 ps uncertainty, slow and fast corners | met | +0.201 ns slow, +0.083 ns fast | +0.098 ns slow, +0.076 ns fast | +0.132 ns slow, +0.096 ns fast | +0.142 ns slow, +0.086 ns fast | +0.142 ns slow, +0.086 ns fast | +0.199 ns slow, +0.097 ns fast | +0.110 ns slow, +0.072 ns fast | +0.172 ns slow, +0.061 ns fast |
+| Ring clock, scan shift | 20 MHz, 25 MHz (both 40 ns in shift) | met | met | met | met | met | met | met | met |
+| Port delays: switch 3.3 ns, DAC 2.9 ns, strobe 3.6 ns, ring 20 ns | met against the mean clock arrival | met | met | met | met | met | met | met | met |
+| Sample-clock insertion delay | at most 2.7 ns | 2.328 ns slow, 1.051 ns fast | 2.106 ns slow, 1.017 ns fast | 2.321 ns slow, 1.075 ns fast | 2.415 ns slow, 1.119 ns fast | the same | 2.137 ns slow, 0.982 ns fast | 2.277 ns slow, 1.053 ns fast | 2.172 ns slow, 0.997 ns fast |
+| Sample-clock skew | at most 0.6 ns | 0.498 ns slow, 0.276 ns fast | 0.370 ns slow, 0.247 ns fast, with no repair after routing | 0.428 ns slow, 0.263 ns fast, with no repair, within 0.05 ns of the estimate | 0.440 ns slow, 0.269 ns fast, spare clocks delayed to their regions' median | the same | 0.503 ns slow, 0.258 ns fast, leaf drivers sized to 0.12 ns of slew | 0.417 ns slow, 0.246 ns fast, the strip a region of its own | 0.514 ns slow, 0.262 ns fast, each delay line's clock pin in its band's tree |
+| Outline | rectangle 1.3:1, 54% starting utilization; 2.1: 2.0's die; 3.0 and 4.0: their own | die 1491.36 x 1156.68 um, core 1471.20 x 1134.00 um (1.297:1), 53.86% | die 1562.88 x 1209.60 um, core 1542.72 x 1186.92 um (1.300:1), 53.97% | 2.0's die, core and pins, 54.12% | 2.1's, 54.96% with the spares and ties | 2.2's | 2.1's die, core and pins, 54.75% with the spares and ties | die 1662.24 x 1288.98 um, core 1642.08 x 1266.30 um (1.297:1), 53.86%, 54.72% with the spares and ties | die 1723.68 x 1334.34 um, core 1703.52 x 1311.66 um (1.299:1), 53.95%, 54.80% with the spares and ties |
+| Static IR drop | at most 3% per rail | 0.12% (TopMetal2 straps 100 um apart) | 0.15% (the same straps) | 0.17% VDD, 0.16% VSS (the same straps) | 0.20% (the same straps) | 0.20% | 0.49% at full load (the same straps) | 0.29% VDD, 0.27% VSS at full load (the same straps) | 0.28% VDD, 0.26% VSS at full load (the same straps) |
+| Latency, marker to first sample | fixed, at most 220 cycles | 216 | 216 | 216 | 216 | 216 | 216 | 216 | 216 |
+| Throughput | one sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| Bit-exact under random stalls, same switching sample | every run | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL, 96 gate-level runs | 12 runs on the RTL at 6.4 ns, 96 gate-level runs | as 2.1 | 12 runs on the patched RTL at 6.4 ns, 96 gate-level runs | 12 runs on the gated RTL at 6.4 ns, 96 gate-level runs | 12 runs on the 32-dwell RTL at 6.4 ns, 96 gate-level runs | 12 runs on the five-tap RTL at 6.4 ns, 96 gate-level runs |
+| Size | about 33,000 cells | 31,906 synthesized (three taps), 38,985 placed | 34,655 synthesized (four taps), 42,115 placed | 34,975 synthesized (four taps, 6.4 ns), 42,311 placed | 2.1's netlist with 1,027 spares and ties and 137 buffers, 43,475 placed | 43,475 placed, none added, moved or resized | 34,685 synthesized (981 flops behind 17 new gates), 43,165 placed with 1,014 spares and ties | 37,045 synthesized (eight SRAMs), 46,452 placed with 1,209 spares and ties | 40,161 synthesized (nine SRAMs), 50,265 placed with 1,261 spares and ties |
+| Power on the workload | not specified | 24.8 mW | 28.3 mW | 31.9 mW | 33.4 mW | 33.4 mW | 23.9 mW | 14.0 mW (3.0 workload, longer ring load) | 14.7 mW (3.0's stimulus) |
+| Power at full load, first to last output sample (typical) | 2.4: at most 90% of 2.3's 135.99 mW, 122.39 mW; 3.0: 2.4's goal; 4.0: 2.3's 135.99 mW | n/a | n/a | n/a | n/a | 135.99 mW | 117.14 mW (86.1%) | 120.67 mW (goal 122.39 mW), 118.16 mW on 2.4's workload | 131.25 mW (goal 135.99 mW, 2.3's figure), on 3.0's stimulus |
+| Signals on Metal1 to Metal5 | met | met | met | met | met | met, 23 nets rerouted | met | met | met |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
 
 1.1 was an ECO on the 1.0 layout: 148 cells added, none of 1.0 moved or
 removed, and 362 nets of 1.0 rerouted.
 
 ## Releases
+
+**4.0**, built from commit 49245ee, runs `runs/042_five_taps_synthesis_outline.rst`,
+`runs/043_five_taps_floorplan.rst`, `runs/044_five_taps_first_signoff.rst`,
+`runs/045_five_taps_power.rst` and `runs/046_release_4_0.rst`.
+3.0's product at five taps (`derivative/five_taps/`): a 320-coefficient
+prototype, six delay lines, six tap slices and a sum of three line pairs and
+one three-term add, so the latency stays 216 cycles. The register map is
+3.0's but for `IDENT` (0x5FB10105) and `PARITY_INJECT` (bits 5:0), and a
+4.0 slice shares a ring and a payload with 3.0 and 2.x slices
+(`make five-taps-compatibility`). Its signal is centred 32 samples later than
+a four-tap slice's, which a payload that mixes products in one hop group
+takes up (*Gannet-SFB specification*, section "Five-tap filter (release
+4.0)"). With the generator's window five taps narrow the transition band but
+do not deepen the stopband beyond one channel spacing (-51.66 dB against
+-53.64 dB at four taps, `doc/prototype_figures.txt`). The outline is derived
+from 4.0's synthesis at 54% and 1.3:1 (die 1723.68 x 1334.34 um) and keeps
+3.0's pins in their order. Both plan banks stand side by side in the north
+row over one strip, the frame buffer lies flat in the west region with its
+pins facing the strip, and the six lines fill the east column with three
+tap bands. It meets setup by +0.057 ns at the slow corner and draws
+131.25 mW at full load (goal 135.99 mW). The first sign-off passed every
+check but `record`, which needs the release run's row.
+
+![4.0 routed, plan banks, strip and frame buffer marked](doc/images/gannet_sfb_five_taps.png)
+
+The two plan banks (teal) fill the north row, the cells placed in the strip
+under them are orange, inside its red edge, and the frame buffer (purple)
+lies flat in the west region with the gain stage, register file and ring
+between it and the strip (`make five-taps-picture`). The six delay lines
+stand in the east column.
 
 **3.0**, commit 8037f3d, runs `runs/038_dwell32_banks_outline.rst`,
 `runs/039_dwell32_floorplan.rst`, `runs/040_dwell32_first_signoff.rst` and
@@ -302,7 +339,36 @@ database: the flow's tool commands moved behind hooks
 
 ## Open items
 
-None of these fails a check.
+None of these fails a check, except 4.0's `record` item until its release
+run has written the row.
+
+- 4.0's stopband: with the generator's Kaiser window of beta 4.5, the
+  five-tap prototype rejects less beyond one channel spacing than the
+  four-tap one (-51.66 dB against -53.64 dB at the peak, 6.05 dB more energy
+  there), although it narrows the transition band (below -50 dB from 0.790
+  channel spacings against 0.969). The product's reason, a longer filter for
+  adjacent-beam rejection, would need another window or cutoff in the
+  generator, which the specification of 4.0 does not name.
+- 4.0's branch sums lie within 1.2% of unity (8,096 to 8,193), so the model's
+  own check holds them to 1.2% at five taps instead of 1%.
+- 4.0's detailed routing starts from guides with five gcell edges one track
+  over (limit 5), after three attempts to clear them, and the router left no
+  marker (`runs/044_five_taps_first_signoff.rst`).
+- 4.0's worst class is slice 5's multiply (+0.058 ns in the flow): most of
+  slice 5 is placed north of line 5, in the output region (about 90% of its
+  area, none of it west of the stack), while its captures sit in band 2.
+- 4.0's sizing stage resized no cell: its power recovery took its one sizing
+  step back.
+- 4.0's ring compatibility with 3.0 lists a third difference beside `IDENT`
+  and `PARITY_INJECT`: on 3.0's errors case `PARITY` counts 0x500 where 3.0
+  counts 0x400, because each frame is read at five ages. The case's four
+  injections are aimed at the lines that the same frames fill at six lines.
+  2.4's ignored-bit cases were not run on 4.0; a 2.x host that sets bit 5 of
+  `PARITY_INJECT` inverts line 5's parity on 4.0.
+- 4.0's case coverage runs no filter mutant at five taps, and its rotation
+  monitor watches only the rotation index, not the taps' copies of it.
+- Lockstep runs were not run on 4.0, whose units differ from 3.0's only by
+  `TAPS`.
 
 - The own checks added after 3.0's release commit (`make dwell32-units`,
   `make dwell32-edge-cases-mutants`, `make verify-clock-period`) were run on
@@ -498,6 +564,12 @@ took about 16 minutes (945 s) on this machine's 15 cores.
 | `make saturated` | the 1.1 ECO: the patched sources, the patched RTL's synthesis, the functional and timing ECO on the 1.0 database, and the 1.1 GDS |
 | `make saturated-unit` | the unit benches of the `SATURATED` counter on the patched RTL |
 | `make saturated-picture` | the picture of the cells that the ECO added |
+| `make five-taps` | the 4.0 sources, synthesis and layout to the final GDS (3.0's layout first, for its pins) |
+| `make five-taps-signoff` | 4.0's hand-off views, sign-off run and own checks |
+| `make five-taps-function` | the 4.0 sign-off groups that need only the sources |
+| `make five-taps-case-coverage`, `make five-taps-compatibility`, `make five-taps-edge-cases-mutants`, `make five-taps-group-delay`, `make five-taps-units`, `make five-taps-prototype-figures` | 4.0's cases against their coverage items, 3.0's cases on 4.0's RTL against the listed differences, 3.0's ring edge cases and their mutants on 4.0's RTL, the group delay at three to five taps, 3.0's plan switch bench on 4.0's RTL, and the specification's prototype figures against their generator |
+| `make floorplan-trial`, `make picture-area` | band heights, tap slices outside their bands and the nets across the frame buffer's level at a stage, and a picture of one area of a stage |
+| `make five-taps-power`, `make five-taps-picture` | 4.0's power at full load, over the whole run and idle, and the picture with the plan banks, strip and frame buffer marked |
 | `make dwell32` | the 3.0 sources, synthesis and layout to the final GDS (2.4's layout first, for its pins) |
 | `make dwell32-signoff` | 3.0's hand-off views, sign-off run and own checks |
 | `make dwell32-compatibility` | 2.4's bench runs on 3.0's RTL, a 2.x host's ignored bits on both RTLs, and 3.0's new commands refused by 2.4's RTL |
@@ -524,10 +596,10 @@ took about 16 minutes (945 s) on this machine's 15 cores.
 | `make low-power-baseline` | 2.3's sources laid out with 2.1's settings in `build/gannet_sfb_low_power_baseline`, the baseline of 2.4's timing, area and power |
 | `make gain-clip-power`, `make low-power-power` | sign-off's power check of 2.3 and of 2.4 at full load, over the whole run, in the idle part and with the DAC stream held, each in its own output folder |
 | `make low-power-function`, `make low-power-lockstep`, `make low-power-proofs`, `make low-power-spare-access`, `make spares-spare-access-known-bad`, `make low-power-picture` | the 2.4 sign-off groups that need only the sources, the lockstep runs of the gated units against 2.3's with their deliberate faults, the crossing proofs on 2.4's crossing, the spare pin access check on 2.4 and on 2.2 (where it must fail), and the picture of the gated registers |
-| `make handoff-check` | every hand-off view of the seven releases read back, after a full sign-off run |
-| `make own-checks`, `make saturated-own-checks`, `make four-taps-own-checks`, `make four-taps-156-own-checks`, `make spares-own-checks`, `make gain-clip-own-checks`, `make low-power-own-checks` | the own checks of each release's routed block |
-| `make release-checksums`, `make four-taps-checksum`, `make four-taps-156-checksum`, `make spares-checksum`, `make gain-clip-checksum`, `make low-power-checksum` | the rebuilt final DEFs of 1.0 and 1.1, 2.0, 2.1, 2.2, 2.3 and 2.4 against their released checksums |
-| `make signoff` | the whole flow, the hand-off views, the full sign-off run and the own checks, for 1.0 and then 1.1, for 2.0, for 2.1 after 2.0's layout, for 2.2 after 2.1's, for 2.3 after 2.2's and for 2.4 after 2.0's, and `make verify-units` (`make -j3` runs three at a time, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make handoff-check` | every hand-off view of the nine releases read back, after a full sign-off run |
+| `make own-checks`, `make saturated-own-checks`, `make four-taps-own-checks`, `make four-taps-156-own-checks`, `make spares-own-checks`, `make gain-clip-own-checks`, `make low-power-own-checks`, `make dwell32-own-checks`, `make five-taps-own-checks` | the own checks of each release's routed block |
+| `make release-checksums`, `make four-taps-checksum`, `make four-taps-156-checksum`, `make spares-checksum`, `make gain-clip-checksum`, `make low-power-checksum`, `make dwell32-checksum`, `make five-taps-checksum` | the rebuilt final DEFs of 1.0 and 1.1, 2.0, 2.1, 2.2, 2.3, 2.4, 3.0 and 4.0 against their released checksums |
+| `make signoff` | the whole flow, the hand-off views, the full sign-off run and the own checks, for 1.0 and then 1.1, for 2.0, for 2.1 after 2.0's layout, for 2.2 after 2.1's, for 2.3 after 2.2's, for 2.4 after 2.0's, for 3.0 after 2.4's and for 4.0 after 3.0's, and `make verify-units` (`make -j3` runs three at a time, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 `build/` is where every result goes. It may be a link to a folder elsewhere.
 The 1.1 build lives in `build/gannet_sfb_saturated`, the 2.0 build in
@@ -550,7 +622,9 @@ above, which pass them their own RTL, settings and starts.
 - `eco/spares/`: the spare plan's settings, make include and DEF checksum of release 2.2.
 - `eco/gain_clip/`: the patches, design file, connections, unit bench, make include and DEF checksum of release 2.3.
 - `derivative/low_power/`: the gating patch, design files, layout settings of 2.4 and its baseline, make include and DEF checksum of release 2.4.
-- `signoff/power/`: the power views of 2.3, the 2.4 baseline and 2.4, each a configuration with its window.
+- `derivative/five_taps/`: the patches, design file, layout settings, floorplan trials, make include and DEF checksum of release 4.0.
+- `signoff/power/`: the power views of 2.3, the 2.4 baseline, 2.4, 3.0 and 4.0, each a configuration with its window.
+- `verification/five_taps/`: 4.0's case coverage, ring compatibility with 3.0 and group delay checks.
 - `verification/`: the plan switch bench, the crossing's property checks, the bench with `ring_clk` off 50 ns, and the lockstep generator and its deliberate faults.
 - `tools/README.rst`: the installed tools that the flow names, their versions and which step each runs.
 
