@@ -37,6 +37,25 @@ gannet_sfb_dwell32,setup_slack_ns,0.077334
 gannet_sfb_dwell32,synth_cells,37045
 gannet_sfb_dwell32,timed_endpoints,27088
 gannet_sfb_dwell32,wire_length_um,2.17917e+06
+gannet_sfb_five_taps,bench_cycles,66979
+gannet_sfb_five_taps,bench_first_delivery_ns,388390
+gannet_sfb_five_taps,bench_last_delivery_ns,426746
+gannet_sfb_five_taps,bench_latency_cycles,216
+gannet_sfb_five_taps,bench_output_samples_per_cycle,1
+gannet_sfb_five_taps,bench_switch_sample_index,256
+gannet_sfb_five_taps,cell_area_um2,806094
+gannet_sfb_five_taps,core_area_um2,2.23444e+06
+gannet_sfb_five_taps,die_area_um2,2.29998e+06
+gannet_sfb_five_taps,excepted_endpoints,3423
+gannet_sfb_five_taps,exceptions,13
+gannet_sfb_five_taps,hold_slack_ns,0.061456
+gannet_sfb_five_taps,max_delays_ns,13.6727
+gannet_sfb_five_taps,period_ns,6.4
+gannet_sfb_five_taps,power_mw,131.25
+gannet_sfb_five_taps,setup_slack_ns,0.057319
+gannet_sfb_five_taps,synth_cells,40161
+gannet_sfb_five_taps,timed_endpoints,28082
+gannet_sfb_five_taps,wire_length_um,2.48107e+06
 gannet_sfb_four_taps,bench_cycles,11972
 gannet_sfb_four_taps,bench_first_delivery_ns,67360.5
 gannet_sfb_four_taps,bench_last_delivery_ns,84878.8
