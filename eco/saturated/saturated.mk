@@ -7,7 +7,7 @@ SATURATED_DESIGN = eco/saturated/design.json
 SATURATED_PATCHES = eco/saturated/rtl.patch eco/saturated/model.patch eco/saturated/bench.patch
 SATURATED_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SATURATED_DESIGN)"))["files"]))')
 BASE_BUILD = build/$(DESIGN)
-BASE_SOURCES = $(sort $(shell find rtl model tb tests -type f))
+BASE_SOURCES = $(sort $(shell find rtl model tb tests -type f -not -path '*/__pycache__/*'))
 
 # The same flow in the ECO's own build folder, its timing ECO starting from the functional ECO
 SATURATED_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory FLOW_BUILD=$(SATURATED_BUILD) \
