@@ -76,4 +76,5 @@ Run                                        Stage reached     WNS (ns)   TNS     
 ``044_five_taps_first_signoff``, pass 3    4.0 12_eco        -0.088     n/a      +0.175, +0.084   9         0        n/a
 ``044_five_taps_first_signoff``, pass 5    4.0 13_final      +0.058     0        +0.172, +0.062   5         0        806,094 (62.28%)
 ``044_five_taps_first_signoff``            4.0 sign-off      +0.057     0        +0.172, +0.061   5         0        806,094 (62.28%)
+``046_release_4_0``, clean clone           4.0 sign-off      +0.057     0        +0.172, +0.061   5         0        806,094 (62.28%)
 =========================================  ================  =========  =======  ===============  ========  =======  =========================

@@ -50,10 +50,9 @@ fresh clone of commit e2dabba), and the 2.4 figures from its release run
 3.0 figures come from its release run (`runs/041_release_3_0.rst`, a fresh
 clone of commit 8037f3d), whose layout and figures equal those of its first
 full pass (`runs/040_dwell32_first_signoff.rst`). The 4.0 figures come from
-its first full pass (`runs/044_five_taps_first_signoff.rst`, built from commit
-49245ee in the working build), whose final DEF was rebuilt to the same
-checksum in a second build folder; its release run is recorded in
-`runs/046_release_4_0.rst`.
+its release run (`runs/046_release_4_0.rst`, a fresh clone of commit
+49245ee), whose layout and figures equal those of its first full pass
+(`runs/044_five_taps_first_signoff.rst`).
 
 | Target | Specification | 1.1 | 2.0 | 2.1 | 2.2 | 2.3 | 2.4 | 3.0 | 4.0 |
 |---|---|---|---|---|---|---|---|---|---|
@@ -98,8 +97,14 @@ from 4.0's synthesis at 54% and 1.3:1 (die 1723.68 x 1334.34 um) and keeps
 row over one strip, the frame buffer lies flat in the west region with its
 pins facing the strip, and the six lines fill the east column with three
 tap bands. It meets setup by +0.057 ns at the slow corner and draws
-131.25 mW at full load (goal 135.99 mW). The first sign-off passed every
-check but `record`, which needs the release run's row.
+131.25 mW at full load (goal 135.99 mW). From a fresh clone of 49245ee,
+`make -j3 signoff SIGNOFF_FLAGS=--record` gave **SIGNOFF PASS** for all nine
+configurations (4.0 with 30 checks), every rebuilt final DEF equal to its
+checksum and every own check passing, `signoff run
+signoff/gannet_sfb_five_taps.toml --release` gave **SIGNOFF PASS** with 31
+checks (the recorded figures included), and `make handoff-check` passed for
+all nine releases. The working build's first sign-off had failed only
+`record`, for want of the row that the release run wrote.
 
 ![4.0 routed, plan banks, strip and frame buffer marked](doc/images/gannet_sfb_five_taps.png)
 
@@ -339,8 +344,16 @@ database: the flow's tool commands moved behind hooks
 
 ## Open items
 
-None of these fails a check, except 4.0's `record` item until its release
-run has written the row.
+None of these fails a sign-off check.
+
+- CI on commit 7355dcb failed at `five-taps-group-delay`: a sub-make rebuilt
+  4.0's sources after a Python byte-code cache appeared in the base tree,
+  which left the bench report older than them. Commit 3c202d0 leaves the
+  caches out of the sources' digest (a clone then saw no rebuild), but CI
+  was not run again on it in this session.
+- 4.0's own checks added with its sources ran in the release run; 4.0's
+  mutant draw left four survivors, the same as 3.0's, the fourth killed by
+  `make five-taps-units`.
 
 - 4.0's stopband: with the generator's Kaiser window of beta 4.5, the
   five-tap prototype rejects less beyond one channel spacing than the
@@ -553,7 +566,12 @@ edge cases, runs the 1.0 layout flow through scan
 stitching with the floorplan and scan check, proves the stitched netlist equal
 to the RTL, and runs the sign-off command's early checks on the stitched
 layout. On a fresh clone of commit 8d58e4b, with an empty HOME, `.ci/run`
-took about 16 minutes (945 s) on this machine's 15 cores.
+took about 16 minutes (945 s) on this machine's 15 cores. CI now also runs
+4.0's source checks (`five-taps-function`, `five-taps-case-coverage`,
+`five-taps-units`, `five-taps-group-delay`, `five-taps-prototype-figures`). On
+a fresh clone of commit 7355dcb, at low priority beside the release run, it
+ran 2,215 s and failed at `five-taps-group-delay` (see Open items); the fix in
+3c202d0 was not run through CI in this session.
 
 | Target | What it does |
 |---|---|
