@@ -349,8 +349,10 @@ None of these fails a sign-off check.
 - CI on commit 7355dcb failed at `five-taps-group-delay`: a sub-make rebuilt
   4.0's sources after a Python byte-code cache appeared in the base tree,
   which left the bench report older than them. Commit 3c202d0 leaves the
-  caches out of the sources' digest (a clone then saw no rebuild), but CI
-  was not run again on it in this session.
+  caches out of the sources' digest (a clone then saw no rebuild when a
+  cache file appeared). On a clone of 9c27dc2, `make five-taps-function
+  check-model five-taps-case-coverage five-taps-group-delay` passed in one
+  make, but the whole of `.ci/run` was not run again in this session.
 - 4.0's own checks added with its sources ran in the release run; 4.0's
   mutant draw left four survivors, the same as 3.0's, the fourth killed by
   `make five-taps-units`.
@@ -571,7 +573,7 @@ took about 16 minutes (945 s) on this machine's 15 cores. CI now also runs
 `five-taps-units`, `five-taps-group-delay`, `five-taps-prototype-figures`). On
 a fresh clone of commit 7355dcb, at low priority beside the release run, it
 ran 2,215 s and failed at `five-taps-group-delay` (see Open items); the fix in
-3c202d0 was not run through CI in this session.
+3c202d0 was not run through the whole of CI in this session.
 
 | Target | What it does |
 |---|---|
