@@ -11,7 +11,7 @@ DWELL32_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(
 # 2.4's flow in 3.0's build: spares ahead of scan stitching and the sizing stage after the timing ECO
 DWELL32_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory FLOW_BUILD=$(DWELL32_BUILD) TAPS=4 \
                RTL_FILES="$(DWELL32_RTL)" FLOW_SETTINGS=$(DWELL32_SETTINGS) SDC_FUNC=$(GRADE_SDC) \
-               STITCH_FROM=$(DWELL32_BUILD)/6_spares.odb FINAL_FROM=$(DWELL32_BUILD)/12_size.odb
+               STITCH_FROM=$(DWELL32_BUILD)/6_spares.odb FINAL_FROM=$(DWELL32_BUILD)/12_size.odb $(DWELL32_RESPONSE_FLOW)
 
 # Sources of 3.0: 2.4's sources with the 32-dwell patches over them, and the tables and cases generated at 6.4 ns
 $(DWELL32_BUILD)/source.hash: $(LOW_POWER_BASE_PATCHES) $(LOW_POWER_PATCHES) $(DWELL32_PATCHES) $(BASE_SOURCES) FORCE

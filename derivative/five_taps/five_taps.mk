@@ -11,7 +11,7 @@ FIVE_TAPS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # 3.0's flow in 4.0's build: spares ahead of scan stitching and the sizing stage after the timing ECO
 FIVE_TAPS_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory FLOW_BUILD=$(FIVE_TAPS_BUILD) TAPS=5 \
                  RTL_FILES="$(FIVE_TAPS_RTL)" FLOW_SETTINGS=$(FIVE_TAPS_SETTINGS) SDC_FUNC=$(GRADE_SDC) \
-                 STITCH_FROM=$(FIVE_TAPS_BUILD)/6_spares.odb FINAL_FROM=$(FIVE_TAPS_BUILD)/12_size.odb
+                 STITCH_FROM=$(FIVE_TAPS_BUILD)/6_spares.odb FINAL_FROM=$(FIVE_TAPS_BUILD)/12_size.odb $(FIVE_TAPS_RESPONSE_FLOW)
 
 # Sources of 4.0: 3.0's sources with the five-tap patches over them, and the tables and cases generated at 6.4 ns
 FIVE_TAPS_ALL_PATCHES = $(LOW_POWER_BASE_PATCHES) $(LOW_POWER_PATCHES) $(DWELL32_PATCHES) $(FIVE_TAPS_PATCHES)

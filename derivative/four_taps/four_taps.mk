@@ -10,7 +10,7 @@ FOUR_TAPS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 # The same flow in the derivative's own build folder, at four taps, with its own settings over the shared ones
 FOUR_TAPS_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory FLOW_BUILD=$(FOUR_TAPS_BUILD) TAPS=4 \
-                 RTL_FILES="$(FOUR_TAPS_RTL)" FLOW_SETTINGS=$(FOUR_TAPS_SETTINGS)
+                 RTL_FILES="$(FOUR_TAPS_RTL)" FLOW_SETTINGS=$(FOUR_TAPS_SETTINGS) $(FOUR_TAPS_RESPONSE_FLOW)
 
 # Sources of 2.0: the 1.0 sources with release 1.1's patches and then the derivative's, the prototype ROM and
 # coefficients generated again at four taps by model/tables.py, and the bench's cases by model/make_cases.py.

@@ -12,7 +12,7 @@ GRADE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GR
 
 # The same flow in the grade's own build folder, at four taps and 6.4 ns, with its own settings over the shared ones
 GRADE_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory FLOW_BUILD=$(GRADE_BUILD) TAPS=4 \
-             RTL_FILES="$(GRADE_RTL)" FLOW_SETTINGS=$(GRADE_SETTINGS) SDC_FUNC=$(GRADE_SDC)
+             RTL_FILES="$(GRADE_RTL)" FLOW_SETTINGS=$(GRADE_SETTINGS) SDC_FUNC=$(GRADE_SDC) $(GRADE_RESPONSE_FLOW)
 
 # Sources of 2.1: 2.0's sources with the grade's patches over them, the tables generated at four taps and the
 # bench's cases at the grade's clock ratio. Made again when the content of a patch or a source changes.

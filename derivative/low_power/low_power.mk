@@ -17,7 +17,7 @@ LOW_POWER_BASELINE_RTL = $(subst $(LOW_POWER_SOURCE)/,$(LOW_POWER_BASELINE_SOURC
 # timing ECO
 LOW_POWER_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory FLOW_BUILD=$(LOW_POWER_BUILD) TAPS=4 \
                  RTL_FILES="$(LOW_POWER_RTL)" FLOW_SETTINGS=$(LOW_POWER_SETTINGS) SDC_FUNC=$(GRADE_SDC) \
-                 STITCH_FROM=$(LOW_POWER_BUILD)/6_spares.odb FINAL_FROM=$(LOW_POWER_BUILD)/12_size.odb
+                 STITCH_FROM=$(LOW_POWER_BUILD)/6_spares.odb FINAL_FROM=$(LOW_POWER_BUILD)/12_size.odb $(LOW_POWER_RESPONSE_FLOW)
 LOW_POWER_BASELINE_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory \
                           FLOW_BUILD=$(LOW_POWER_BASELINE_BUILD) TAPS=4 RTL_FILES="$(LOW_POWER_BASELINE_RTL)" \
                           FLOW_SETTINGS=derivative/low_power/baseline_settings.tcl SDC_FUNC=$(GRADE_SDC)

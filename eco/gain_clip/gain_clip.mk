@@ -11,7 +11,7 @@ GAIN_CLIP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # to no rounds, so that it times the layout and stops on a miss without adding or resizing a cell
 GAIN_CLIP_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory FLOW_BUILD=$(GAIN_CLIP_BUILD) TAPS=4 \
                  RTL_FILES="$(GAIN_CLIP_RTL)" FLOW_SETTINGS=$(GRADE_SETTINGS) SDC_FUNC=$(GRADE_SDC) \
-                 ECO_FROM=$(GAIN_CLIP_BUILD)/11_gain_clip.odb ECO_ROUNDS=0
+                 ECO_FROM=$(GAIN_CLIP_BUILD)/11_gain_clip.odb ECO_ROUNDS=0 $(GAIN_CLIP_RESPONSE_FLOW)
 
 # Sources of 2.3: 2.1's with the change's patches over them, the tables and cases generated at 6.4 ns
 $(GAIN_CLIP_BUILD)/source.hash: $(SATURATED_PATCHES) $(FOUR_TAPS_PATCHES) $(GRADE_PATCHES) $(GAIN_CLIP_PATCHES) \

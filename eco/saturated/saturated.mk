@@ -11,7 +11,7 @@ BASE_SOURCES = $(sort $(shell find rtl model tb tests -type f -not -path '*/__py
 
 # The same flow in the ECO's own build folder, its timing ECO starting from the functional ECO
 SATURATED_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory FLOW_BUILD=$(SATURATED_BUILD) \
-                 RTL_FILES="$(SATURATED_RTL)" ECO_FROM=$(SATURATED_BUILD)/11_saturated.odb
+                 RTL_FILES="$(SATURATED_RTL)" ECO_FROM=$(SATURATED_BUILD)/11_saturated.odb $(SATURATED_RESPONSE_FLOW)
 
 # Patched copy of the 1.0 sources, made again when the content of a patch or a source changes
 $(SATURATED_BUILD)/source.hash: $(SATURATED_PATCHES) $(BASE_SOURCES) FORCE

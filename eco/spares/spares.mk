@@ -4,10 +4,14 @@ SPARES_BUILD = build/gannet_sfb_spares
 SPARES_CONFIG = signoff/gannet_sfb_spares.toml
 SPARES_SETTINGS = eco/spares/settings.tcl
 
-# The grade's flow in the spare build, its timing ECO starting from the spare stage
+# 2.1's sources, RTL and synthesis, and the grade's flow in the spare build, its timing ECO starting from the spare
+# stage
+SPARES_SOURCE = $(GRADE_SOURCE)
+SPARES_RTL = $(GRADE_RTL)
+SPARES_SYNTH_DIR = $(GRADE_BUILD)/synth
 SPARES_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory FLOW_BUILD=$(SPARES_BUILD) TAPS=4 \
-              RTL_FILES="$(GRADE_RTL)" FLOW_SETTINGS=$(GRADE_SETTINGS) SDC_FUNC=$(GRADE_SDC) \
-              ECO_FROM=$(SPARES_BUILD)/11_spares.odb
+              RTL_FILES="$(SPARES_RTL)" FLOW_SETTINGS=$(GRADE_SETTINGS) SDC_FUNC=$(GRADE_SDC) \
+              ECO_FROM=$(SPARES_BUILD)/11_spares.odb $(SPARES_RESPONSE_FLOW)
 
 # The start must be release 2.1's layout, byte for byte
 $(SPARES_BUILD)/start.checked: $(GRADE_BUILD)/13_final.odb derivative/four_taps_156/release_2.1.sha256
@@ -43,7 +47,7 @@ spares-handoff-check:
 spares-own-checks: spares
 	@status=0; \
 	$(MAKE) --no-print-directory four-state FOUR_STATE_OUT=$(SPARES_BUILD)/four_state \
-	  FOUR_STATE_RTL=$(GRADE_SOURCE)/rtl FOUR_STATE_PERIOD_NS=$(GRADE_PERIOD_NS) || status=1; \
+	  FOUR_STATE_RTL=$(SPARES_SOURCE)/rtl FOUR_STATE_PERIOD_NS=$(GRADE_PERIOD_NS) || status=1; \
 	$(SPARES_MAKE) scan-shift SCAN_STAGE=13_final SCAN_NETLIST=$(SPARES_BUILD)/final/$(DESIGN).v \
 	  SCAN_OUT=$(SPARES_BUILD)/scan_shift || status=1; \
 	$(SPARES_MAKE) check-clock CLOCK_STAGE=13_final CLOCK_SPEF=$(SPARES_BUILD)/final/$(DESIGN)_CORNER.spef || status=1; \
@@ -56,7 +60,7 @@ spares-equivalence: spares
 	@$(SPARES_MAKE) spares-equivalence-run
 .PHONY: spares-equivalence-run
 spares-equivalence-run:
-	@$(FLOW_ENV) SYNTH_DIR=$(GRADE_BUILD)/synth $(RUN_EQUIVALENCE) $(FINAL_DIR)/$(DESIGN).v $(FLOW_BUILD)/equivalence_final scan
+	@$(FLOW_ENV) SYNTH_DIR=$(SPARES_SYNTH_DIR) $(RUN_EQUIVALENCE) $(FINAL_DIR)/$(DESIGN).v $(FLOW_BUILD)/equivalence_final scan
 
 # Picture of the routed layout with the clusters marked
 spares-picture: spares
@@ -71,6 +75,11 @@ spares-signoff: spares-handoff
 	$(SIGNOFF) run $(SPARES_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/spares || status=1; \
 	$(MAKE) --no-print-directory spares-own-checks || status=1; \
 	exit $$status
+
+# Sign-off groups of 2.2 that need only the sources
+.PHONY: spares-function
+spares-function:
+	$(SIGNOFF) run $(SPARES_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/spares_function
 
 # The rebuilt 2.2 layout against the final DEF of its release
 spares-checksum:
