@@ -179,9 +179,13 @@ A host therefore reads a value with one packet and collects it with the next
 packet to the same slice, for which a no-operation is enough.
 
 In the status nibble, bit 3 is always 1 and shows that the packet was
-answered. Bit 2 (busy) shows that a request was still outstanding, so this
-packet was refused. Bit 1 shows that the last completed request was refused,
-and bit 0 (ready) that the sample domain is out of reset.
+answered. Bit 2 (busy) shows that a request was still outstanding when
+nibble 2 passed. Bit 1 shows that the last completed request was refused,
+and bit 0 (ready) that the sample domain is out of reset. Busy does not mean
+that the packet was refused. Its own command is refused for busy only if a
+request is still outstanding when its nibble 20 arrives, and it runs if the
+earlier request completes in between. A packet sent again on busy alone can
+therefore run its command twice.
 
 The link from one slice to the next is a register-to-register path on
 ``ring_clk``. Time it with the two slices' Liberty models, and balance

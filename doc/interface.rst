@@ -122,9 +122,10 @@ keep their previous content. The realigning frame's latency is 216 plus the
 64 - *p* advance cycles of the hold, and every later frame's is 216. A
 misplaced marker only arms realignment for the next frame, and the most
 recent misplaced marker of a frame is the one that counts. The marker that
-completes a realignment is counted in ``REALIGN`` only. Bit 30 has no effect
-on a word without bit 31, and the marker taken after a realignment hold may
-take a switch.
+completes a realignment is counted in ``REALIGN`` only and arms nothing, and
+an earlier misplaced marker of the frame that it cuts short still arms the
+next frame. Bit 30 has no effect on a word without bit 31, and the marker
+taken after a realignment hold may take a switch.
 
 A framing error can meet a switching instant. A flagged marker that is lost
 (its word arrives at position 0 without bit 31) takes no switch, and an armed
@@ -149,23 +150,29 @@ higher.
 
 A switch is armed by the strobe and applied by the stream. ``dwell_strobe`` is
 sampled on every rising edge of ``clk``. A rising edge of the strobe (a high
-sample after a low one) sets the armed flag. A second rising edge while the
-flag is set is counted in ``STROBE_MERGED`` and changes nothing else. The
-marker word of a frame with the switch flag (bit 30) set takes the switch
-when the armed flag was set at an edge strictly before the edge at which that
-word was accepted, and no ramp is in progress for that frame. The armed flag
-is then cleared. A flagged frame that finds no armed switch, or a ramp in
-progress, is a normal frame, and an armed switch stays armed. The payload
-timing unit must raise the strobe at least one cycle before the flagged
-marker word is accepted in every slice. Because the switch rides on a flagged
-frame that the switch network sends to all slices, every slice switches on
-the same output sample whatever its stalls or jitter.
+sample after a low one) sets the armed flag. The sample before the first edge
+after ``rst_n`` counts as low, so a strobe held high through the reset arms a
+switch at the first edge after the release has passed the synchronizer. A
+second rising edge while the flag is set is counted in ``STROBE_MERGED`` and
+changes nothing else. The marker word of a frame with the switch flag (bit 30)
+set takes the switch when the armed flag was set at an edge strictly before
+the edge at which that word was accepted, and no ramp is in progress for that
+frame. The armed flag is then cleared. A rising edge sampled at the edge that
+accepts a marker taking the switch arms the next switch and is not counted. A
+flagged frame that finds no armed switch, or a ramp in progress, is a normal
+frame, and an armed switch stays armed. The payload timing unit must raise the
+strobe at least one cycle before the flagged marker word is accepted in every
+slice. Because the switch rides on a flagged frame that the switch network
+sends to all slices, every slice switches on the same output sample whatever
+its stalls or jitter.
 
-The first marker after a reset starts dwell 0 without a ramp. Its bins are
-muted unless dwell 0 is ready when that marker is accepted, and this is not
-counted in ``UNREADY_SWITCH``. The frame that takes the switch is the first
-frame of the new dwell, and it starts a ramp of four frames (ramp steps 1 to 4). A switch cannot be taken in
-the three frames after it, so a dwell lasts at least four frames.
+The first marker after a reset starts dwell 0 without a ramp, takes no switch
+even when flagged, and leaves an armed switch armed. Its bins are muted unless
+dwell 0 is ready when that marker is accepted, and this is not counted in
+``UNREADY_SWITCH``. The frame that takes the switch is the first frame of the
+new dwell, and it starts a ramp of four frames (ramp steps 1 to 4). A switch
+cannot be taken in the three frames after it, so a dwell lasts at least four
+frames.
 
 Each bin takes its gain from its plan entry as follows. The new dwell's entry
 is muted when the dwell was not ready when the switch was taken (counted in
@@ -216,14 +223,16 @@ An accepted plan write sets its word's mask bit and clears the dwell's ready
 bit. A commit sets the ready bit and clears the mask. After a reset every
 dwell must therefore be written in full and committed again.
 
-A dwell is in progress while it is the dwell of the frame being written to
-the frame buffer or of the frame being read from it, and, during a ramp, while
-it is the dwell being left, up to the end of ramp step 4. The dwell of a
-switch that has been accepted but whose marker has not yet reached the frame
-buffer is in progress too. The check is made in the sample domain in the
-cycle of the write, and a plan request in the same cycle as a switch acts
-first. Before the first marker after a reset no frame is in
-progress, so every dwell, dwell 0 included, can be written and committed
+A dwell is in progress while it is the dwell of the frame being written to the
+frame buffer or of the frame being read from it, and, during a ramp, while it
+is the dwell being left, until the frame of ramp step 4 has been read from the
+frame buffer. That read ends when write position 0 of the second frame after
+it is reached, 320 advance cycles after write position 0 of the frame that
+took the switch. The dwell of a switch that has been accepted but whose marker
+has not yet reached the frame buffer is in progress too. The check is made in
+the sample domain in the cycle of the write, and a plan request in the same
+cycle as a switch acts first. Before the first marker after a reset no frame
+is in progress, so every dwell, dwell 0 included, can be written and committed
 before traffic starts.
 
 ==============================================  ==============================
@@ -266,11 +275,12 @@ Bits       Field
 =========  =================================================================
 
 The empty frame read while frame 0 is written fills delay line 0, and every
-later frame fills the next line, so inverse-FFT frame *g* fills line
-(*g* + 1) mod (``TAPS`` + 1). A read whose parity fails gives zero for that
-tap in that sample and is counted in ``PARITY``. A slot filled by an empty
-frame reads as zero and is not checked for parity. Bit *i* of ``PARITY_INJECT`` inverts the parity bit of
-every word written into delay line *i* while it is set.
+later frame fills the next line, so inverse-FFT frame *g* fills line (*g* + 1)
+mod (``TAPS`` + 1). A read whose parity fails gives zero for that tap in that
+sample and is counted in ``PARITY``. A slot filled by an empty frame, or not
+written since reset, reads as zero and is not checked for parity. Bit *i* of
+``PARITY_INJECT`` inverts the parity bit of every word written into delay line
+*i* while it is set.
 
 Control ring
 ------------
@@ -291,13 +301,16 @@ Nibble   Request (in)         Out
 5 to 20  data, high first     response data, when *h* = 0, else unchanged
 =======  ===================  ================================================
 
-A packet with hop count 0 is addressed to this block. Its command is issued
-to the sample domain once nibble 20 has arrived, unless a request is still
+A packet with hop count 0 is addressed to this block. Its command is issued to
+the sample domain once nibble 20 has arrived, unless a request is still
 outstanding or the sample domain is in reset, in which case it is refused at
-once and never executed. The status and response data that an addressed
-packet carries out are those of the last completed request, as they stood
-when nibble 2 and nibble 5 passed. A host reads a value with one packet and
-collects it with the next one (a no-operation is enough).
+once and never executed. A no-operation and a read or write of ``INJECT_LOW``
+or ``INJECT_HIGH`` stay in the ring domain and complete at nibble 20, so they
+are never outstanding and a later ``rst_n`` cannot cut them. The status and
+response data that an addressed packet carries out are those of the last
+completed request, as they stood when nibble 2 and nibble 5 passed. A host
+reads a value with one packet and collects it with the next one (a
+no-operation is enough).
 
 =========  ==============================================================
 Status     Meaning
@@ -335,7 +348,9 @@ Address    Name                  Type  Fields
 0x00       ``IDENT``             RO    31:16 0x5FB1, 7:0 ``TAPS``
 0x01       ``CONTROL``           RW    3:0 ``last_dwell`` (reset 15)
 0x02       ``STATUS``            RO    3:0 dwell of the frame being written, 6:4 ramp step
-                                       (0 outside a ramp), 7 armed, 8 frame counter in sync
+                                       (0 outside a ramp), 7 armed, 8 frame counter in sync,
+                                       set by the first marker after a reset and kept
+                                       through missing and misplaced markers until ``rst_n``
 0x03       ``READY``             RO    15:0 ready bit of each dwell
 0x04       ``INJECT_LOW``        RW    injection mask bits 31:0 (ring domain, reset 0)
 0x05       ``INJECT_HIGH``       RW    injection mask bits 63:32 (ring domain, reset 0)
@@ -409,8 +424,10 @@ answered as refused, and whether it took effect is undefined.
 ``ring_rst_n`` alone resets the ring side: ``ring_out`` is 0, the packet in
 progress is dropped, the injection mask is cleared, and the response reads as
 refused with data 0, so that a request lost in the reset is never taken for a
-success. The same holds after power-up. The
-sample path runs on unchanged. A plan write in progress in the sample domain is
+success. The same holds after power-up. The nibbles of the dropped packet that
+are sampled at the first two ``ring_clk`` edges after the release leave as 0.
+Later ones are taken as idle positions, so a 0xA among them starts a packet.
+The sample path runs on unchanged. A plan write in progress in the sample domain is
 either done whole or not at all. A request is never executed twice, and every
 request is answered or refused.
 
