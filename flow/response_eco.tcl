@@ -35,11 +35,12 @@ set reset_net [$reset_pin getNet]
 if {$reset_net eq "NULL" || $reset_net eq ""} { error "eco: [$register getName]/RESET_B is not connected" }
 puts "eco: [$register getName] ([[$register getMaster] getName]) takes its reset from [$reset_net getName]"
 
-# Collect the logic-one nets: tie-high outputs and the buffers behind them
+# Collect the logic-one nets: tie-high outputs and the buffers behind them, the spare clusters' ties left to the
+# spares
 set ones [dict create]
 set queue {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_tiehi" || [string match spare_* [$inst getName]]} continue
     set net [[$inst findITerm L_HI] getNet]
     if {$net eq "NULL" || $net eq ""} continue
     lappend queue $net
@@ -141,6 +142,9 @@ dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
 }
+# Clear the first global route's markers, so that the congestion report holds this route's alone
+set stale [$block findMarkerCategory "Global route"]
+if {$stale ne "NULL" && $stale ne ""} { odb::dbMarkerCategory_destroy $stale }
 file delete -force $reports/11_response_congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/11_response_congestion.rpt
 set overflow [report_overflow $reports/11_response_congestion.rpt]

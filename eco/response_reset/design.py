@@ -3,6 +3,7 @@
 that carries the ECO's patch."""
 import argparse
 import json
+import os
 import sys
 
 SOURCE_FOLDERS = ("rtl/", "tb/", "tests/", "model/")
@@ -40,6 +41,7 @@ result = walk(design, arguments.released, arguments.changed)
 files = [name for name in result["files"] if name.startswith(arguments.changed)]
 if len(files) != len(result["files"]):
     sys.exit(f"design: {len(result['files']) - len(files)} RTL files of {arguments.design} stay outside {arguments.changed}")
+os.makedirs(os.path.dirname(arguments.out) or ".", exist_ok=True)
 with open(arguments.out, "w") as channel:
     json.dump(result, channel, indent=2)
     channel.write("\n")
