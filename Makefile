@@ -1,6 +1,7 @@
 # Gannet-SFB build
 
 include tools/tools.mk
+include tools/response_reset.mk
 include flow/flow.mk
 include eco/saturated/saturated.mk
 include derivative/four_taps/four_taps.mk
@@ -10,9 +11,11 @@ include eco/gain_clip/gain_clip.mk
 include derivative/low_power/low_power.mk
 include derivative/dwell32/dwell32.mk
 include derivative/five_taps/five_taps.mk
+include eco/response_reset/response_reset.mk
 include verification/compatibility/compatibility.mk
 include verification/dwell32_cases/dwell32_cases.mk
 include verification/five_taps/five_taps_checks.mk
+include verification/response_reset/response_reset.mk
 include verification/verification.mk
 
 PYTHON ?= python3
@@ -50,12 +53,13 @@ function:
 early: $(FLOW_BUILD)/7_scan_stitch.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/7_scan_stitch.def --out $(SIGNOFF_OUT)/early
 
-# What CI runs on every landing, the source checks of releases 1.1, 2.0, 2.1, 2.3, 2.4, 3.0 and 4.0 included, the
-# ring compatibility of 3.0 with 2.4, its plan switch bench and its ring edge cases, and 4.0's case coverage, plan
-# switch bench, group delay and prototype figures
-ci: check-tools check-model function flow-ci early saturated-function four-taps-function four-taps-156-function \
-    gain-clip-function low-power-function dwell32-function dwell32-compatibility dwell32-units dwell32-edge-cases \
-    five-taps-function five-taps-case-coverage five-taps-units five-taps-group-delay five-taps-prototype-figures
+# What CI runs on every landing: the source checks of every release with the response reset ECO, the response
+# answer across a sample reset on every release, the ring compatibility of 3.0 with 2.4, its plan switch bench and
+# its ring edge cases, and 4.0's case coverage, plan switch bench, group delay and prototype figures
+ci: check-tools check-model response-1.0-function flow-ci early response-1.1-function response-2.0-function \
+    response-2.1-function response-2.3-function response-2.4-function response-3.0-function response-4.0-function \
+    response-reset dwell32-compatibility dwell32-units dwell32-edge-cases five-taps-case-coverage five-taps-units \
+    five-taps-group-delay five-taps-prototype-figures
 
 # Four-state run: no control output unknown after reset
 FOUR_STATE_OUT ?= build/four_state
@@ -113,27 +117,7 @@ handoff: $(FINAL_GDS) $(FINAL_SPEFS) flow/handoff.tcl flow/handoff_constraints.t
 PYTHON_EXE ?= $(PYTHON)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)/full
 .PHONY: handoff-check handoff-check-release
-handoff-check:
-	@status=0; \
-	echo "handoff: release 1.0 in $(HANDOFF_DIR)"; \
-	$(MAKE) --no-print-directory handoff-check-release || status=1; \
-	echo "handoff: release 1.1 in $(SATURATED_BUILD)/handoff"; \
-	$(MAKE) --no-print-directory saturated-handoff-check || status=1; \
-	echo "handoff: release 2.0 in $(FOUR_TAPS_BUILD)/handoff"; \
-	$(MAKE) --no-print-directory four-taps-handoff-check || status=1; \
-	echo "handoff: release 2.1 in $(GRADE_BUILD)/handoff"; \
-	$(MAKE) --no-print-directory four-taps-156-handoff-check || status=1; \
-	echo "handoff: release 2.2 in $(SPARES_BUILD)/handoff"; \
-	$(MAKE) --no-print-directory spares-handoff-check || status=1; \
-	echo "handoff: release 2.3 in $(GAIN_CLIP_BUILD)/handoff"; \
-	$(MAKE) --no-print-directory gain-clip-handoff-check || status=1; \
-	echo "handoff: release 2.4 in $(LOW_POWER_BUILD)/handoff"; \
-	$(MAKE) --no-print-directory low-power-handoff-check || status=1; \
-	echo "handoff: release 3.0 in $(DWELL32_BUILD)/handoff"; \
-	$(MAKE) --no-print-directory dwell32-handoff-check || status=1; \
-	echo "handoff: release 4.0 in $(FIVE_TAPS_BUILD)/handoff"; \
-	$(MAKE) --no-print-directory five-taps-handoff-check || status=1; \
-	exit $$status
+handoff-check: response-handoff-check
 handoff-check-release:
 	@status=0; \
 	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_DIR) $(DESIGN) || status=1; \
@@ -169,19 +153,10 @@ own-checks: $(FLOW_BUILD)/13_final.odb
 release-checksums:
 	@sha256sum -c eco/saturated/release_1.0.sha256 eco/saturated/release_1.1.sha256
 
-# The whole flow from a clean checkout, the hand-off views, the full sign-off run and the own checks: 1.0 and then
-# 1.1, 2.0, 2.1, 2.2, 2.3, 2.4, 3.0 and 4.0 beside them (make -j3 signoff runs three at a time), and the unit bench
-# and proofs.
+# The whole flow from a clean checkout: every release's layout as released, each with the response reset ECO on
+# it, their hand-off views, the full sign-off runs and the own checks (make -j3 signoff runs three at a time), the
+# unit bench and proofs, and the response answer across a sample reset.
 # SIGNOFF_FLAGS=--record writes each run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1.x
-signoff: signoff-1.x four-taps-signoff four-taps-156-signoff spares-signoff gain-clip-signoff low-power-signoff \
-         dwell32-signoff five-taps-signoff verify-units
-signoff-1.x: handoff power-sources saturated-handoff
-	@status=0; \
-	$(MAKE) --no-print-directory release-checksums || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) run $(SATURATED_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/saturated || status=1; \
-	$(MAKE) --no-print-directory saturated-own-checks || status=1; \
-	exit $$status
+.PHONY: signoff
+signoff: $(addprefix response-,$(addsuffix -signoff,$(RESPONSE_RELEASES))) verify-units response-reset

@@ -419,7 +419,8 @@ waits for a new first marker, the current dwell is 0 with every ready bit
 clear, and the filter history is empty. The plan table and the frame buffer
 keep their contents. The ring keeps forwarding, answers with the ready status
 bit clear, and refuses every request. A request that was outstanding is
-answered as refused, and whether it took effect is undefined.
+answered as refused, and whether it took effect is undefined. A request that
+the rules refuse is answered as refused whenever ``rst_n`` falls.
 
 ``ring_rst_n`` alone resets the ring side: ``ring_out`` is 0, the packet in
 progress is dropped, the injection mask is cleared, and the response reads as
