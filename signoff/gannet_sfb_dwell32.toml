@@ -7,6 +7,23 @@ include = ["signoff/gannet_sfb_dwell32.limits.toml", "signoff/parts/gannet_sfb_d
 figure = "power_mw"
 max = 122.39
 
+# The ECO adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 # 3.0's own outline, derived from its synthesis at 54% and 1.3:1 (doc/specification.rst, 32-dwell plan) and frozen
 # at its first full pass: a die of 1662.24 um by 1288.98 um
 [[goal]]

@@ -7,6 +7,23 @@ include = ["signoff/gannet_sfb_five_taps.limits.toml", "signoff/parts/gannet_sfb
 figure = "power_mw"
 max = 135.99
 
+# The ECO adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 # 4.0's own outline, derived from its synthesis at 54% and 1.3:1 (doc/specification.rst, five-tap filter) and
 # frozen at its first full pass: a die of 1723.68 um by 1334.34 um
 [[goal]]

@@ -6,3 +6,20 @@ include = ["signoff/gannet_sfb_low_power.limits.toml", "signoff/parts/gannet_sfb
 [[goal]]
 figure = "power_mw"
 max = 122.39
+
+# The ECO adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
