@@ -75,6 +75,15 @@ RESPONSE_4.0 = FIVE_TAPS_BUILD=$(RESPONSE_4.0_BUILD) FIVE_TAPS_PATCHES="$(FIVE_T
                FIVE_TAPS_RESPONSE_FLOW="$(call response_flow,$(RESPONSE_4.0_BUILD),$(FIVE_TAPS_BUILD),derivative/five_taps/release_4.0.sha256)"
 
 RESPONSE_RELEASES = 1.0 1.1 2.0 2.1 2.2 2.3 2.4 3.0 4.0
+RESPONSE_START_1.0 = build/gannet_sfb
+RESPONSE_START_1.1 = build/gannet_sfb_saturated
+RESPONSE_START_2.0 = build/gannet_sfb_four_taps
+RESPONSE_START_2.1 = build/gannet_sfb_four_taps_156
+RESPONSE_START_2.2 = build/gannet_sfb_spares
+RESPONSE_START_2.3 = build/gannet_sfb_gain_clip
+RESPONSE_START_2.4 = build/gannet_sfb_low_power
+RESPONSE_START_3.0 = build/gannet_sfb_dwell32
+RESPONSE_START_4.0 = build/gannet_sfb_five_taps
 
 # Sources of 1.0 and of 2.2 with the ECO's patch: copies of the repository's and of 2.1's generated sources
 $(RESPONSE_1.0_BUILD)/source.hash: $(RESPONSE_PATCH) $(BASE_SOURCES) FORCE
@@ -149,7 +158,7 @@ RESPONSE_SOURCE_4.0 = five-taps-source
 # target of the release runs in a sub-make with the variables above, after its released layout is rebuilt.
 define response_release
 .PHONY: response-$(1)-source response-$(1) response-$(1)-signoff response-$(1)-handoff-check response-$(1)-function \
-        response-$(1)-checksum
+        response-$(1)-checksum response-$(1)-gds-compare
 response-$(1)-source: $(RESPONSE_$(1)_BUILD)/design.json
 	@$$(MAKE) --no-print-directory $$(RESPONSE_SOURCE_$(1)) $$(RESPONSE_$(1))
 response-$(1): response-$(1)-source $$(RESPONSE_STEM_$(1))
@@ -158,6 +167,7 @@ response-$(1)-signoff: response-$(1)
 	@status=0; \
 	$$(MAKE) --no-print-directory $$(RESPONSE_STEM_$(1))-signoff $$(RESPONSE_$(1)) || status=1; \
 	$$(MAKE) --no-print-directory response-$(1)-checksum || status=1; \
+	$$(MAKE) --no-print-directory response-$(1)-gds-compare || status=1; \
 	exit $$$$status
 response-$(1)-handoff-check:
 	@$$(MAKE) --no-print-directory $$(RESPONSE_STEM_$(1))-handoff-check $$(RESPONSE_$(1))
@@ -166,11 +176,20 @@ response-$(1)-function: response-$(1)-source
 response-$(1)-checksum:
 	@sha256sum -c eco/response_reset/release_$(1).sha256
 endef
+
+# GDS of a release with the ECO against the release's, layer by layer: only the metal layers and their vias may
+# differ, with every cell, SRAM and fill in its place
+define response_gds_compare
+response-$(1)-gds-compare:
+	@$$(PYTHON_EXE) scripts/gds_compare.py $$(RESPONSE_START_$(1))/final/$$(DESIGN).gds \
+	  $$(RESPONSE_$(1)_BUILD)/final/$$(DESIGN).gds --out $$(RESPONSE_$(1)_BUILD)/gds_layers.txt
+endef
+$(foreach release,$(RESPONSE_RELEASES),$(eval $(call response_gds_compare,$(release))))
 $(foreach release,$(filter-out 1.0,$(RESPONSE_RELEASES)),$(eval $(call response_release,$(release))))
 
 # Release 1.0 with the ECO, whose targets are the top-level flow's in the changed build
 .PHONY: response-1.0-source response-1.0 response-1.0-signoff response-1.0-handoff-check response-1.0-function \
-        response-1.0-checksum
+        response-1.0-checksum response-1.0-gds-compare
 response-1.0-source: $(RESPONSE_1.0_BUILD)/source/patched $(RESPONSE_1.0_BUILD)/design.json
 response-1.0: response-1.0-source gds
 	@$(MAKE) --no-print-directory synth gds $(RESPONSE_1.0)
@@ -179,6 +198,7 @@ response-1.0-signoff: response-1.0
 	@status=0; \
 	$(MAKE) --no-print-directory release-checksums || status=1; \
 	$(MAKE) --no-print-directory response-1.0-checksum || status=1; \
+	$(MAKE) --no-print-directory response-1.0-gds-compare || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory own-checks $(RESPONSE_1.0) || status=1; \
 	exit $$status
