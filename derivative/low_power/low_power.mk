@@ -167,10 +167,11 @@ spares-spare-access-known-bad: spares
 LOCKSTEP_UNITS = gannet_sfb=3000000 sfb_dwell_sequencer sfb_filter_control sfb_plan_table sfb_registers sfb_ring \
                  sfb_ring_crossing sfb_stream_in sfb_stream_out
 .PHONY: low-power-lockstep
+LOW_POWER_LOCKSTEP_REFERENCE = $(GAIN_CLIP_SOURCE)
 low-power-lockstep: low-power-source gain-clip-source
-	@LOCKSTEP_CYCLES=400000 $(RUN_LOCKSTEP) $(GAIN_CLIP_SOURCE)/rtl $(LOW_POWER_SOURCE)/rtl $(LOW_POWER_BUILD)/lockstep \
+	@LOCKSTEP_CYCLES=400000 $(RUN_LOCKSTEP) $(LOW_POWER_LOCKSTEP_REFERENCE)/rtl $(LOW_POWER_SOURCE)/rtl $(LOW_POWER_BUILD)/lockstep \
 	  1,2,3 $(LOCKSTEP_UNITS)
 	@for mutant in verification/lockstep/mutants/*.patch; do \
-	  LOCKSTEP_CYCLES=400000 $(RUN_LOCKSTEP) --mutant $$mutant $(GAIN_CLIP_SOURCE)/rtl $(LOW_POWER_SOURCE)/rtl \
+	  LOCKSTEP_CYCLES=400000 $(RUN_LOCKSTEP) --mutant $$mutant $(LOW_POWER_LOCKSTEP_REFERENCE)/rtl $(LOW_POWER_SOURCE)/rtl \
 	    $(LOW_POWER_BUILD)/lockstep_$$(basename $$mutant .patch) 1,2,3 sfb_plan_table || exit 1; \
 	done

@@ -62,7 +62,8 @@ RESPONSE_2.3 = GAIN_CLIP_BUILD=$(RESPONSE_2.3_BUILD) GAIN_CLIP_PATCHES="$(GAIN_C
 RESPONSE_2.4_BUILD = build/gannet_sfb_low_power_response
 RESPONSE_2.4 = LOW_POWER_BUILD=$(RESPONSE_2.4_BUILD) LOW_POWER_PATCHES="$(LOW_POWER_PATCHES) $(RESPONSE_PATCH)" \
                LOW_POWER_RTL="$(call response_files,$(LOW_POWER_BUILD),$(RESPONSE_2.4_BUILD),$(LOW_POWER_RTL))" \
-               LOW_POWER_RESPONSE_FLOW="$(call response_flow,$(RESPONSE_2.4_BUILD),$(LOW_POWER_BUILD),derivative/low_power/release_2.4.sha256)"
+               LOW_POWER_RESPONSE_FLOW="$(call response_flow,$(RESPONSE_2.4_BUILD),$(LOW_POWER_BUILD),derivative/low_power/release_2.4.sha256)" \
+               LOW_POWER_LOCKSTEP_REFERENCE=$(RESPONSE_2.3_BUILD)/source
 
 RESPONSE_3.0_BUILD = build/gannet_sfb_dwell32_response
 RESPONSE_3.0 = DWELL32_BUILD=$(RESPONSE_3.0_BUILD) DWELL32_PATCHES="$(DWELL32_PATCHES) $(RESPONSE_PATCH)" \
@@ -186,6 +187,9 @@ response-$(1)-gds-compare:
 endef
 $(foreach release,$(RESPONSE_RELEASES),$(eval $(call response_gds_compare,$(release))))
 $(foreach release,$(filter-out 1.0,$(RESPONSE_RELEASES)),$(eval $(call response_release,$(release))))
+
+# 2.4's lockstep runs take 2.3's units with the ECO as their reference
+response-2.4-signoff: response-2.3-source
 
 # Release 1.0 with the ECO, whose targets are the top-level flow's in the changed build
 .PHONY: response-1.0-source response-1.0 response-1.0-signoff response-1.0-handoff-check response-1.0-function \
