@@ -55,11 +55,12 @@ early: $(FLOW_BUILD)/7_scan_stitch.odb
 
 # What CI runs on every landing: the source checks of every release with the response reset ECO, the response
 # answer across a sample reset on every release, the ring compatibility of 3.0 with 2.4, its plan switch bench and
-# its ring edge cases, and 4.0's case coverage, plan switch bench, group delay and prototype figures
+# its ring edge cases, and 4.0's case coverage, plan switch bench, prototype figures and group delay (on the patched
+# sources whose bench report it reads)
 ci: check-tools check-model response-1.0-function flow-ci early response-1.1-function response-2.0-function \
     response-2.1-function response-2.3-function response-2.4-function response-3.0-function response-4.0-function \
     response-reset dwell32-compatibility dwell32-units dwell32-edge-cases five-taps-case-coverage five-taps-units \
-    five-taps-group-delay five-taps-prototype-figures
+    response-4.0-target-five-taps-group-delay five-taps-prototype-figures
 
 # Four-state run: no control output unknown after reset
 FOUR_STATE_OUT ?= build/four_state

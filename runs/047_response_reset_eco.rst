@@ -80,6 +80,35 @@ build passed every check but ``record`` (excepted endpoints 2418 against the
 recorded 2420, since the refusal register's reset pin is no longer timed), own
 checks included.
 
+Sign-off in the working build
+-----------------------------
+
+The working build's sign-off runs of 1.0, 2.0, 2.1 and 2.4 passed every check
+but ``record`` (excepted endpoints two fewer than recorded, since the refusal
+register's reset pin is no longer timed) and, on 2.0 and 2.1, ``equiv``. Its
+reference was then the patched RTL's own synthesis, which maps the twiddle
+multipliers afresh, and 50 registers of ``u_ifft.u_twiddle64`` were still
+undecided after about 2,000 s::
+
+    ERROR equiv        5 of 6 items passed, 2010 s
+            error registers: 50 of 5427 registers' next states are undecided: u_ifft.u_twiddle64.product_ac[10], ...
+
+The reference is now the release's synthesized netlist with the refusal
+register's reset tied high, the ECO's one change (``eco/response_reset/
+reference.py``), and the ``rtl`` check compares the layout with the patched
+RTL. 2.0's equivalence then passed in 26 s. Against the release's netlist as
+it was, it fails on exactly that register, as it must::
+
+    FAIL  equiv        4 of 6 items passed, 74 s
+            fail registers: 1 of 5427 registers' next states differ from the synthesised netlist: u_registers.response_refused
+            fail resets: 1 of 5427 registers' resets and sets differ from the synthesised netlist: u_registers.response_refused
+
+2.4's lockstep runs compare its gated units with 2.3's, and with 2.3's units as
+released ``sfb_registers`` and the top mismatched on all three seeds. They now
+take 2.3's units with the same ECO, pass, and still catch the plan-table fault
+on 3 of 3 seeds. The runs of 1.1, 2.2, 2.3, 3.0 and 4.0 were stopped before
+their verdicts, and the release run signs them off.
+
 Left open
 ---------
 

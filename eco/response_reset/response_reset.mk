@@ -3,6 +3,7 @@
 
 RESPONSE_PATCH = eco/response_reset/rtl.patch
 RESPONSE_DESIGN = eco/response_reset/design.py
+RESPONSE_REFERENCE = eco/response_reset/reference.py
 
 # The ECO stage, in the changed build that a release's sub-make names. The start must be the release's layout,
 # byte for byte.
@@ -86,6 +87,17 @@ RESPONSE_START_2.4 = build/gannet_sfb_low_power
 RESPONSE_START_3.0 = build/gannet_sfb_dwell32
 RESPONSE_START_4.0 = build/gannet_sfb_five_taps
 
+# Each release's synthesized netlist, the reference of its equivalence check as released
+RESPONSE_SYNTH_1.0 = build/gannet_sfb/synth/gannet_sfb.v
+RESPONSE_SYNTH_1.1 = build/gannet_sfb_saturated/synth/gannet_sfb.v
+RESPONSE_SYNTH_2.0 = build/gannet_sfb_four_taps/synth/gannet_sfb.v
+RESPONSE_SYNTH_2.1 = build/gannet_sfb_four_taps_156/synth/gannet_sfb.v
+RESPONSE_SYNTH_2.2 = build/gannet_sfb_four_taps_156/synth/gannet_sfb.v
+RESPONSE_SYNTH_2.3 = build/gannet_sfb_gain_clip/synth/gannet_sfb.v
+RESPONSE_SYNTH_2.4 = build/gannet_sfb_low_power/synth/gannet_sfb.v
+RESPONSE_SYNTH_3.0 = build/gannet_sfb_dwell32/synth/gannet_sfb.v
+RESPONSE_SYNTH_4.0 = build/gannet_sfb_five_taps/synth/gannet_sfb.v
+
 # Sources of 1.0 and of 2.2 with the ECO's patch: copies of the repository's and of 2.1's generated sources
 $(RESPONSE_1.0_BUILD)/source.hash: $(RESPONSE_PATCH) $(BASE_SOURCES) FORCE
 	@mkdir -p $(@D)
@@ -155,8 +167,10 @@ RESPONSE_SOURCE_2.4 = low-power-source
 RESPONSE_SOURCE_3.0 = dwell32-source
 RESPONSE_SOURCE_4.0 = five-taps-source
 
-# Sources, layout, sign-off, hand-off read-back and source-only sign-off groups of one release with the ECO. Every
-# target of the release runs in a sub-make with the variables above, after its released layout is rebuilt.
+# Sources, layout, sign-off, hand-off read-back and source-only sign-off groups of one release with the ECO, and
+# any other target of the release in the ECO's build (response-R-target-NAME). Each runs the release's own target
+# in a sub-make with the variables above, and the layout and sign-off first rebuild the released layout. The layout
+# target also writes the reference netlist of the equivalence check.
 define response_release
 .PHONY: response-$(1)-source response-$(1) response-$(1)-signoff response-$(1)-handoff-check response-$(1)-function \
         response-$(1)-checksum response-$(1)-gds-compare
@@ -164,6 +178,8 @@ response-$(1)-source: $(RESPONSE_$(1)_BUILD)/design.json
 	@$$(MAKE) --no-print-directory $$(RESPONSE_SOURCE_$(1)) $$(RESPONSE_$(1))
 response-$(1): response-$(1)-source $$(RESPONSE_STEM_$(1))
 	@$$(MAKE) --no-print-directory $$(RESPONSE_LAYOUT_$(1)) $$(RESPONSE_$(1))
+	@mkdir -p $$(RESPONSE_$(1)_BUILD)/reference
+	@$$(PYTHON) $$(RESPONSE_REFERENCE) $$(RESPONSE_SYNTH_$(1)) $$(RESPONSE_$(1)_BUILD)/reference/$$(DESIGN).v
 response-$(1)-signoff: response-$(1)
 	@status=0; \
 	$$(MAKE) --no-print-directory $$(RESPONSE_STEM_$(1))-signoff $$(RESPONSE_$(1)) || status=1; \
@@ -176,6 +192,8 @@ response-$(1)-function: response-$(1)-source
 	@$$(MAKE) --no-print-directory $$(RESPONSE_STEM_$(1))-function $$(RESPONSE_$(1))
 response-$(1)-checksum:
 	@sha256sum -c eco/response_reset/release_$(1).sha256
+response-$(1)-target-%:
+	@$$(MAKE) --no-print-directory $$* $$(RESPONSE_$(1))
 endef
 
 # GDS of a release with the ECO against the release's, layer by layer: only the metal layers and their vias may
@@ -197,6 +215,8 @@ response-2.4-signoff: response-2.3-source
 response-1.0-source: $(RESPONSE_1.0_BUILD)/source/patched $(RESPONSE_1.0_BUILD)/design.json
 response-1.0: response-1.0-source gds
 	@$(MAKE) --no-print-directory synth gds $(RESPONSE_1.0)
+	@mkdir -p $(RESPONSE_1.0_BUILD)/reference
+	@$(PYTHON) $(RESPONSE_REFERENCE) $(RESPONSE_SYNTH_1.0) $(RESPONSE_1.0_BUILD)/reference/$(DESIGN).v
 response-1.0-signoff: response-1.0
 	@$(MAKE) --no-print-directory handoff power-sources $(RESPONSE_1.0)
 	@status=0; \
