@@ -37,8 +37,8 @@ FLOW_ENV = DESIGN=$(DESIGN) TAPS=$(TAPS) THREADS=$(THREADS) FLOW_BUILD=$(FLOW_BU
 # on the digest alone, so a file that is touched without a change starts nothing.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(DESIGN) $(TAPS) $(SYNTH_EFFORT) $(RTL_FILES) $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(MACRO_LEFS) $(MACRO_SLOW_LIBS)"; } | sha256sum | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(DESIGN) $(TAPS) $(SYNTH_EFFORT) $(RTL_FILES) $(TECH_LEF) $(CELL_LEF) $(SLOW_LIB) $(MACRO_LEFS) $(MACRO_SLOW_LIBS)"; } | sha256sum | cut -d' ' -f1 > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 # Run one layout stage: script, stage name, database to start from

@@ -16,8 +16,8 @@ DWELL32_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory FLO
 # Sources of 3.0: 2.4's sources with the 32-dwell patches over them, and the tables and cases generated at 6.4 ns
 $(DWELL32_BUILD)/source.hash: $(LOW_POWER_BASE_PATCHES) $(LOW_POWER_PATCHES) $(DWELL32_PATCHES) $(BASE_SOURCES) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "period $(GRADE_PERIOD_NS)"; } | sha256sum | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the 3.0 sources changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo "period $(GRADE_PERIOD_NS)"; } | sha256sum | cut -d' ' -f1 > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "inputs of the 3.0 sources changed"; fi
 $(DWELL32_SOURCE)/patched: $(DWELL32_BUILD)/source.hash
 	$(call low_power_source,$(DWELL32_SOURCE),$(LOW_POWER_BASE_PATCHES) $(LOW_POWER_PATCHES) $(DWELL32_PATCHES))
 	@echo "3.0: sources patched and generated in $(DWELL32_SOURCE)"

@@ -17,8 +17,8 @@ FIVE_TAPS_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory F
 FIVE_TAPS_ALL_PATCHES = $(LOW_POWER_BASE_PATCHES) $(LOW_POWER_PATCHES) $(DWELL32_PATCHES) $(FIVE_TAPS_PATCHES)
 $(FIVE_TAPS_BUILD)/source.hash: $(FIVE_TAPS_ALL_PATCHES) $(BASE_SOURCES) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "period $(GRADE_PERIOD_NS)"; } | sha256sum | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the 4.0 sources changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo "period $(GRADE_PERIOD_NS)"; } | sha256sum | cut -d' ' -f1 > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "inputs of the 4.0 sources changed"; fi
 $(FIVE_TAPS_SOURCE)/patched: $(FIVE_TAPS_BUILD)/source.hash
 	$(call low_power_source,$(FIVE_TAPS_SOURCE),$(FIVE_TAPS_ALL_PATCHES))
 	@echo "4.0: sources patched and generated in $(FIVE_TAPS_SOURCE)"

@@ -17,8 +17,8 @@ FOUR_TAPS_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory F
 # Made again when the content of a patch or a source changes.
 $(FOUR_TAPS_BUILD)/source.hash: $(SATURATED_PATCHES) $(FOUR_TAPS_PATCHES) $(BASE_SOURCES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the four-tap sources changed"; fi
+	@sha256sum $(filter-out FORCE,$^) | sha256sum | cut -d' ' -f1 > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "inputs of the four-tap sources changed"; fi
 $(FOUR_TAPS_SOURCE)/patched: $(FOUR_TAPS_BUILD)/source.hash
 	@rm -rf $(FOUR_TAPS_SOURCE) && mkdir -p $(FOUR_TAPS_SOURCE)
 	@cp -r rtl model tb tests $(FOUR_TAPS_SOURCE)/

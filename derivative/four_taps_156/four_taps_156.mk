@@ -18,8 +18,8 @@ GRADE_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory FLOW_
 # bench's cases at the grade's clock ratio. Made again when the content of a patch or a source changes.
 $(GRADE_BUILD)/source.hash: $(SATURATED_PATCHES) $(FOUR_TAPS_PATCHES) $(GRADE_PATCHES) $(BASE_SOURCES) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "period $(GRADE_PERIOD_NS)"; } | sha256sum | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the 2.1 sources changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo "period $(GRADE_PERIOD_NS)"; } | sha256sum | cut -d' ' -f1 > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "inputs of the 2.1 sources changed"; fi
 $(GRADE_SOURCE)/patched: $(GRADE_BUILD)/source.hash
 	@rm -rf $(GRADE_SOURCE) && mkdir -p $(GRADE_SOURCE)
 	@cp -r rtl model tb tests $(GRADE_SOURCE)/

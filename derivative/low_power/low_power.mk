@@ -40,15 +40,15 @@ define low_power_source
 endef
 $(LOW_POWER_BUILD)/source.hash: $(LOW_POWER_BASE_PATCHES) $(LOW_POWER_PATCHES) $(BASE_SOURCES) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "period $(GRADE_PERIOD_NS)"; } | sha256sum | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the 2.4 sources changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo "period $(GRADE_PERIOD_NS)"; } | sha256sum | cut -d' ' -f1 > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "inputs of the 2.4 sources changed"; fi
 $(LOW_POWER_SOURCE)/patched: $(LOW_POWER_BUILD)/source.hash
 	$(call low_power_source,$(LOW_POWER_SOURCE),$(LOW_POWER_BASE_PATCHES) $(LOW_POWER_PATCHES))
 	@echo "2.4: sources patched and generated in $(LOW_POWER_SOURCE)"
 $(LOW_POWER_BASELINE_BUILD)/source.hash: $(LOW_POWER_BASE_PATCHES) $(BASE_SOURCES) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "period $(GRADE_PERIOD_NS)"; } | sha256sum | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the 2.4 baseline sources changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo "period $(GRADE_PERIOD_NS)"; } | sha256sum | cut -d' ' -f1 > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "inputs of the 2.4 baseline sources changed"; fi
 $(LOW_POWER_BASELINE_SOURCE)/patched: $(LOW_POWER_BASELINE_BUILD)/source.hash
 	$(call low_power_source,$(LOW_POWER_BASELINE_SOURCE),$(LOW_POWER_BASE_PATCHES))
 	@echo "2.4: baseline sources generated in $(LOW_POWER_BASELINE_SOURCE)"

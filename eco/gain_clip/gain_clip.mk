@@ -17,8 +17,8 @@ GAIN_CLIP_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory F
 $(GAIN_CLIP_BUILD)/source.hash: $(SATURATED_PATCHES) $(FOUR_TAPS_PATCHES) $(GRADE_PATCHES) $(GAIN_CLIP_PATCHES) \
                                 $(BASE_SOURCES) FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "period $(GRADE_PERIOD_NS)"; } | sha256sum | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the 2.3 sources changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo "period $(GRADE_PERIOD_NS)"; } | sha256sum | cut -d' ' -f1 > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "inputs of the 2.3 sources changed"; fi
 $(GAIN_CLIP_SOURCE)/patched: $(GAIN_CLIP_BUILD)/source.hash
 	@rm -rf $(GAIN_CLIP_SOURCE) && mkdir -p $(GAIN_CLIP_SOURCE)
 	@cp -r rtl model tb tests $(GAIN_CLIP_SOURCE)/

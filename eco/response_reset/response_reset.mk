@@ -101,8 +101,8 @@ RESPONSE_SYNTH_4.0 = build/gannet_sfb_five_taps/synth/gannet_sfb.v
 # Sources of 1.0 and of 2.2 with the ECO's patch: copies of the repository's and of 2.1's generated sources
 $(RESPONSE_1.0_BUILD)/source.hash: $(RESPONSE_PATCH) $(BASE_SOURCES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the 1.0 sources with the response ECO changed"; fi
+	@sha256sum $(filter-out FORCE,$^) | sha256sum | cut -d' ' -f1 > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "inputs of the 1.0 sources with the response ECO changed"; fi
 $(RESPONSE_1.0_BUILD)/source/patched: $(RESPONSE_1.0_BUILD)/source.hash
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@cp -r rtl model tb tests $(@D)/
@@ -111,8 +111,8 @@ $(RESPONSE_1.0_BUILD)/source/patched: $(RESPONSE_1.0_BUILD)/source.hash
 	@echo "response reset: 1.0 sources patched into $(@D)"
 $(RESPONSE_2.2_BUILD)/source.hash: $(RESPONSE_PATCH) $(GRADE_BUILD)/source.hash FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the 2.2 sources with the response ECO changed"; fi
+	@sha256sum $(filter-out FORCE,$^) | sha256sum | cut -d' ' -f1 > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "inputs of the 2.2 sources with the response ECO changed"; fi
 $(RESPONSE_2.2_BUILD)/source/patched: $(RESPONSE_2.2_BUILD)/source.hash | $(GRADE_SOURCE)/patched
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@cp -r $(GRADE_SOURCE)/. $(@D)/
@@ -167,6 +167,17 @@ RESPONSE_SOURCE_2.4 = low-power-source
 RESPONSE_SOURCE_3.0 = dwell32-source
 RESPONSE_SOURCE_4.0 = five-taps-source
 
+# Released sources that each release's targets read beside its own, made first in the top-level make so that no
+# two sub-makes write one of them at once
+RESPONSE_READS_1.1 = saturated-source
+RESPONSE_READS_2.0 = four-taps-source
+RESPONSE_READS_2.1 = four-taps-156-source
+RESPONSE_READS_2.2 = four-taps-156-source
+RESPONSE_READS_2.3 = gain-clip-source
+RESPONSE_READS_2.4 = low-power-source gain-clip-source
+RESPONSE_READS_3.0 = dwell32-source low-power-source
+RESPONSE_READS_4.0 = five-taps-source dwell32-source
+
 # Sources, layout, sign-off, hand-off read-back and source-only sign-off groups of one release with the ECO, and
 # any other target of the release in the ECO's build (response-R-target-NAME). Each runs the release's own target
 # in a sub-make with the variables above, and the layout and sign-off first rebuild the released layout. The layout
@@ -174,7 +185,7 @@ RESPONSE_SOURCE_4.0 = five-taps-source
 define response_release
 .PHONY: response-$(1)-source response-$(1) response-$(1)-signoff response-$(1)-handoff-check response-$(1)-function \
         response-$(1)-checksum response-$(1)-gds-compare
-response-$(1)-source: $(RESPONSE_$(1)_BUILD)/design.json
+response-$(1)-source: $(RESPONSE_$(1)_BUILD)/design.json $$(RESPONSE_READS_$(1))
 	@$$(MAKE) --no-print-directory $$(RESPONSE_SOURCE_$(1)) $$(RESPONSE_$(1))
 response-$(1): response-$(1)-source $$(RESPONSE_STEM_$(1))
 	@$$(MAKE) --no-print-directory $$(RESPONSE_LAYOUT_$(1)) $$(RESPONSE_$(1))
@@ -235,7 +246,8 @@ response-1.0-checksum:
 	@sha256sum -c eco/response_reset/release_1.0.sha256
 
 # Every release with the ECO
-.PHONY: response-layouts response-handoff-check response-checksums
+.PHONY: response-sources response-layouts response-handoff-check response-checksums
+response-sources: $(addprefix response-,$(addsuffix -source,$(RESPONSE_RELEASES)))
 response-layouts: $(addprefix response-,$(RESPONSE_RELEASES))
 response-handoff-check:
 	@status=0; \

@@ -16,8 +16,8 @@ SATURATED_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory F
 # Patched copy of the 1.0 sources, made again when the content of a patch or a source changes
 $(SATURATED_BUILD)/source.hash: $(SATURATED_PATCHES) $(BASE_SOURCES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the patched sources changed"; fi
+	@sha256sum $(filter-out FORCE,$^) | sha256sum | cut -d' ' -f1 > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; echo "inputs of the patched sources changed"; fi
 $(SATURATED_SOURCE)/patched: $(SATURATED_BUILD)/source.hash
 	@rm -rf $(SATURATED_SOURCE) && mkdir -p $(SATURATED_SOURCE)
 	@cp -r rtl model tb tests $(SATURATED_SOURCE)/
