@@ -156,8 +156,10 @@ release-checksums:
 
 # The whole flow from a clean checkout: every release's layout as released, each with the response reset ECO on
 # it, their hand-off views, the full sign-off runs and the own checks (make -j3 signoff runs three at a time), the
-# unit bench and proofs, and the response answer across a sample reset.
+# unit bench and proofs, the response answer across a sample reset, and the crossing and response proofs of the
+# releases whose own checks run none.
 # SIGNOFF_FLAGS=--record writes each run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: $(addprefix response-,$(addsuffix -signoff,$(RESPONSE_RELEASES))) verify-units response-reset
+signoff: $(addprefix response-,$(addsuffix -signoff,$(RESPONSE_RELEASES))) verify-units response-reset \
+         response-proofs

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Property checks of the ring crossing
+# Property checks of the ring crossing and the register file's response
 set -u
 
 usage="usage: verification/run_proofs.sh OUT [RTL_DIR]"
@@ -34,8 +34,13 @@ done
 
 # Tasks and the verdict each must reach. The direct reset with no hold and the slow executors are bad inputs,
 # which must end in a counterexample. Executor bounds of 10 and 12 cycles mark the margin without packet
-# spacing, and 40 and 63 with it.
+# spacing, and 40 and 63 with it. The response tasks run on the register file without the response patch, where a
+# bounded search of 200 steps must find a counterexample, and with it, where they must prove.
 expected=(
+  "response_refused_released FAIL"
+  "response_refused_mended PASS"
+  "response_held_released FAIL"
+  "response_held_mended PASS"
   "miter_busy_stuck_0 PASS"
   "miter_busy_set_0 PASS"
   "miter_busy_stuck_0_any_reset PASS"
@@ -136,6 +141,82 @@ else
   } > "$out/src/sfb_ring_crossing.sv"
 fi
 
+# Sources of the response tasks. The crossing is read as it stands, and the register file with scan_en renamed
+# and placed behind a wrapper that holds it low. The clock gate and the kit cell's model go first in the register
+# file's copy where either unit has a gate.
+cell_model=tb/models/sg13g2_slgcp_1.sv
+if [ -f "$rtl/../tb/models/sg13g2_slgcp_1.sv" ]; then
+  cell_model=$rtl/../tb/models/sg13g2_slgcp_1.sv
+fi
+
+write_response() {
+  local source=$1
+  local target=$2
+  mkdir -p "$target"
+  for file in sfb_reset_sync.sv sfb_ring_crossing.sv sfb_registers.sv; do
+    if [ ! -f "$source/$file" ]; then
+      echo "run_proofs: FAIL (missing $source/$file)"
+      return 1
+    fi
+  done
+  cp "$source/sfb_reset_sync.sv" "$source/sfb_ring_crossing.sv" "$target/"
+  : > "$target/sfb_registers.sv"
+  if grep -qw sfb_clock_gate "$source/sfb_ring_crossing.sv" "$source/sfb_registers.sv"; then
+    for file in "$source/sfb_clock_gate.sv" "$cell_model"; do
+      if [ ! -f "$file" ]; then
+        echo "run_proofs: FAIL (a unit has a clock gate, and $file is missing)"
+        return 1
+      fi
+    done
+    cat "$source/sfb_clock_gate.sv" "$cell_model" >> "$target/sfb_registers.sv"
+  fi
+  if grep -qw scan_en "$source/sfb_registers.sv"; then
+    sed "s/^module sfb_registers\b/module sfb_registers_scan/" "$source/sfb_registers.sv" >> "$target/sfb_registers.sv"
+    if ! grep -q "^module sfb_registers_scan" "$target/sfb_registers.sv"; then
+      echo "run_proofs: FAIL (the register file in $source was not renamed for its wrapper)"
+      return 1
+    fi
+    cat verification/response_scan_off.sv >> "$target/sfb_registers.sv"
+  else
+    cat "$source/sfb_registers.sv" >> "$target/sfb_registers.sv"
+  fi
+}
+
+# Copies of the folder with and without the response patch, with exact context at any offset. A folder that
+# carries the patch already, as a release's ECO build gives, has it taken out of the released copy. The release
+# patches change the register file, so the response tasks cover only the folder that is given.
+response_patch=eco/response_reset/rtl.patch
+if [ ! -f "$response_patch" ]; then
+  echo "run_proofs: FAIL (missing $response_patch)"
+  exit 1
+fi
+rm -rf "$out/scratch/mended" "$out/scratch/released"
+mkdir -p "$out/scratch/mended" "$out/scratch/released"
+cp -r "$rtl" "$out/scratch/mended/rtl"
+cp -r "$rtl" "$out/scratch/released/rtl"
+chmod -R u+w "$out/scratch/mended" "$out/scratch/released"
+if patch -p1 -s -R --dry-run -F 0 -d "$out/scratch/released" < "$response_patch" > /dev/null 2>&1; then
+  if ! patch -p1 -s -R -F 0 --no-backup-if-mismatch -d "$out/scratch/released" < "$response_patch"; then
+    echo "run_proofs: FAIL ($response_patch cannot be taken out of $rtl)"
+    exit 1
+  fi
+  echo "run_proofs: $rtl carries $response_patch, taken out of the released copy"
+elif ! patch -p1 -s -N -F 0 -r - --no-backup-if-mismatch -d "$out/scratch/mended" < "$response_patch"; then
+  echo "run_proofs: FAIL ($response_patch does not apply to $rtl)"
+  exit 1
+fi
+if cmp -s "$out/scratch/released/rtl/sfb_registers.sv" "$out/scratch/mended/rtl/sfb_registers.sv"; then
+  echo "run_proofs: FAIL ($response_patch leaves the register file unchanged)"
+  exit 1
+fi
+echo "run_proofs: response tasks on the register file without and with $response_patch"
+
+rm -rf "$out/response"
+write_response "$out/scratch/released/rtl" "$out/response/released" || exit 1
+write_response "$out/scratch/mended/rtl" "$out/response/mended" || exit 1
+cp verification/crossing_response.sv "$out/src/"
+cp verification/crossing_response.sby "$out/"
+
 # Apply each mutant with exact context, at any offset, and refuse one that changes nothing
 for mutant in busy_stuck_0 busy_set_0; do
   cp "$rtl/sfb_ring_crossing.sv" "$out/scratch/rtl/"
@@ -155,8 +236,12 @@ run_task() {
   local task=$1
   local start
   start=$(date +%s)
+  local file=crossing_busy.sby
+  case $task in
+    response_*) file=crossing_response.sby ;;
+  esac
   rm -rf "$out/run_$task"
-  (cd "$out" && timeout "$limit" sby -f -d "run_$task" crossing_busy.sby "$task" > "$task.log" 2>&1)
+  (cd "$out" && timeout "$limit" sby -f -d "run_$task" "$file" "$task" > "$task.log" 2>&1)
   echo $(( $(date +%s) - start )) > "$out/$task.seconds"
 }
 
@@ -173,7 +258,7 @@ wait
 
 # Judge each task by its status file. A missing status is a time-out or a crash, and counts as undecided.
 failed=0
-echo "crossing of $rtl" | tee "$out/summary.txt"
+echo "crossing and response of $rtl" | tee "$out/summary.txt"
 printf '%-36s %-9s %-9s %8s\n' task expected verdict seconds | tee -a "$out/summary.txt"
 for entry in "${expected[@]}"; do
   task=${entry% *}

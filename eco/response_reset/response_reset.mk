@@ -258,3 +258,18 @@ response-handoff-check:
 	exit $$status
 response-checksums:
 	@sha256sum -c $(foreach release,$(RESPONSE_RELEASES),eco/response_reset/release_$(release).sha256)
+
+# Crossing and response proofs on the patched sources of the releases whose own checks run none: 1.1, 2.0, 2.1
+# (2.2's RTL) and 2.3. The own checks of 2.4, 3.0 and 4.0 and verify-units (1.0) run them on the rest.
+.PHONY: response-proofs
+response-proofs: response-1.1-source response-2.0-source response-2.1-source response-2.3-source
+	@status=0; \
+	for release in 1.1 2.0 2.1 2.3; do \
+	  case $$release in \
+	    1.1) folder=$(RESPONSE_1.1_BUILD) ;; 2.0) folder=$(RESPONSE_2.0_BUILD) ;; \
+	    2.1) folder=$(RESPONSE_2.1_BUILD) ;; 2.3) folder=$(RESPONSE_2.3_BUILD) ;; \
+	  esac; \
+	  verification/run_proofs.sh $$folder/proofs $$folder/source/rtl || status=1; \
+	done; \
+	exit $$status
+
