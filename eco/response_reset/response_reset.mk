@@ -215,6 +215,17 @@ response-$(1)-gds-compare:
 	  $$(RESPONSE_$(1)_BUILD)/final/$$(DESIGN).gds --out $$(RESPONSE_$(1)_BUILD)/gds_layers.txt
 endef
 $(foreach release,$(RESPONSE_RELEASES),$(eval $(call response_gds_compare,$(release))))
+
+# Picture of a release with the ECO, the two changed nets and the refusal register marked
+define response_picture
+.PHONY: response-$(1)-picture
+response-$(1)-picture:
+	@printf 'register cell\nrefusal %s\n' 'u_registers.response_refused$$$$_DFFE_PP0P_' > $$(RESPONSE_$(1)_BUILD)/reports/11_response_map.txt
+	@$$(PYTHON) scripts/net_picture.py $$(RESPONSE_$(1)_BUILD)/final/$$(DESIGN).def $$(RESPONSE_$(1)_BUILD)/$$(DESIGN)_response.png \
+	  --nets $$(RESPONSE_$(1)_BUILD)/reports/11_response_nets.txt --map $$(RESPONSE_$(1)_BUILD)/reports/11_response_map.txt \
+	  $$(foreach lef,$$(CELL_LEF) $$(MACRO_LEFS),--lef $$(lef))
+endef
+$(foreach release,$(RESPONSE_RELEASES),$(eval $(call response_picture,$(release))))
 $(foreach release,$(filter-out 1.0,$(RESPONSE_RELEASES)),$(eval $(call response_release,$(release))))
 
 # 2.4's lockstep runs take 2.3's units with the ECO as their reference
