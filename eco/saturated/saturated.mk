@@ -101,3 +101,14 @@ saturated-unit: saturated-source
 # Sign-off groups of 1.1 that need only the sources
 saturated-function: saturated-source
 	$(SIGNOFF) run $(SATURATED_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/saturated_function
+
+# The whole of 1.1: the ECO's layout, hand-off views, the full sign-off run and the own checks
+.PHONY: saturated-signoff
+saturated-signoff: saturated-handoff
+	@$(SATURATED_MAKE) power-sources
+	@status=0; \
+	sha256sum -c eco/saturated/release_1.1.sha256 || status=1; \
+	$(SIGNOFF) run $(SATURATED_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/saturated || status=1; \
+	$(MAKE) --no-print-directory saturated-own-checks || status=1; \
+	exit $$status
+
