@@ -19,8 +19,10 @@ and 2.3 (the first metal-only change) differ in, from their release run
 Views
 -----
 
-``make handoff`` writes the views from the routed database into
-``build/gannet_sfb/handoff``, and ``make handoff-check`` reads them back.
+``make response-1.0-signoff`` writes the views from the routed database with
+the response reset ECO (see the last section) into
+``build/gannet_sfb_response/handoff``, and ``make handoff-check`` reads them
+back.
 
 ========================  ===================================================
 File                      Contents
@@ -263,7 +265,7 @@ Release 1.1 is the 1.0 layout with the register ``SATURATED`` added by an
 ECO (*Gannet-SFB interface*, section Registers). The ports, the pin shapes and
 their order, the outline and the place of every 1.0 cell are unchanged, so a
 chip floorplan made for 1.0 takes 1.1 as it is. The build writes the same set
-of views as for 1.0 into ``build/gannet_sfb_saturated/handoff``, and
+of views as for 1.0 into ``build/gannet_sfb_saturated_response/handoff``, and
 ``make handoff-check`` reads back both releases. Use the 1.1 views as a set,
 because the ECO rerouted about 360 nets of the 1.0 layout besides its own.
 
@@ -298,7 +300,7 @@ register map is 1.1's, ``SATURATED`` included, and ``IDENT`` reads
 0x5FB10004. The latency is 216 cycles, as in 1.x, so slices of 1.1 and 2.0
 can share one payload and switch on the same output sample, although their
 filters differ. The build writes the same set of views into
-``build/gannet_sfb_four_taps/handoff``, and ``make handoff-check`` reads them
+``build/gannet_sfb_four_taps_response/handoff``, and ``make handoff-check`` reads them
 back with those of 1.0 and 1.1. A chip floorplan made for 1.x does not take
 2.0: the outline, the pins and the supply stripes all move.
 
@@ -355,7 +357,7 @@ the ports, the modes, the register map (``IDENT`` reads 0x5FB10004, as in
 2.0) and the latency of 216 cycles are 2.0's, and the function is the same.
 What changes for the chip is the period of ``clk`` in the functional mode,
 6.4 ns, and the views. The build writes the same set of views into
-``build/gannet_sfb_four_taps_156/handoff``, from the grade's functional SDC
+``build/gannet_sfb_four_taps_156_response/handoff``, from the grade's functional SDC
 (``constraints/gannet_sfb_func_156.sdc``), and ``make handoff-check`` reads
 them back with those of the other releases.
 
@@ -401,7 +403,7 @@ where it stood. The spare stage adds 79 clusters in free sites, each with one
 NAND2, NOR2, inverter, XOR2, XNOR2, ``a21oi``, MUX2, ``buf_2``, ``buf_8`` and
 scan flip-flop with reset, and three tie cells (*Gannet-SFB specification*,
 Spare plan). A spare's inputs are tied and its output drives nothing. The
-build writes the same set of views into ``build/gannet_sfb_spares/handoff``.
+build writes the same set of views into ``build/gannet_sfb_spares_response/handoff``.
 
 Three things change for the chip:
 
@@ -458,7 +460,7 @@ The change is made in metal alone, on spare cells of 2.2
   exactly, as the change's stage checks.
 - The scan chains keep 2.2's order and lengths. The spare flip-flop that now
   holds the event is still in its chain.
-- Take 2.3's views from ``build/gannet_sfb_gain_clip/handoff``: the netlist,
+- Take 2.3's views from ``build/gannet_sfb_gain_clip_response/handoff``: the netlist,
   Liberty, SPEF and SDC differ from 2.2's, the LEF's pins do not.
 
 783 logic spares are left for later changes, at least 33 of each kind in the
@@ -473,7 +475,7 @@ Release 2.4 is 2.3's function laid out anew for lower power. It drops into a
 stripes, the ports, the modes, the register map (``IDENT`` 0x5FB10004), the
 meaning of ``SATURATED`` and the latency of 216 cycles are 2.3's, and the bench
 and model are 2.3's unchanged. The build writes the same set of views into
-``build/gannet_sfb_low_power/handoff``, from the grade's functional SDC.
+``build/gannet_sfb_low_power_response/handoff``, from the grade's functional SDC.
 
 Take 2.4's figures for the payload's supply and thermal budgets. The power
 that earlier releases reported was taken over the whole workload, about 80% of
@@ -520,7 +522,7 @@ Release 3.0 is 2.4 with a hop plan of 32 dwells in two plan-table SRAMs, in
 an outline of its own. Its ports, modes, clocks, latency of 216 cycles and
 the order of its pins on each edge are 2.4's, so its boundary timing and
 power are budgeted as 2.4's, but it needs a larger slot. The build writes the
-same set of views into ``build/gannet_sfb_dwell32/handoff``, from the grade's
+same set of views into ``build/gannet_sfb_dwell32_response/handoff``, from the grade's
 functional SDC. Its figures come from its first full pass
 (``runs/040_dwell32_first_signoff.rst``), and its release run
 (``runs/041_release_3_0.rst``) rebuilt the same layout and gave the same
@@ -592,7 +594,7 @@ Release 4.0
 Release 4.0 is 3.0 at five taps: six delay-line SRAMs, nine SRAMs in all, and
 a polyphase prototype of 320 coefficients, in an outline of its own. Its
 ports, modes, clocks and the order of its pins on each edge are 3.0's. The
-build writes the same set of views into ``build/gannet_sfb_five_taps/handoff``,
+build writes the same set of views into ``build/gannet_sfb_five_taps_response/handoff``,
 from the grade's functional SDC.
 
 The stream function is 3.0's apart from the filter:
@@ -675,10 +677,42 @@ What changes for the chip beside the outline and the power:
   their own supply pins tied to ``VDD`` and ``VSS`` inside the block.
 - The clock: insertion 2.172 ns at the slow corner and 0.997 ns at the fast
   one, with a skew of 0.514 and 0.262 ns. Take 4.0's Liberty and SDC from
-  ``build/gannet_sfb_five_taps/handoff``.
+  ``build/gannet_sfb_five_taps_response/handoff``.
 - Scan: nine chains, the sample chains of 730 or 731 flip-flops and the ring
   chain of 302, 6,148 scan flip-flops in all.
 - 97 spare clusters of 2.2's kinds, counted from 4.0's netlist and placed
   before scan stitching, with every one of 3,395 spare pins reachable in
   metal alone. 4.0's final DEF has the checksum in
   ``derivative/five_taps/release_4.0.sha256``.
+
+Response reset ECO
+------------------
+
+Every release is handed off with one metal-only change, releases 1.0.1 to
+4.0.1, which takes the register file's refusal off the sample reset. On the
+layouts as released, a request that the rules refuse could be answered done
+when ``rst_n`` fell between about 100 ns and 250 ns after the ``ring_clk``
+edge that took the packet's nibble 20. With the change it is answered refused
+whenever ``rst_n`` falls (*Gannet-SFB interface*, Resets). Every other
+function, ``IDENT`` included, is the release's, so a host needs no change.
+
+For the chip's metal-only revision of each release:
+
+- Every cell, SRAM and fill stays in place, with its orientation. The
+  layer-by-layer comparison of the release's GDS with the changed one
+  (``make response-R-gds-compare`` for release R) finds only Metal1 to
+  Metal5 and Via1 to Via4 changed (Metal2, Via2 and Metal3 alone on 1.0.1),
+  with 5 vias added or removed on 1.0.1 and at most 52, on 1.1.1. No base
+  layer, no TopVia1 or TopMetal1 shape and no pin differs.
+- Two nets change. The refusal register's reset pin leaves its net of the
+  reset tree for the nearest logic-one net with room, and the router moves no
+  other net (``runs/047_response_reset_eco.rst``).
+- The scan chains keep their order and lengths.
+- Take the views from the ``_response`` build beside each release's build,
+  such as ``build/gannet_sfb_five_taps_response/handoff``. Their setup and hold
+  slack equal the release's, but for 2.4.1, whose setup slack is 4 ps better
+  (+0.118 ns). The refusal register's reset pin is no longer timed, so each
+  view has two fewer timed endpoints (one on 4.0.1).
+- The changed final DEFs have the checksums in
+  ``eco/response_reset/release_R.sha256``. The released DEFs keep theirs, as
+  the start of each change.

@@ -77,4 +77,6 @@ Run                                        Stage reached     WNS (ns)   TNS     
 ``044_five_taps_first_signoff``, pass 5    4.0 13_final      +0.058     0        +0.172, +0.062   5         0        806,094 (62.28%)
 ``044_five_taps_first_signoff``            4.0 sign-off      +0.057     0        +0.172, +0.061   5         0        806,094 (62.28%)
 ``046_release_4_0``, clean clone           4.0 sign-off      +0.057     0        +0.172, +0.061   5         0        806,094 (62.28%)
+``047_response_reset_eco``, worst of 9     ECO 13_final      +0.037     0        +0.098, +0.062   0         0        as released
+``048_release_response_reset``, of 9       sign-off          +0.038     0        +0.098, +0.061   0         0        as released
 =========================================  ================  =========  =======  ===============  ========  =======  =========================

@@ -24,7 +24,10 @@ plan-table SRAMs, eight SRAMs in all, laid out in its own outline. It shares
 a ring and a payload with 2.x slices. Release 4.0 is 3.0 at five taps: a
 320-coefficient prototype, six delay lines and nine SRAMs, laid out in an
 outline of its own with both plan banks in the north row and the frame
-buffer in the west region.
+buffer in the west region. Releases 1.0.1 to 4.0.1 are those nine releases
+with one metal-only ECO each, which takes the register file's refusal off the
+sample reset, so that a refused request is answered refused whenever `rst_n`
+falls. These are the layouts that the repository hands off.
 
 ![Routed layout](doc/images/gannet_sfb_routed.png)
 
@@ -54,6 +57,22 @@ its release run (`runs/046_release_4_0.rst`, a fresh clone of commit
 49245ee), whose layout and figures equal those of its first full pass
 (`runs/044_five_taps_first_signoff.rst`).
 
+Every release is handed off with the response reset ECO (releases 1.0.1 to
+4.0.1, see Releases). Its release run (`runs/048_release_response_reset.rst`,
+a fresh clone of commit a309a94 built with `make -j3 signoff`, 1.1.1 and the
+proofs at c58f0a7) gave the same
+figures as the table below but for these, and moved no cell:
+
+| Release | Setup, func slow | Hold, slow and fast | Power on the workload | Timed endpoints | Nets changed, wire (um) | GDS layers changed |
+|---|---|---|---|---|---|---|
+| 1.0.1 | +0.512 ns | as released | as released | 2 fewer | 2, 5.3 and 48.4 | Metal2, Via2, Metal3 |
+| 1.1.1 | as released | as released | as released | 2 fewer | 2, 576 and 48.4 | Metal1 to Metal5 and Via1 to Via4 |
+| 2.0.1 | +0.521 ns | as released | as released | 2 fewer | 2, 349 and 141.5 | Metal2 to Metal5 and Via2 to Via4 |
+| 2.1.1, 2.2.1, 2.3.1 | +0.038, +0.046, +0.041 ns | as released | as released | 2 fewer | 2, 3.3 and 120.4 | Metal2 to Metal5 and Via2 to Via4 |
+| 2.4.1 | +0.118 ns (2.4: +0.114) | as released | as released (117.14 mW at full load) | 2 fewer | 2, 205 and 111.0 | Metal2 to Metal5 and Via2 to Via4 |
+| 3.0.1 | +0.077 ns | as released | as released | 2 fewer | 2, 155 and 511.4 | Metal2 to Metal5 and Via2 to Via4 |
+| 4.0.1 | +0.057 ns | as released | as released | 1 fewer | 2, 0 and 151.8 | Metal1 to Metal5 and Via1 to Via4 |
+
 | Target | Specification | 1.1 | 2.0 | 2.1 | 2.2 | 2.3 | 2.4 | 3.0 | 4.0 |
 |---|---|---|---|---|---|---|---|---|---|
 | Sample clock, setup at 1.08 V 125 C, 5% OCV, 0.22 ns uncertainty | 137.5 MHz (7.2727 ns); 2.1: 156.25 MHz (6.4 ns) | +0.504 ns (func), +1.480 ns (shift) | +0.521 ns (func), +2.811 ns (shift) | +0.038 ns (func), +3.486 ns (shift) | +0.046 ns (func), +2.766 ns (shift) | +0.041 ns (func), +2.766 ns (shift) | +0.114 ns (func), +0.186 ns (shift, a reset's maximum delay) | +0.077 ns (func), +2.837 ns (shift) | +0.057 ns (func), +1.190 ns (shift) |
@@ -77,6 +96,44 @@ its release run (`runs/046_release_4_0.rst`, a fresh clone of commit
 removed, and 362 nets of 1.0 rerouted.
 
 ## Releases
+
+**1.0.1 to 4.0.1**, the response reset ECO on every release, built from commit
+a309a94 (1.1.1's sign-off target and the proofs from c58f0a7), runs `runs/047_response_reset_eco.rst` and
+`runs/048_release_response_reset.rst`. The register file cleared its
+response's refusal with the sample reset, while the ring half reads that
+refusal without a synchronizer. A refused request (a write to `IDENT`,
+`STATUS` or `READY`, a read of an address with no register, or a commit with
+an incomplete mask) was answered done when `rst_n` fell between about 100 and
+250 ns after the edge that took nibble 20, on every release. The refusal now
+has no reset, like the response data (`eco/response_reset/rtl.patch`, applied
+over each release's sources, so that `rtl/` and every release's patches stay as
+released and make still rebuilds each released layout). Each released layout
+takes it as a metal-only change: the refusal register's reset pin moves to the
+nearest logic-one net, two nets are rerouted, and no cell is added, removed,
+moved or resized (`flow/response_eco.tcl`). The response bench (`make
+response-reset`, in CI) answers done at 143 of 716 reset times for every kind
+of refused request on every released RTL, and refused at all of them on every
+patched one. The crossing proofs now take in the register file and both reset
+synchronizers with the resets free (`verification/crossing_response.sv`):
+a held response that a sample reset changes, and a refused request captured
+as done, are found on every release's RTL and proved impossible with the
+patch. From a fresh clone of a309a94, `make -j3 signoff
+SIGNOFF_FLAGS=--record` rebuilt every released layout to its checksum and
+gave **SIGNOFF PASS** for eight configurations. It stopped on 1.1, whose
+sign-off target it lacked; in the same clone at c58f0a7 `make
+response-1.1-signoff` gave **SIGNOFF PASS** for 1.1 and the proofs passed on
+every release. `signoff run ... --release` gave **SIGNOFF PASS** with 31
+checks for all nine, and `make handoff-check` passed for all nine (1.1's
+read-back run again once its views existed).
+Each configuration is frozen against its release's own final DEF (base
+layers, ports, pins, pin order, outline), with goals of no cell added,
+removed, moved or resized.
+
+![4.0.1: the refusal register (blue) and the logic-one net that now drives its reset pin (red)](doc/images/gannet_sfb_five_taps_response.png)
+
+On 4.0.1 the logic-one net runs 151.8 um from its tie at the edge of an SRAM
+(grey, top) down to the refusal register (`make response-4.0-picture`). The reset
+net that lost the pin has no wire left, since the pin was its only load.
 
 **4.0**, built from commit 49245ee, runs `runs/042_five_taps_synthesis_outline.rst`,
 `runs/043_five_taps_floorplan.rst`, `runs/044_five_taps_first_signoff.rst`,
@@ -346,13 +403,42 @@ database: the flow's tool commands moved behind hooks
 
 None of these fails a sign-off check.
 
-- CI on commit 7355dcb failed at `five-taps-group-delay`: a sub-make rebuilt
-  4.0's sources after a Python byte-code cache appeared in the base tree,
-  which left the bench report older than them. Commit 3c202d0 leaves the
-  caches out of the sources' digest (a clone then saw no rebuild when a
-  cache file appeared). On a clone of 9c27dc2, `make five-taps-function
-  check-model five-taps-case-coverage five-taps-group-delay` passed in one
-  make, but the whole of `.ci/run` was not run again in this session.
+- The response bench (`make response-reset`) does not check the ready bit of
+  the answer that it collects. A no-operation sent as soon as `in_ready` rises
+  can reach the ring before the ring has seen the sample reset's release, and
+  about a quarter of the answers on the patched RTL then read `1010`; the
+  interface gives no bound on that delay. The commit case leaves one word of
+  the dwell unwritten, not fifteen, and the `clk` phase at R0 drifts from point
+  to point rather than being swept apart from *t* (every one of 64 phase bins
+  is met by the falling reset). The bench runs on the RTL, not on a netlist,
+  and not on 2.2, whose RTL is 2.1's.
+- The response proofs (`verification/crossing_response.sv`) take "refused"
+  as the register file's own answer and do not check the address decode
+  against the interface's rules. They model the ring side and the plan table
+  rather than reading `sfb_ring` and `sfb_plan_table`, hold `scan_en` and
+  `test_mode` low, and were checked for vacuity once by hand (cover
+  statements), not in the script. A stronger property that ties each answer
+  to the ring's outstanding request did not finish in about 15 minutes.
+  Without the packet spacing, a request issued before the ring saw a sample
+  reset can still be executed after it and complete the next request
+  (`runs/029_open_verification_items.rst`); the spacing rules that out.
+- A packet refused for busy at its nibble 20 does not show its refusal in the
+  next packet when the earlier request completes later: that request's outcome
+  overwrites bit 1, so a host cannot tell from the status alone whether a busy
+  packet ran. The integration notes say that busy is no refusal and that a
+  packet sent again on busy alone can run twice, and the design is unchanged.
+- After `ring_rst_n` rises, the dropped packet's later nibbles are idle
+  positions, so a 0xA among them starts a packet, which can issue a request
+  that the host never sent when the nibble after it reads 0. *Gannet-SFB interface*,
+  Resets, now says so; the design is unchanged.
+- In 4.0 the reset buffer whose only load was the refusal register drives
+  nothing after the response reset ECO and stays in place. In 3.0 the
+  logic-one net that took the refusal register's reset pin runs 511 um.
+- The 2.4 power baseline keeps 2.3's register file as released, without the
+  response reset ECO, since it serves only as the reference of 2.4's power.
+- The separate power views (`make gain-clip-power`, `low-power-power`,
+  `dwell32-power`, `five-taps-power`) were not run again on the layouts with
+  the response reset ECO. Each sign-off run's own power check was.
 - 4.0's own checks added with its sources ran in the release run; 4.0's
   mutant draw left four survivors, the same as 3.0's, the fourth killed by
   `make five-taps-units`.
@@ -560,20 +646,19 @@ The test command that CI runs is
 
     make ci
 
-It checks the locked limits, the model and its cases, runs the testbench,
-coverage and the mutants through the sign-off command for 1.0, 1.1 and 2.0,
-and the testbench at 6.4 ns for 2.1, 2.3, 2.4 and 3.0, runs the ring
-compatibility check of 3.0 with 2.4, 3.0's plan switch bench and its ring
-edge cases, runs the 1.0 layout flow through scan
-stitching with the floorplan and scan check, proves the stitched netlist equal
-to the RTL, and runs the sign-off command's early checks on the stitched
-layout. On a fresh clone of commit 8d58e4b, with an empty HOME, `.ci/run`
-took about 16 minutes (945 s) on this machine's 15 cores. CI now also runs
-4.0's source checks (`five-taps-function`, `five-taps-case-coverage`,
-`five-taps-units`, `five-taps-group-delay`, `five-taps-prototype-figures`). On
-a fresh clone of commit 7355dcb, at low priority beside the release run, it
-ran 2,215 s and failed at `five-taps-group-delay` (see Open items); the fix in
-3c202d0 was not run through the whole of CI in this session.
+It checks the locked limits, the model and its cases, and runs the testbench
+through the sign-off command on the sources of every release with the response
+reset ECO's patch (1.0 and 1.1 at 137.5 MHz with coverage and mutants for 1.0,
+2.0, and 2.1, 2.3, 2.4, 3.0 and 4.0 at 6.4 ns). It runs the response bench on
+the released and patched RTL of every release, the ring compatibility check of
+3.0 with 2.4, 3.0's plan switch bench and its ring edge cases, and 4.0's case
+coverage, plan switch bench, group delay and prototype figures. It runs the
+1.0 layout flow through scan stitching with the floorplan and scan check,
+proves the stitched netlist equal to the RTL, and runs the sign-off command's
+early checks on the stitched layout. On a fresh clone of commit c58f0a7,
+with an empty HOME, `.ci/run` passed in 2,180 s, at low priority beside the
+release run. Later commits change only documents, run records and
+`runs/signoff.csv`.
 
 | Target | What it does |
 |---|---|
@@ -616,18 +701,25 @@ ran 2,215 s and failed at `five-taps-group-delay` (see Open items); the fix in
 | `make low-power-baseline` | 2.3's sources laid out with 2.1's settings in `build/gannet_sfb_low_power_baseline`, the baseline of 2.4's timing, area and power |
 | `make gain-clip-power`, `make low-power-power` | sign-off's power check of 2.3 and of 2.4 at full load, over the whole run, in the idle part and with the DAC stream held, each in its own output folder |
 | `make low-power-function`, `make low-power-lockstep`, `make low-power-proofs`, `make low-power-spare-access`, `make spares-spare-access-known-bad`, `make low-power-picture` | the 2.4 sign-off groups that need only the sources, the lockstep runs of the gated units against 2.3's with their deliberate faults, the crossing proofs on 2.4's crossing, the spare pin access check on 2.4 and on 2.2 (where it must fail), and the picture of the gated registers |
-| `make handoff-check` | every hand-off view of the nine releases read back, after a full sign-off run |
+| `make response-reset` | the response bench: every request that the rules refuse, with `rst_n` falling over ten ring cycles after nibble 20, on the released and the patched RTL of every release |
+| `make response-R`, `make response-R-signoff`, `make response-R-function`, `make response-R-handoff-check`, `make response-R-checksum`, `make response-R-gds-compare` | for release R (1.0 to 4.0): its layout as released, then the response reset ECO on it in `build/..._response`; the same with its hand-off views, sign-off run, own checks, checksums and GDS comparison; its source-only sign-off groups on the patched sources; the hand-off read-back; the final DEF against its checksum; the GDS against the release's |
+| `make response-layouts`, `make response-checksums` | every release with the ECO, and every changed DEF against its checksum |
+| `make handoff-check` | every hand-off view of the nine releases with the response reset ECO read back, after a full sign-off run |
 | `make own-checks`, `make saturated-own-checks`, `make four-taps-own-checks`, `make four-taps-156-own-checks`, `make spares-own-checks`, `make gain-clip-own-checks`, `make low-power-own-checks`, `make dwell32-own-checks`, `make five-taps-own-checks` | the own checks of each release's routed block |
 | `make release-checksums`, `make four-taps-checksum`, `make four-taps-156-checksum`, `make spares-checksum`, `make gain-clip-checksum`, `make low-power-checksum`, `make dwell32-checksum`, `make five-taps-checksum` | the rebuilt final DEFs of 1.0 and 1.1, 2.0, 2.1, 2.2, 2.3, 2.4, 3.0 and 4.0 against their released checksums |
-| `make signoff` | the whole flow, the hand-off views, the full sign-off run and the own checks, for 1.0 and then 1.1, for 2.0, for 2.1 after 2.0's layout, for 2.2 after 2.1's, for 2.3 after 2.2's, for 2.4 after 2.0's, for 3.0 after 2.4's and for 4.0 after 3.0's, and `make verify-units` (`make -j3` runs three at a time, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | every release's layout as released, the response reset ECO on it, its hand-off views, sign-off run and own checks, the GDS comparison and both checksums, for every release after those that it starts from, and `make verify-units` and `make response-reset` (`make -j3` runs three at a time, `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 
 `build/` is where every result goes. It may be a link to a folder elsewhere.
 The 1.1 build lives in `build/gannet_sfb_saturated`, the 2.0 build in
 `build/gannet_sfb_four_taps`, the 2.1 build in
 `build/gannet_sfb_four_taps_156`, the 2.2 build in `build/gannet_sfb_spares`
 the 2.3 build in `build/gannet_sfb_gain_clip` and the 2.4 build in
-`build/gannet_sfb_low_power`. Call their layout steps through the targets
-above, which pass them their own RTL, settings and starts.
+`build/gannet_sfb_low_power`. Each release with the response reset ECO has
+its own build beside its release's, with `_response` added to the folder's
+name, and its patched sources in that build's `source/`. Call their layout
+steps through the targets above, which pass them their own RTL, settings and
+starts. The targets of a release without `response-` build and check the
+layout as released.
 
 ## Documents
 
@@ -641,6 +733,8 @@ above, which pass them their own RTL, settings and starts.
 - `derivative/four_taps_156/`: the design file, layout settings, make include and DEF checksum of release 2.1.
 - `eco/spares/`: the spare plan's settings, make include and DEF checksum of release 2.2.
 - `eco/gain_clip/`: the patches, design file, connections, unit bench, make include and DEF checksum of release 2.3.
+- `eco/response_reset/`: the response reset ECO's patch, its make include, the generator of its design files and the DEF checksums of 1.0.1 to 4.0.1.
+- `verification/response_reset/`: the response bench and its driver.
 - `derivative/low_power/`: the gating patch, design files, layout settings of 2.4 and its baseline, make include and DEF checksum of release 2.4.
 - `derivative/five_taps/`: the patches, design file, layout settings, floorplan trials, make include and DEF checksum of release 4.0.
 - `signoff/power/`: the power views of 2.3, the 2.4 baseline, 2.4, 3.0 and 4.0, each a configuration with its window.
