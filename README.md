@@ -120,7 +120,7 @@ as done, are found on every release's RTL and proved impossible with the
 patch. From a fresh clone of a309a94, `make -j3 signoff
 SIGNOFF_FLAGS=--record` rebuilt every released layout to its checksum and
 gave **SIGNOFF PASS** for eight configurations. It stopped on 1.1, whose
-sign-off target it lacked; in the same clone at c58f0a7 `make
+sign-off target it lacked. In the same clone at c58f0a7, `make
 response-1.1-signoff` gave **SIGNOFF PASS** for 1.1 and the proofs passed on
 every release. `signoff run ... --release` gave **SIGNOFF PASS** with 31
 checks for all nine, and `make handoff-check` passed for all nine (1.1's
